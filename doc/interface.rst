@@ -1,0 +1,251 @@
+.. ==========================================================================
+.. interface.rst   Alnasl-DSE ports, registers and protocols
+.. ==========================================================================
+
+======================================
+Alnasl-DSE Interface Specification
+======================================
+
+1. Ports
+========
+
+All ports of ``alnasl_dse`` are listed below. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF in the constraints. Every
+minimum delay is 0 ns.
+
+.. table:: Ports
+
+   ========================  =====  ======  =========  ===================================
+   Port                      Dir    Width   Clock      Budget outside the block
+   ========================  =====  ======  =========  ===================================
+   camN_data (N = 0 to 3)    in     32      px_clk     3.6 ns input delay
+   camN_valid                in     1       px_clk     3.6 ns input delay
+   camN_sol                  in     1       px_clk     3.6 ns input delay
+   camN_eol                  in     1       px_clk     3.6 ns input delay
+   camN_ready                out    1       px_clk     3.6 ns output delay
+   px_clk, px_rst_n          in     1       none
+   desc_tdata                out    128     fab_clk    625 ps output delay
+   desc_tvalid               out    1       fab_clk    625 ps output delay
+   desc_tlast                out    1       fab_clk    625 ps output delay
+   desc_tready               in     1       fab_clk    625 ps input delay
+   fab_clk, fab_rst_n        in     1       none
+   ring_in_data              in     8       ring_clk   4.0 ns input delay
+   ring_in_valid             in     1       ring_clk   4.0 ns input delay
+   ring_out_data             out    8       ring_clk   4.0 ns output delay
+   ring_out_valid            out    1       ring_clk   4.0 ns output delay
+   ring_clk, ring_rst_n      in     1       none
+   core_clk, core_rst_n      in     1       none
+   scan_clk                  in     1       none
+   scan_en                   in     1       scan_clk   5.0 ns in shift mode
+   test_mode                 in     1       none       static
+   scan_in                   in     16      scan_clk   5.0 ns in shift mode
+   scan_out                  out    16      scan_clk   5.0 ns in shift mode
+   ========================  =====  ======  =========  ===================================
+
+Cameras enter on the west edge (camera 0 southmost), the descriptor stream
+leaves on the east edge, the register ring is on the north edge, and
+``core_clk``, ``core_rst_n`` and the test ports are on the south edge.
+``test_mode`` is low in functional operation. ``scan_out`` is low whenever
+``test_mode`` is low.
+
+2. Camera interface
+===================
+
+Each camera is a valid and ready stream of 32-bit beats. A beat transfers at
+a rising ``px_clk`` edge where ``camN_valid`` and ``camN_ready`` are both
+high. Bits ``8j+7:8j`` hold pixel ``4b + j`` of beat ``b``. ``camN_sol`` is
+high on beat 0 and ``camN_eol`` on beat 511 of a 2,048-pixel line. The
+receiver's framing rules for malformed lines are in section 3.1 of the
+specification.
+
+The cameras are read one after another, so a camera can be held off by
+``camN_ready`` for nearly a whole line (up to 1,920 of its 2,048 pixels). Each
+camera receiver outside the block must hold one full line. ``camN_ready`` is
+low while ``px_rst_n`` or ``core_rst_n`` is asserted and until the FIFO has
+left reset on both sides.
+
+3. Descriptor stream
+====================
+
+``desc_tdata``, ``desc_tvalid`` and ``desc_tlast`` follow AXI4-Stream.
+``desc_tvalid`` does not wait for ``desc_tready``, and once high it stays
+high, with stable data, until the beat is taken. Each packet holds the
+descriptors that one line end, or one flush, emits, and its last beat has
+``desc_tlast`` set. The descriptor fields are listed below.
+
+.. table:: Descriptor fields
+
+   =========  ============  ================================================================
+   Bits       Field         Meaning
+   =========  ============  ================================================================
+   12:0       x_min         first column of the blob
+   15:13      reserved      0
+   28:16      x_max         last column of the blob
+   31:29      reserved      0
+   47:32      y_min         first scored line of the record
+   63:48      y_max         last scored line of the record
+   87:64      area          pixel count, saturating at 16,777,215
+   100:88     peak          largest pixel score, signed
+   103:101    reserved      0
+   104        split         the height limit was reached and the blob continues
+   105        flush         closed by a flush
+   106        abort         packet ended by a core reset, all other fields but count are 0
+   111:107    reserved      0
+   119:112    count         with abort, descriptors discarded, saturating at 255
+   127:120    reserved      0
+   =========  ============  ================================================================
+
+4. Register ring
+================
+
+4.1 Packets
+-----------
+
+The ring carries packets of eight bytes on consecutive ``ring_clk`` cycles
+with ``ring_in_valid`` high. A gap inside a packet discards it. The bytes
+are given in the following table.
+
+.. table:: Ring packet
+
+   =====  =============================================================
+   Byte   Content
+   =====  =============================================================
+   0      node address, 0x01 for this block
+   1      bits 1:0 kind (0 read, 1 write, 2 response ok, 3 response
+          error), bits 7:2 tag, returned unchanged
+   2      register address bits 7:0
+   3      register address bits 15:8
+   4 - 7  data bits 7:0, 15:8, 23:16, 31:24
+   =====  =============================================================
+
+A packet whose node address is not 0x01, and every response packet, is
+passed from ``ring_in`` to ``ring_out`` with one cycle of delay. A read or
+write packet addressed to the node is taken off the ring and answered by one
+response packet with the same node address, tag and register address, and
+with the read data (or, for a write, the written data) in bytes 4 to 7. An
+error response carries data 0.
+
+The ring master keeps one request outstanding at a time. The node sends its
+response only after its input has been idle for one cycle. A packet that
+arrives while the node holds a request or sends a response is discarded and
+counted in ``RING_STATUS``, since only a master that breaks that rule can
+cause it.
+
+4.2 Access outcome
+------------------
+
+A request is answered with an error, and the access is not made, where any of
+the following holds: the core half of the crossing is in reset or has not
+left it, the address is not in the register map, a table or ``SEAMn`` is
+written or a table read while ``ENABLE`` or ``STATUS.DRAINING`` is high, or a
+table is accessed at an unaligned address. A refused table or seam access
+also sets ``STATUS.REFUSED``. An ok response means that the access was made
+exactly once. Where a core or ring reset hits an access in flight, the access
+is made at most once and its response is an error or lost.
+
+Address 0xFFFC is answered by the ring node itself, also while the core is
+in reset.
+
+5. Registers
+============
+
+Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
+read 0 and ignore writes. Counters saturate and are cleared by
+``COMMAND.CLEAR_COUNTERS`` and by a core reset.
+
+.. table:: Register map
+
+   =======  ===============  ======  ==========================================================
+   Offset   Name             Access  Fields
+   =======  ===============  ======  ==========================================================
+   0x0000   ID               RO      0x44534531
+   0x0004   CONTROL          RW      0 ENABLE, 3:1 RECIPE
+   0x0008   COMMAND          WO      0 FLUSH, 1 CLEAR_COUNTERS (write 1)
+   0x000C   STATUS           RO/W1C  0 FLUSH_BUSY, 1 RECIPE_PENDING, 2 REFUSED (W1C),
+                                     3 DRAINING, 4 FRONT_OPEN, 5 ENCODE_OPEN, 6 BLOB_OPEN
+   0x0010   SEAM0            RW      7:0 overlap of seam 0, reset 64
+   0x0014   SEAM1            RW      7:0 overlap of seam 1, reset 64
+   0x0018   SEAM2            RW      7:0 overlap of seam 2, reset 64
+   0x001C   THRESHOLD        RW      12:0 score threshold, signed, reset 0
+   0x0020   CLEANUP_K        RW      3:0 K, reset 1
+   0x0024   HEIGHT_LIMIT     RW      15:0 lines, 0 is no limit, reset 0
+   0x0028   LINE_LENGTH      RO      12:0 stitched line length L
+   0x002C   LINE_COUNT       RO      15:0 scored lines since reset or enable
+   0x0030   RUN_OVERFLOW     RO      15:0 runs dropped beyond 256 a line
+   0x0034   LABELS_EXHAUSTED RO      15:0 runs dropped for want of a label
+   0x0038   SPLITS           RO      15:0 descriptors emitted with the split flag
+   0x003C   BLOBS_DISCARDED  RO      15:0 open blobs emptied at a pipeline enable
+   0x0040   LINES_DISCARDED  RO      15:0 camera lines discarded by line alignment
+   0x0044   FRAMING_ERRORS   RO      8 bits a camera, camera N in bits 8N+7:8N
+   0x0048   FAB_DISCARDS     RO      15:0 descriptors discarded by a fab reset
+   0x4000   FFC table        RW      camera N at 0x4000 + 0x1000 N, word w at + 16 w,
+                                     lane j (bits 32j+31:32j) at + 4 j
+   0x8000   weight table     RW      word w at 0x8000 + 32 w, lane j at + 4 j
+   0xFFFC   RING_STATUS      RO      7:0 discarded packets, 8 core half in reset
+   =======  ===============  ======  ==========================================================
+
+A ``SEAMn`` value is used as ``max(8, value & 0xFE)``, and the register reads
+back as written. ``LINE_LENGTH`` follows section 3.5 of the specification.
+``STATUS.DRAINING`` is high after ``ENABLE`` falls until the stitched line in
+progress and every line before it have passed through the merger.
+
+Table words are wider than a register. Lanes below the top lane of a word
+(lanes 0 to 2 of an FFC word, 0 to 6 of a weight word) are written into a
+staging register, and a write to the top lane writes the whole word from the
+staging register and that lane. A table read returns the lane of the word as
+it is in the table. Only one staging register exists, so a word must be
+written lane by lane without another table write in between.
+
+6. Ordering and shared resources
+================================
+
+Where requests meet on one address or resource, the outcome is as follows.
+
+.. table:: Outcomes where requests meet
+
+   ==================================================  ==========================================================
+   Requests                                            Outcome
+   ==================================================  ==========================================================
+   table or seam write while ENABLE or DRAINING        refused, error response, STATUS.REFUSED set
+   RECIPE written while lines stream                   takes effect at the next scored line, the old recipe
+                                                       finishes the line in progress
+   RECIPE written twice before a line starts           the last value is used, one change
+   write to the selected recipe's constants word       recopied before the next scored pixel
+   FLUSH during a line                                 the line completes, the flush line follows it
+   FLUSH while a flush is busy                         acknowledged, no second flush, order free of effect
+   FLUSH while ENABLE is low                           scores the last written line and closes every blob
+   ENABLE cleared during a line                        the line completes, later lines are discarded
+   ring access while the core is in reset              error response at once, no request crosses
+   descriptor port held off                            merger, encoder and cameras stall in turn, nothing lost
+   two camera lines out of step                        the older line is discarded (line alignment)
+   ==================================================  ==========================================================
+
+7. Resets
+=========
+
+Each reset must be held low for at least 50 ns with all clocks running. The
+effect of each reset alone is given below. Resets asserted together have the
+union of their effects.
+
+.. table:: Effect of each reset alone
+
+   ============  ==================================================================================
+   Reset         Effect on traffic in flight
+   ============  ==================================================================================
+   px_rst_n      Camera receivers, line tags and all four FIFOs are cleared on both sides.
+                 ``camN_ready`` is low until the FIFOs have left reset. A stitched line being read
+                 is completed with zero pixels. Line tags restart together, so the cameras must
+                 be within one line of each other when the reset ends.
+   core_rst_n    Every core register, counter and pipeline is cleared, ``ENABLE`` is low, all
+                 FIFOs and crossings are cleared on both sides, tables keep their contents. The
+                 beat on the descriptor port stays until taken. Where a packet is open or
+                 descriptors were discarded, one abort beat with ``desc_tlast`` follows it.
+                 Camera receivers keep their line tags and resume at the next sol. Ring accesses
+                 get error responses until the core half has left reset.
+   fab_rst_n     The port register and descriptor FIFO are cleared, ``desc_tvalid`` falls. The
+                 merger stalls until the FIFO has left reset. Queued descriptors are discarded and
+                 counted in ``FAB_DISCARDS``. The first packet afterwards may lack its start.
+   ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
+                 received is lost. An access in flight is made at most once and its response
+                 is lost. ``ring_out_valid`` is low during the reset.
+   ============  ==================================================================================

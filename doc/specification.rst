@@ -1,0 +1,747 @@
+.. ==========================================================================
+.. specification.rst   Alnasl-DSE block specification and plan
+.. ==========================================================================
+
+==========================================
+Alnasl-DSE Streaming Defect Segmenter
+==========================================
+
+1. Design
+=========
+
+Alnasl-DSE is the streaming defect segmenter of a four-camera web-inspection
+processor. It takes four line-scan camera streams, corrects each camera pixel
+for dark offset and gain, stitches the four camera lines into one line of up
+to 8,000 pixels, scores every pixel with a small INT8 network, thresholds and
+cleans the scores into a defect mask, and merges the mask, line by line, into
+blobs. Each closed blob leaves the block as one 128-bit descriptor on an
+AXI4-Stream port. Software programs the block through a daisy-chained
+register ring.
+
+The block is one flat ASAP7 level named ``alnasl_dse`` with a 1.0 GHz core
+clock, about 50,000 standard cells and 21 SRAM macros. Ports, registers and
+the ring protocol are given in the interface specification (doc/interface.rst).
+This document gives the function bit-exactly, the pipeline, memories, clocks,
+resets, floorplan and budgets. The Python reference model in model/ follows
+this document, and the testbench checks the RTL against it.
+
+1.1 Throughput
+--------------
+
+The encoder produces one scored pixel every ``P`` core cycles, where
+``P = ceil(152 / MAC_COLUMNS)``. With ``MAC_COLUMNS`` at 32, ``P`` is 5. A
+stitched line of 8,000 pixels then takes exactly 40,000 cycles, which is
+25,000 lines/s at 1.0 GHz. The workload run of the testbench measures the
+core cycles between the starts of consecutive lines in steady state and
+prints ``FIGURE line_cycles N``.
+
+``MAC_COLUMNS`` may be 24 or 32. The columns are grouped into adder trees of
+eight, and the network needs 19 tree cycles a pixel (section 5.3), so
+``P = ceil(19 / (MAC_COLUMNS / 8))``, which equals ``ceil(152 / MAC_COLUMNS)``
+for both values. Values above 32 would need more than one 256-bit weight word
+a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
+7 and the throughput target is missed, so 32 is the design value.
+
+2. Units and data flow
+======================
+
+Data flows west to east through the units below. Each unit is one module in
+its own file under rtl/.
+
+.. table:: Units in data-flow order
+
+   ==============  ===========  ===============================================  =========================
+   Unit            Clock        Function                                         Macros
+   ==============  ===========  ===============================================  =========================
+   cam_rx (x4)     px_clk       port register, line framing, line tag            none
+   cam_fifo (x4)   px to core   two-clock FIFO with Gray pointers                fakeregfile_32x46 (x4)
+   ffc             core front   dark offset and gain tables, correction          fakeram_256x128 (x4)
+   stitcher        core front   line alignment, crop and blend, pixel queue      none
+   row_buffer      core encode  two stored lines, 3x3 window former              fakeram_256x64 (x8)
+   encoder         core encode  weight fetch, MAC columns, requantization        fakeram7_64x256
+   cleanup         core encode  threshold, k-of-9 filter, runs, run queue        none
+   blob_merger     core blob    label merge, blob records, close and emit        fakeram7_256x34 (x2),
+                                                                                 fakeram7_256x32,
+                                                                                 fakeram_256x128
+   desc_out        core to fab  eight-entry descriptor FIFO, port register       none
+   ring_node       ring_clk     ring packets, request and acknowledge crossing   none
+   reg_bank        core         registers, commands, table access                none
+   clock_reset     all          test clock muxes, root gates, reset synchronizers none
+   idle_control    core         root gate enables and wake requests              none
+   ==============  ===========  ===============================================  =========================
+
+The three gated branches of ``core_clk`` are called front, encode and blob in
+this document. Control, crossings and ``desc_out``'s write side run on the
+ungated branch.
+
+3. Line input
+=============
+
+3.1 Camera receiver
+-------------------
+
+Each camera delivers 2,048 pixels a line as 512 beats of four pixels, pixel
+0 of a beat in bits 7:0. ``camN_sol`` marks the first beat of a line and
+``camN_eol`` the last. A beat transfers on a rising ``px_clk`` edge at which
+``camN_valid`` and ``camN_ready`` are both high. ``camN_ready`` comes from a
+flip-flop.
+
+The receiver keeps every line that it writes into the FIFO exactly 512 beats
+long, with beat indices 0 to 511. The rules are listed below.
+
+.. table:: Receiver framing rules
+
+   ==================================  ============================================================
+   Case                                Action
+   ==================================  ============================================================
+   beat without sol outside a line     discarded
+   beat with sol outside a line        starts a line at index 0, line tag incremented
+   beat at index 1 to 510 without eol  written
+   beat at index 511 with eol          written, line ends
+   eol at index below 511              beat written, then zero beats written up to index 511
+                                       with ``camN_ready`` low, framing error
+   no eol at index 511                 beat written, line ends, beats discarded up to the next
+                                       sol, framing error
+   sol at index above 0                zero beats written from that index up to 511 with
+                                       ``camN_ready`` low, then the sol beat starts a new line,
+                                       framing error
+   ==================================  ============================================================
+
+A framing error sets the error bit in the FIFO word of index 511 of that
+line. The line tag is a 3-bit count of the sol beats that the receiver has
+accepted since ``px_rst_n``. A core reset does not clear it. While the FIFO
+is in reset from either side, ``camN_ready`` is low, and after the FIFO's
+reset ends the receiver discards beats up to the next sol.
+
+3.2 Camera FIFO
+---------------
+
+Each camera has a 32-word FIFO in a ``fakeregfile_32x46`` macro, written on
+``px_clk`` and read on the front branch of ``core_clk``. The pointers are
+6-bit Gray counts, each passed through a two-flop synchronizer. The word
+format is given in the following table.
+
+.. table:: Camera FIFO word
+
+   =======  ===========  =====================================================
+   Bits     Field        Meaning
+   =======  ===========  =====================================================
+   31:0     pixels       four pixels, pixel 0 in bits 7:0
+   40:32    index        beat index in the line, 0 to 511
+   43:41    tag          line tag
+   44       error        framing error in this line (index 511 only)
+   45       reserved     0
+   =======  ===========  =====================================================
+
+``camN_ready`` is high only when the write side can take at least the beats
+that may still arrive before the receiver sees its own deassertion.
+
+3.3 Line alignment
+------------------
+
+The stitcher reads the cameras in order, camera 0 first, and consumes one
+whole line from each. At the start of a stitched line it waits until all
+four FIFOs hold a word of index 0 at their heads, and compares their tags.
+With ``t0`` the tag of camera 0 and ``d_c = (t_c - t0) mod 8``, camera ``c``
+is ahead where ``d_c`` is 1 to 3. The target tag is ``t0`` plus the largest
+``d_c`` of the cameras that are ahead, or ``t0`` where none is. Every camera
+whose head tag differs from the target has its head line (512 words)
+discarded and counted in ``LINES_DISCARDED``. The comparison is repeated until
+all four tags agree. A word of index other than 0 at a line start is
+discarded without count.
+
+While ``ENABLE`` is low the stitcher keeps reading whole lines and discards
+them, so that the cameras are not held off. Such lines are not counted.
+
+3.4 Flat-field correction
+-------------------------
+
+Each camera's 2,048 pixel corrections sit in one ``fakeram_256x128`` table,
+eight pixels a word. Camera pixel ``p`` uses word ``p / 8`` and lane
+``j = p mod 8``, whose bits ``16j+7:16j`` hold the dark offset ``d`` and bits
+``16j+15:16j+8`` the gain ``g`` (unsigned, 128 is unity). The corrected pixel
+is
+
+``v = clamp(((raw - d) * g + 64) >>> 7, 0, 255)``
+
+where ``raw - d`` is a signed 9-bit value and ``>>>`` is an arithmetic shift
+(floor division by 128).
+
+3.5 Crop and blend
+------------------
+
+Seam ``s`` (0 to 2) lies between camera ``s`` and camera ``s+1``. Its overlap
+``O_s`` is the number of pixels that both cameras see. ``O_s`` is taken from
+``SEAMn`` as an even number from 8 to 254 (section 5 of the interface
+specification). With ``h_s = (O_s - 8) / 2``, the stitched line is the
+concatenation of the segments below, where ``v_c[p]`` is camera ``c``'s
+corrected pixel ``p``.
+
+.. table:: Stitched line segments
+
+   ========  ==================================================================
+   Segment   Pixels
+   ========  ==================================================================
+   seg 0     ``v_0[0]`` to ``v_0[2047 - O_0 + h_0]``
+   blend 0   for ``j`` 0 to 7, ``(v_0[2048 - O_0 + h_0 + j] * (15 - 2j) +
+             v_1[h_0 + j] * (2j + 1) + 8) >> 4``
+   seg 1     ``v_1[h_0 + 8]`` to ``v_1[2047 - O_1 + h_1]``
+   blend 1   as blend 0 with cameras 1 and 2 and ``O_1``, ``h_1``
+   seg 2     ``v_2[h_1 + 8]`` to ``v_2[2047 - O_2 + h_2]``
+   blend 2   as blend 0 with cameras 2 and 3 and ``O_2``, ``h_2``
+   seg 3     ``v_3[h_2 + 8]`` to ``v_3[2047]``
+   ========  ==================================================================
+
+The stitched length is ``8192 - O_0 - O_1 - O_2``. Where that exceeds 8,000,
+pixels from index 8,000 on are dropped, so the line length is
+``L = min(8000, 8192 - O_0 - O_1 - O_2)``. With all overlaps at 64 the line
+is exactly 8,000 pixels. Camera pixels not named in the table are cropped.
+
+3.6 Pixel queue
+---------------
+
+The stitcher writes stitched pixels into a 16-entry queue in flip-flops, one
+pixel a cycle in bursts. Each entry carries the pixel, a first-pixel flag and
+a flush flag. A flush command (section 7.4) is placed in the stream at the
+next stitched-line boundary as a flush line of ``L`` entries with the flush
+flag set and pixel value 0. The encoder reads one entry every ``P`` cycles.
+
+4. Row buffer and window
+========================
+
+The row buffer keeps the two previous stitched lines in eight
+``fakeram_256x64`` banks, eight pixels a word (pixel ``8w + j`` in bits
+``8j+7:8j`` of word ``w``). Banks 0 to 3 hold one line and banks 4 to 7 the
+other, and word ``w`` of a line lies in bank ``base + w / 256`` at address
+``w mod 256``. Stitched line ``n`` is written into the bank group that held
+line ``n - 2``, each word after it has been read for the window.
+
+The window for the pixel at column ``x`` of line ``y`` is
+
+``x_i = R[y - 1 + i / 3][x - 1 + i mod 3]`` for ``i`` 0 to 8
+
+where ``R[r][c]`` is the stitched pixel, or 0 (padding) where ``c`` lies
+outside 0 to ``L - 1`` or line ``r`` is unwritten. A line is unwritten when it
+was received before the last core reset, pipeline enable or flush, or is the
+bottom padding line of a flush. Line ``y`` is scored when line ``y + 1``
+arrives, and only where line ``y`` itself is written. So the first line after
+a reset, enable or flush produces no scored line, and the next one is scored
+with top padding.
+
+Stitched lines are numbered from 0 at each core reset and pipeline enable,
+16 bits wide, wrapping. A flush line takes no number. The scored line number
+``y`` is the number of its centre line.
+
+5. Encoder
+==========
+
+5.1 Network
+-----------
+
+The network has three layers. All weights are signed 8-bit values, pixels
+and hidden activations unsigned 8-bit values.
+
+.. table:: Network layers
+
+   =======  ==============  =============================================  =========
+   Layer    Shape           Output                                         MACs
+   =======  ==============  =============================================  =========
+   1        3x3, 1 to 8     ``h1[k] = clamp((a1[k] >>> s1) + b1[k], 0, 255)``       72
+   2        1x1, 8 to 8     ``h2[k] = clamp((a2[k] >>> s2) + b2[k], 0, 255)``       64
+   3        1x1, 8 to 2     ``o[k] = clamp((a3[k] >>> s3) + b3[k], -2048, 2047)``   16
+   =======  ==============  =============================================  =========
+
+with ``a1[k] = sum_i w1[k][i] * x_i`` over the nine window pixels,
+``a2[k] = sum_i w2[k][i] * h1[i]`` and ``a3[k] = sum_i w3[k][i] * h2[i]``.
+The pixel score is ``o[1] - o[0]``, a signed 13-bit value.
+
+A product is at most 255 x 128 in magnitude, so it fits a signed 17-bit
+value, and nine products fit a signed 20-bit accumulator. Each shift
+``s1``, ``s2``, ``s3`` is 0 to 15, and each bias is a signed 12-bit value
+added after the shift.
+
+5.2 Recipes
+-----------
+
+The ``fakeram7_64x256`` weight table holds eight recipes of eight words.
+Recipe ``r`` keeps its weight words ``k`` = 0 to ``P - 1`` at address
+``8r + k`` and its constants word at ``8r + 7``. The constants word is laid
+out as follows.
+
+.. table:: Constants word
+
+   ==========  ===========  ============================
+   Bits        Field        Format
+   ==========  ===========  ============================
+   95:0        b1[0..7]     12 bits each, b1[k] at 12k
+   191:96      b2[0..7]     12 bits each, b2[k] at 96+12k
+   203:192     b3[0]        12 bits signed
+   215:204     b3[1]        12 bits signed
+   219:216     s1           4 bits
+   223:220     s2           4 bits
+   227:224     s3           4 bits
+   255:228     reserved     ignored
+   ==========  ===========  ============================
+
+The constants word is copied into registers at each core reset, pipeline
+enable, recipe change and write to the constants word of the selected
+recipe, before the next pixel is scored.
+
+5.3 Slot map
+------------
+
+The ``MAC_COLUMNS`` columns form ``G = MAC_COLUMNS / 8`` adder trees of
+eight columns. A slot of ``P`` cycles gives ``G * P`` tree cycles, numbered
+``q = G * c + g`` for cycle ``c`` of the slot and tree ``g``. Each cycle reads
+one weight word, word ``c`` of the recipe, and column ``i`` of tree ``g``
+takes the signed weight in bits ``8(8g+i)+7:8(8g+i)``. The work of a tree
+cycle is fixed by ``q`` as shown below.
+
+.. table:: Tree cycle assignment
+
+   ============  ==============================  ===========================  ===========================
+   q             Work                            Column i input               Weight
+   ============  ==============================  ===========================  ===========================
+   0 to 7        layer 1, output ``k = q``       window pixel ``x_i``         ``w1[k][i]``
+   8             layer 1, input 8 of all         window pixel ``x_8``         ``w1[i][8]``, product goes
+                 outputs                                                      to output ``i`` unsummed
+   9 to 16       layer 2, output ``k = q - 9``   ``h1[i]``                    ``w2[k][i]``
+   17, 18        layer 3, output ``k = q - 17``  ``h2[i]``                    ``w3[k][i]``
+   19 and up     none                            0                            ignored
+   ============  ==============================  ===========================  ===========================
+
+In one slot the columns work on three pixels: layer 1 of the newest, layer 2
+of an older one and layer 3 of a still older one, so every cycle uses one
+full weight word. How many slots lie between the layers of one pixel is the
+implementation's choice. The products of a tree are summed by a balanced
+adder tree, the structure that the reference on design for polynomial formal
+verification (section III.D) recommends for formal tractability. Products are
+registered before the trees.
+
+5.4 Recipe change
+-----------------
+
+``CONTROL.RECIPE`` is sampled at the start of each scored line. Where it has
+changed, the encoder lets the old recipe finish layer 3 of the previous line's
+last pixel, copies the new constants word, and then starts the line. This
+costs a few cycles on that line only. ``STATUS.RECIPE_PENDING`` is high from
+the write until the new recipe is in use.
+
+6. Cleanup and runs
+===================
+
+The raw mask bit of a pixel is ``score > THRESHOLD``, both signed 13-bit.
+The cleaned mask bit of pixel ``x`` is 1 where at least ``K`` of the raw mask
+bits at ``x - 4`` to ``x + 4`` are 1, counting positions outside the line as
+0. The count is an adder tree of nine bits followed by a compare with ``K``.
+A defect along the web narrower than ``K`` pixels is removed, which is why
+``K`` is programmable.
+
+A run is a maximal interval of cleaned mask bits that are 1 within one
+scored line. It carries its first and last column and its peak score, the
+largest score of its pixels. At most 256 runs of a line are kept, and later
+runs of that line are dropped and counted in ``RUN_OVERFLOW``. Runs, line
+ends and flush ends pass to the blob merger through a 32-entry run queue.
+
+7. Blob merger
+==============
+
+7.1 Records
+-----------
+
+The merger keeps up to 256 labels. Each label has a parent pointer in the
+``fakeram7_256x32`` parent table and a blob record in the ``fakeram_256x128``
+blob table. A label is a root where its parent is itself. A record holds
+``x_min``, ``x_max``, ``y_min``, ``y_max``, ``area`` (24 bits, saturating)
+and ``peak``. A record with an area of 0 is empty.
+
+The runs of the current line and of the previous line, with their labels,
+are kept in the two ``fakeram7_256x34`` run buffers, which swap at each line
+end. A stored run holds its first column (13 bits), last column (13 bits)
+and label (8 bits).
+
+Two records ``A`` and ``B`` are merged at scored line ``y`` as follows. If one
+is empty the result is the other. Otherwise ``x_min`` and ``peak`` take the
+smaller and larger value, ``x_max`` the larger, ``area`` the saturated sum,
+``y_max`` the larger of the two ``y_max`` values read as ``y - y_max``
+distances (the smaller distance), and ``y_min`` the ``y_min`` with the larger
+distance ``(y - y_min) mod 65536``. Heights are thereby correct across the
+wrap of the line number. A run at line ``y`` gives the record
+``{first, last, y, y, last - first + 1, peak}``.
+
+7.2 Merging a line
+------------------
+
+The runs of scored line ``y`` are taken in column order. A previous-line run
+``p`` touches run ``r`` where ``p.first <= r.last + 1`` and
+``p.last + 1 >= r.first``, which is 8-connectivity.
+
+- Where no previous run touches ``r``, a free label is allocated and its
+  record set from ``r``. Where no label is free, ``r`` is dropped, is not
+  stored and is counted in ``LABELS_EXHAUSTED``.
+- Otherwise the roots of the touching runs' labels are found by following
+  parent pointers. The first root in column order, ``L``, is kept. Every
+  other distinct root ``R`` gets ``parent[R] = L``, and its record is merged
+  into ``L``'s. The run's record is then merged into ``L``'s.
+- The run is stored with label ``L``, and ``L`` is marked as seen in line
+  ``y``.
+
+A root lookup follows one parent pointer a cycle. The parent-table address
+comes from a register, and the compare of the read label with its address
+selects between the next step and the blob-table address. Unions wait in a
+small write buffer, which every lookup checks, and are written in cycles
+without a lookup.
+
+7.3 Line end
+------------
+
+When the line-end entry of scored line ``y`` arrives, the merger works
+through three passes, and the descriptors of the first two form one packet
+whose last beat has ``desc_tlast`` set. A line end that emits nothing gives
+no packet.
+
+1. Close. For each stored run of line ``y - 1`` in column order, its root
+   ``R`` is found. Where ``R`` was not seen in line ``y`` and is not yet
+   closed, ``R`` is closed, and its record, if not empty, is emitted.
+2. Rewrite and split. For each stored run of line ``y`` in column order, its
+   label is replaced by its root ``R``. Where ``HEIGHT_LIMIT`` is not 0, the
+   record of ``R`` is not empty, and ``(y - y_min + 1) mod 65536`` is at least
+   ``HEIGHT_LIMIT``, the record is emitted with the split flag and made
+   empty. The blob keeps its label and continues.
+3. Free. Every closed label and every label that is not a root is freed, and
+   the seen marks are cleared.
+
+Non-root labels can be freed here because the rewrite has replaced every
+reference to them, so one long blob holds one label.
+
+7.4 Flush
+---------
+
+A flush (``COMMAND.FLUSH``) ends a coil. The stitcher places a flush line in
+the stream at the next line boundary, the encoder scores the last written
+line with bottom padding, and after that line's end the merger closes every
+open blob in column order of the stored runs. Those descriptors carry the
+flush flag and form one packet. All labels are then freed, both run buffers
+are emptied, and both stored lines become unwritten. ``STATUS.FLUSH_BUSY`` is
+high from the command until the last flush descriptor is in the descriptor
+FIFO. The command itself is acknowledged on the ring as soon as it is
+latched.
+
+7.5 Pipeline enable
+-------------------
+
+At a pipeline enable the merger empties its tables without emitting
+anything, and the number of open blobs is added to ``BLOBS_DISCARDED``.
+Software flushes before it clears ``ENABLE`` to avoid this.
+
+8. Descriptor output
+====================
+
+Descriptors pass to the fab_clk domain through an eight-entry FIFO in
+flip-flops with Gray pointers. The port register is loaded where
+``desc_tready`` is high or ``desc_tvalid`` is low, and the FIFO is popped
+where the register is loaded and the FIFO is not empty. ``desc_tready``
+reaches only the load enable and the pop through a buffer tree, so a
+handshake is seen in the cycle in which it happens. The descriptor format is
+in the interface specification.
+
+While the merger cannot write a descriptor, it stops, the run queue fills,
+the encoder stops, and the stall reaches the cameras through ``camN_ready``.
+No descriptor is dropped in normal operation. The run queue of 32 entries
+absorbs the merger's line-end work and a back-pressured descriptor port, so
+the encoder does not stall where a line has at most 64 runs and 16
+descriptors and ``desc_tready`` is high in at least half of the ``fab_clk``
+cycles.
+
+9. Clocks
+=========
+
+The clocks are listed in the following table. Setup uncertainty is 3% of each
+period and hold uncertainty is 10 ps, with 5% OCV at the SS corner (0.63 V,
+100 C) and the FF corner.
+
+.. table:: Clocks
+
+   ============  ==========  ================================  ========================================
+   Clock         Period      Source and entry                  Sinks
+   ============  ==========  ================================  ========================================
+   core_clk      1.000 ns    chip PLL, south edge              almost all flops, 21 macro clock pins
+   px_clk        8.000 ns    camera receivers, west edge       cam_rx, FIFO write sides
+   fab_clk       1.250 ns    SoC fabric, east edge             desc_out read side and port register
+   ring_clk      10.000 ns   register ring, north edge         ring_node
+   scan_clk      10.000 ns   tester, south edge                every flop in shift mode
+   ============  ==========  ================================  ========================================
+
+The four functional clocks are asynchronous to each other. Every crossing is
+a two-flop synchronizer on a Gray pointer, a request toggle or an
+acknowledge toggle, and the data that it qualifies is held while it
+crosses. Each clock root has a test clock mux that selects ``scan_clk`` when
+``test_mode`` is high.
+
+The ``core_clk`` tree runs from the south port through the test mux and a
+root buffer to three root clock gates near the die centre (front, encode and
+blob) and one ungated branch. Leaf clock gates come from synthesis. The clock
+cells are LVT and the tree is routed on M5 and above to meet the insertion
+limit of 350 ps.
+
+.. table:: Insertion budget of core_clk at SS
+
+   ===============================  ==========
+   Stage                            Budget
+   ===============================  ==========
+   port to test mux                 30 ps
+   test mux                         35 ps
+   root buffer and trunk            90 ps
+   root clock gate                  45 ps
+   two buffer levels                80 ps
+   leaf clock gate and leaf wire    70 ps
+   total                            350 ps
+   ===============================  ==========
+
+Macros whose read paths bind are clocked up to 60 ps early. The label
+merge's path from the parent table to the blob-table address closes with the
+parent table early and the blob table at or after the flops. Each offset is
+written with its reason in the schedule file that the clock stage builds.
+
+10. Idle gating
+===============
+
+The idle control closes a root gate after its unit and the queue in front of
+it have been idle for 16 consecutive cycles. A gate opens, one cycle before
+its unit acts, on any of the wake requests below, and stays open until the
+work is done.
+
+.. table:: Wake requests
+
+   ========  ==================================================================
+   Gate      Wake requests
+   ========  ==================================================================
+   front     a camera FIFO not empty, an FFC table access, a flush not yet
+             placed in the pixel queue, an enable change not yet taken
+   encode    pixel queue not empty, encoder or cleanup busy, a weight table
+             access, a recipe change or constants copy pending
+   blob      run queue not empty, merger busy, an enable change not yet taken
+   ========  ==================================================================
+
+All three gates are open for the whole of a core reset. Table accesses are
+acknowledged on the ring only after the table has been written or read.
+``STATUS`` shows which gates are open. In shift mode every clock gate is open
+through its test enable, which ``scan_en`` drives.
+
+11. Resets
+==========
+
+There are four resets, all active low and asynchronous at the ports. Each
+asserts asynchronously into a two-flop synchronizer per receiving domain and
+releases synchronously. Two plain flops follow each synchronizer, so
+functional logic sees assertion and release on its own clock, and every
+functional flop uses a synchronous reset. Each crossing resets on both of its
+sides when either side's reset is asserted. The port registers of each
+interface are reset only by that interface's reset.
+
+Every reset must be held low for at least 50 ns with all clocks running. The
+longest path that a reset must clear is a crossing into ``ring_clk``
+(10 ns): two synchronizer stages, two plain stages and one cycle of effect
+take five ring cycles. The effect of each reset alone on traffic in flight
+is given in the interface specification.
+
+12. Test
+========
+
+The block has full scan with 16 chains, none crossing a clock domain, so no
+lockup latch is needed. Scan outputs are tied low in the RTL and gated by
+``test_mode`` after stitching. In shift mode ``test_mode`` and ``scan_en``
+are held high. Functional flops use synchronous resets because no ASAP7 scan
+flop has an asynchronous one. Only the reset synchronizers have asynchronous
+flops, and they are bypassed in test mode.
+
+13. Memories
+============
+
+The 21 macros are listed below with the power assumed for them in the IR
+analysis. The kit's Liberty for them is typical only, so timing through them
+carries a 10% derate, and figures that rest on them are estimates.
+
+.. table:: Macros
+
+   ===================  =====  ===============  ========================  ==========
+   Macro                Count  Size (um)        Role                      IR power
+   ===================  =====  ===============  ========================  ==========
+   fakeregfile_32x46    4      6.08 x 16.80     camera FIFOs              0.5 mW
+   fakeram_256x128      4      16.72 x 84.00    flat-field tables         2.0 mW
+   fakeram_256x64       8      16.72 x 42.00    row buffer banks          2.0 mW
+   fakeram7_64x256      1      33.25 x 46.80    weights                   1.5 mW
+   fakeram7_256x34      2      8.93 x 42.00     run buffers               2.0 mW
+   fakeram7_256x32      1      8.36 x 42.00     parent table              2.0 mW
+   fakeram_256x128      1      16.72 x 84.00    blob table                2.0 mW
+   ===================  =====  ===============  ========================  ==========
+
+Every macro has its pins on its west edge in M4, gives read data 218 ps
+after the clock and needs 50 ps of setup and hold. All but the FIFO macro are
+single port, and a read gives the word one cycle later. Every read is
+registered right after the macro. The project writes its own simulation
+models of all six macro types in macros/, because the kit has none for
+``fakeregfile_32x46`` and ``fakeram7_64x256`` and its others OR a write into
+the old word.
+
+14. Instance names
+==================
+
+The floorplan and the constraints find macros and clock cells by the
+instance paths below.
+
+.. table:: Fixed instance paths
+
+   ===================================  =====================================
+   Path                                 Cell
+   ===================================  =====================================
+   u_cam_fifo_N/u_ram/u_macro           fakeregfile_32x46, N = 0 to 3
+   u_ffc/u_table_N/u_macro              fakeram_256x128, N = 0 to 3
+   u_row_buffer/u_bank_N/u_macro        fakeram_256x64, N = 0 to 7
+   u_encoder/u_weights/u_macro          fakeram7_64x256
+   u_blob_merger/u_runs_N/u_macro       fakeram7_256x34, N = 0 to 1
+   u_blob_merger/u_parent/u_macro       fakeram7_256x32
+   u_blob_merger/u_blobs/u_macro        fakeram_256x128
+   u_clock_reset/u_mux_CLOCK/u_cell     test clock mux, CLOCK = core, px,
+                                        fab, ring
+   u_clock_reset/u_gate_GATE/u_cell     root clock gate, GATE = front,
+                                        encode, blob
+   ===================================  =====================================
+
+15. Unit boundaries
+===================
+
+Inside the core domain the units talk through the signals below. A unit's
+``clk`` is its branch of ``core_clk`` and its ``rst`` is the active-high
+synchronous reset of its domain. Streams use valid and ready, with a transfer
+on an edge where both are high. Events that another unit counts are one-cycle
+pulses, and every counter lives in ``reg_bank`` on the ungated branch. A gated
+unit reports busy for as long as any of its pulses or outputs can still
+change, so its gate never closes on a pending pulse.
+
+Commands cross into gated units as toggles. ``reg_bank`` flips a request
+toggle, the unit keeps a copy of the last toggle value that it has acted on,
+and a difference between the two is both the request and a wake request for
+that unit's gate. This way a command is never lost while a gate is closed.
+
+15.1 Configuration from reg_bank
+--------------------------------
+
+.. table:: Configuration and command signals
+
+   =======================  =======  ==============================================================
+   Signal                   Width    Meaning
+   =======================  =======  ==============================================================
+   cfg_enable               1        CONTROL.ENABLE
+   cfg_recipe               3        CONTROL.RECIPE
+   cfg_overlap_0 .. _2      8 each   overlaps in use, ``max(8, SEAMn & 0xFE)``
+   cfg_line_length          13       L
+   cfg_threshold            13       THRESHOLD
+   cfg_k                    4        CLEANUP_K
+   cfg_height_limit         16       HEIGHT_LIMIT
+   restart_toggle           1        flips at each rising edge of ENABLE
+   flush_toggle             1        flips at each FLUSH accepted while no flush is busy
+   constants_toggle         1        flips at each write of the selected recipe's constants word
+   =======================  =======  ==============================================================
+
+15.2 Table access
+-----------------
+
+``reg_bank`` reaches the FFC tables in ``ffc`` and the weight table in
+``encoder`` by a four-phase handshake. It raises ``*_table_request`` with the
+address, write flag and data held, the unit makes the access and raises
+``*_table_acknowledge`` with the read word, ``reg_bank`` drops the request,
+and the unit drops the acknowledge.
+
+.. table:: Table access signals (prefix ffc_ and weight_)
+
+   =====================  ==========  =========  =================================================
+   Signal                 Direction   Width      Meaning
+   =====================  ==========  =========  =================================================
+   table_request          to unit     1          access wanted
+   table_write            to unit     1          1 write, 0 read
+   table_address          to unit     10 / 6     FFC: camera in 9:8, word in 7:0, weights: word
+   table_write_data       to unit     128 / 256  whole word
+   table_acknowledge      from unit   1          access done
+   table_read_data        from unit   128 / 256  whole word, valid with the acknowledge
+   =====================  ==========  =========  =================================================
+
+15.3 Streams
+------------
+
+.. table:: Pixel stream from stitcher to encoder
+
+   ===============  =========  ==========================================
+   Signal           Width      Meaning
+   ===============  =========  ==========================================
+   pixel_valid      1          entry available
+   pixel_ready      1          encoder takes it
+   pixel_value      8          stitched pixel
+   pixel_first      1          first pixel of a line
+   pixel_flush      1          entry of a flush line
+   ===============  =========  ==========================================
+
+.. table:: Run stream from cleanup to blob_merger
+
+   ===============  =========  ==========================================
+   Signal           Width      Meaning
+   ===============  =========  ==========================================
+   run_valid        1          entry available
+   run_ready        1          merger takes it
+   run_kind         2          0 run, 1 line end, 2 flush end
+   run_first        13         first column of a run
+   run_last         13         last column of a run
+   run_peak         13         peak score of a run, signed
+   run_line         16         scored line number y, for every kind
+   ===============  =========  ==========================================
+
+A flush end follows the line end of the last line that the flush scores.
+Where the flush scores no line, the flush end comes alone.
+
+.. table:: Descriptor stream from blob_merger to desc_out
+
+   ===============  =========  ==========================================
+   Signal           Width      Meaning
+   ===============  =========  ==========================================
+   desc_valid       1          descriptor available
+   desc_ready       1          FIFO has room and is out of reset
+   desc_data        128        descriptor
+   desc_last        1          last descriptor of a packet
+   ===============  =========  ==========================================
+
+15.4 Status and events
+----------------------
+
+.. table:: Status and event signals to reg_bank and idle_control
+
+   ==========================  ===========  ========  ===============================================
+   Signal                      From         Width     Meaning
+   ==========================  ===========  ========  ===============================================
+   fifo_not_empty              cam_fifo     4         read side holds a word (ungated)
+   front_busy                  stitcher     1         reading, discarding or queue not empty
+   front_active                stitcher     1         an enabled line is in progress or queued
+   front_restart_taken         stitcher     1         copy of restart_toggle acted on
+   front_flush_taken           stitcher     1         copy of flush_toggle acted on
+   encode_busy                 encoder      1         encoder or cleanup holds unfinished work
+   encode_restart_taken        encoder      1         copy of restart_toggle acted on
+   encode_constants_taken      encoder      1         copy of constants_toggle acted on
+   recipe_active               encoder      3         recipe in use
+   blob_busy                   blob_merger  1         merger holds unfinished work
+   blob_restart_taken          blob_merger  1         copy of restart_toggle acted on
+   flush_done_toggle           blob_merger  1         flips when a flush's last descriptor is queued
+   lines_discarded_pulse       stitcher     1         LINES_DISCARDED event
+   framing_error_pulse         stitcher     4         FRAMING_ERRORS event, one bit a camera
+   line_scored_pulse           cleanup      1         LINE_COUNT event
+   run_overflow_pulse          cleanup      1         RUN_OVERFLOW event
+   labels_exhausted_pulse      blob_merger  1         LABELS_EXHAUSTED event
+   split_pulse                 blob_merger  1         SPLITS event
+   blobs_discarded_pulse       blob_merger  1         BLOBS_DISCARDED gains blobs_discarded_count
+   blobs_discarded_count       blob_merger  9         number of open blobs emptied
+   fab_discards_pulse          desc_out     1         FAB_DISCARDS gains fab_discards_count
+   fab_discards_count          desc_out     4         number of descriptors discarded
+   ==========================  ===========  ========  ===============================================
+
+``STATUS.FLUSH_BUSY`` is ``flush_toggle != flush_done_toggle``,
+``STATUS.RECIPE_PENDING`` is ``cfg_recipe != recipe_active`` or a constants
+copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
+``front_active``, ``encode_busy`` or ``blob_busy``.
