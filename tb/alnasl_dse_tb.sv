@@ -1,0 +1,1554 @@
+// ============================================================================
+// alnasl_dse_tb.sv   Self-checking top-level testbench of alnasl_dse
+// ============================================================================
+
+module alnasl_dse_tb;
+
+  timeunit      1ns;
+  timeprecision 1ps;
+
+  import alnasl_dse_tb_pkg::*;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  localparam int LINE_WORDS      = 2048;
+  localparam int CAMERA_BEATS    = 512;
+  localparam int MAX_LINES       = 64;
+  localparam int MAX_WORDS       = MAX_LINES * LINE_WORDS;
+  localparam int MAX_BEATS       = 16384;
+  localparam int MAX_SETUP       = 8192;
+  localparam int MAX_EVENTS      = 4096;
+  localparam int MAX_WAITS       = 1024;
+  localparam int MAX_FRAMING     = 1024;
+  localparam int MAX_FINALS      = 256;
+  localparam int MAX_PACKETS     = 64;
+  localparam int MAX_CAPTURE     = 16;
+
+  localparam int RING_TIMEOUT    = 200;
+  localparam int QUIET_CYCLES    = 2000;
+  localparam int SETTLE_EDGES    = 6;
+  localparam int MAX_ERRORS_SHOWN = 20;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic         core_clk   = 1'b0;
+  logic         px_clk     = 1'b0;
+  logic         fab_clk    = 1'b0;
+  logic         ring_clk   = 1'b0;
+  logic         scan_clk   = 1'b0;
+
+  logic         core_rst_n = 1'b0;
+  logic         px_rst_n   = 1'b0;
+  logic         fab_rst_n  = 1'b0;
+  logic         ring_rst_n = 1'b0;
+
+  logic [31:0]  cam_data  [4];
+  logic         cam_valid [4];
+  logic         cam_sol   [4];
+  logic         cam_eol   [4];
+  wire          cam_ready [4];
+
+  wire  [127:0] desc_tdata;
+  wire          desc_tvalid;
+  wire          desc_tlast;
+  logic         desc_tready = 1'b0;
+
+  logic [7:0]   ring_in_data  = 8'd0;
+  logic         ring_in_valid = 1'b0;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in   = 16'd0;
+  wire  [15:0]  scan_out;
+
+  initial begin
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_data[camera]  = 32'd0;
+      cam_valid[camera] = 1'b0;
+      cam_sol[camera]   = 1'b0;
+      cam_eol[camera]   = 1'b0;
+    end
+  end
+
+  // Periods and phases in ns
+  realtime      core_half   = 0.5;
+  realtime      px_half     = 4.0;
+  realtime      fab_half    = 0.625;
+  realtime      ring_half   = 5.0;
+  realtime      core_phase  = 0.0;
+  realtime      px_phase    = 0.3;
+  realtime      fab_phase   = 0.17;
+  realtime      ring_phase  = 0.71;
+  logic         clocks_on   = 1'b0;
+
+  initial begin
+    wait (clocks_on);
+    fork
+      begin #(core_phase); forever #(core_half) core_clk = ~core_clk; end
+      begin #(px_phase);   forever #(px_half)   px_clk   = ~px_clk;   end
+      begin #(fab_phase);  forever #(fab_half)  fab_clk  = ~fab_clk;  end
+      begin #(ring_phase); forever #(ring_half) ring_clk = ~ring_clk; end
+    join
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  alnasl_dse dut (
+    .cam0_data      (cam_data[0]),
+    .cam0_valid     (cam_valid[0]),
+    .cam0_sol       (cam_sol[0]),
+    .cam0_eol       (cam_eol[0]),
+    .cam0_ready     (cam_ready[0]),
+    .cam1_data      (cam_data[1]),
+    .cam1_valid     (cam_valid[1]),
+    .cam1_sol       (cam_sol[1]),
+    .cam1_eol       (cam_eol[1]),
+    .cam1_ready     (cam_ready[1]),
+    .cam2_data      (cam_data[2]),
+    .cam2_valid     (cam_valid[2]),
+    .cam2_sol       (cam_sol[2]),
+    .cam2_eol       (cam_eol[2]),
+    .cam2_ready     (cam_ready[2]),
+    .cam3_data      (cam_data[3]),
+    .cam3_valid     (cam_valid[3]),
+    .cam3_sol       (cam_sol[3]),
+    .cam3_eol       (cam_eol[3]),
+    .cam3_ready     (cam_ready[3]),
+    .px_clk         (px_clk),
+    .px_rst_n       (px_rst_n),
+    .desc_tdata     (desc_tdata),
+    .desc_tvalid    (desc_tvalid),
+    .desc_tlast     (desc_tlast),
+    .desc_tready    (desc_tready),
+    .fab_clk        (fab_clk),
+    .fab_rst_n      (fab_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Messages, errors and random numbers
+  // ==========================================================================
+
+  string        test_name  = "";
+  string        case_name  = "";
+  int           seed       = 1;
+  int           errors     = 0;
+  logic [31:0]  random_state = 32'd1;
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    if (errors <= MAX_ERRORS_SHOWN) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = next_random(random_state);
+    return (limit == 0) ? 0 : random_state % limit;
+  endfunction
+
+  // ==========================================================================
+  // Cycle counters
+  // ==========================================================================
+
+  longint       core_cycle = 0;
+  longint       fab_cycle  = 0;
+  longint       ring_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge fab_clk)  fab_cycle  <= fab_cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // Each word has one spare top bit that is set before loading, so that the
+  // entries a file filled can be told from the rest.
+  logic [32:0]  line_words    [MAX_WORDS];
+  logic [131:0] expect_words  [MAX_BEATS];
+  logic [48:0]  setup_words   [MAX_SETUP];
+  logic [64:0]  event_words   [MAX_EVENTS];
+  logic [32:0]  wait_words    [MAX_WAITS];
+  logic [32:0]  framing_words [MAX_FRAMING];
+  logic [48:0]  final_words   [MAX_FINALS];
+
+  int           line_total;
+  int           expect_total;
+  int           setup_total;
+  int           event_total;
+  int           wait_total;
+  int           framing_total;
+  int           final_total;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, input bit required);
+    string folder;
+    folder   = {"tests/cases/", name, "/"};
+    case_name = name;
+
+    for (int i = 0; i < MAX_WORDS; i++)   line_words[i]    = {1'b1, 32'd0};
+    for (int i = 0; i < MAX_BEATS; i++)   expect_words[i]  = {1'b1, 131'd0};
+    for (int i = 0; i < MAX_SETUP; i++)   setup_words[i]   = {1'b1, 48'd0};
+    for (int i = 0; i < MAX_EVENTS; i++)  event_words[i]   = {1'b1, 64'd0};
+    for (int i = 0; i < MAX_WAITS; i++)   wait_words[i]    = {1'b1, 32'd0};
+    for (int i = 0; i < MAX_FRAMING; i++) framing_words[i] = {1'b1, 32'd0};
+    for (int i = 0; i < MAX_FINALS; i++)  final_words[i]   = {1'b1, 48'd0};
+
+    if (file_exists({folder, "lines.hex"}))   $readmemh({folder, "lines.hex"}, line_words);
+    if (file_exists({folder, "expect.hex"}))  $readmemh({folder, "expect.hex"}, expect_words);
+    if (file_exists({folder, "setup.hex"}))   $readmemh({folder, "setup.hex"}, setup_words);
+    if (file_exists({folder, "events.hex"}))  $readmemh({folder, "events.hex"}, event_words);
+    if (file_exists({folder, "wait.hex"}))    $readmemh({folder, "wait.hex"}, wait_words);
+    if (file_exists({folder, "framing.hex"})) $readmemh({folder, "framing.hex"}, framing_words);
+    if (file_exists({folder, "final.hex"}))   $readmemh({folder, "final.hex"}, final_words);
+
+    line_total    = 0;
+    expect_total  = 0;
+    setup_total   = 0;
+    event_total   = 0;
+    wait_total    = 0;
+    framing_total = 0;
+    final_total   = 0;
+    for (int i = 0; i < MAX_WORDS; i++)   if (!line_words[i][32])     line_total    = i + 1;
+    for (int i = 0; i < MAX_BEATS; i++)   if (!expect_words[i][131])  expect_total  = i + 1;
+    for (int i = 0; i < MAX_SETUP; i++)   if (!setup_words[i][48])    setup_total   = i + 1;
+    for (int i = 0; i < MAX_EVENTS; i++)  if (!event_words[i][64])    event_total   = i + 1;
+    for (int i = 0; i < MAX_WAITS; i++)   if (!wait_words[i][32])     wait_total    = i + 1;
+    for (int i = 0; i < MAX_FRAMING; i++) if (!framing_words[i][32])  framing_total = i + 1;
+    for (int i = 0; i < MAX_FINALS; i++)  if (!final_words[i][48])    final_total   = i + 1;
+
+    if (line_total % LINE_WORDS != 0) begin
+      fail($sformatf("case %s: lines.hex holds %0d words, not whole lines", name, line_total));
+    end
+    line_total = line_total / LINE_WORDS;
+
+    if (required && (line_total == 0 || setup_total == 0 || final_total == 0)) begin
+      fail($sformatf("case %s is missing or incomplete in %s", name, folder));
+    end
+
+    note($sformatf("case %s: %0d lines, %0d setup writes, %0d events, %0d expected beats, %0d final reads",
+                   name, line_total, setup_total, event_total, expect_total, final_total));
+  endtask
+
+  function automatic int last_beat_of(int line, int camera);
+    for (int i = 0; i < framing_total; i++) begin
+      if (framing_words[i][31:16] == line[15:0] && framing_words[i][15:12] == camera[3:0]) begin
+        return int'(framing_words[i][11:0]);
+      end
+    end
+    return CAMERA_BEATS - 1;
+  endfunction
+
+  function automatic int wait_count_of(int line);
+    for (int i = 0; i < wait_total; i++) begin
+      if (wait_words[i][31:16] == line[15:0]) begin
+        return int'(wait_words[i][15:0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit line_has_events(int line);
+    for (int i = 0; i < event_total; i++) begin
+      if (event_words[i][63:48] == line[15:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Cameras
+  // ==========================================================================
+
+  logic         camera_abort       = 1'b0;
+  logic         hold_late_cameras  = 1'b0;
+  logic         traffic_running    = 1'b0;
+  int           sol_count   [4]    = '{0, 0, 0, 0};
+  int           beats_taken [4]    = '{0, 0, 0, 0};
+  int           camera0_sols       = 0;
+  int           longest_camera_wait = 0;
+  longint       camera0_sol_cycle [1024];
+
+  // Beats are driven between rising edges. camN_ready comes from a flop on
+  // px_clk, so its value here is the one that the next rising edge sees.
+  task automatic send_camera_line(input int camera, input int line, input int last_beat, input bit zero);
+    int beat;
+    int waiting;
+    beat    = 0;
+    waiting = 0;
+    while (beat <= last_beat) begin
+      @(negedge px_clk);
+      if (camera_abort) begin
+        cam_valid[camera] = 1'b0;
+        cam_sol[camera]   = 1'b0;
+        cam_eol[camera]   = 1'b0;
+        return;
+      end
+      cam_valid[camera] = 1'b1;
+      cam_data[camera]  = zero ? 32'd0 : line_words[line * LINE_WORDS + camera * CAMERA_BEATS + beat][31:0];
+      cam_sol[camera]   = (beat == 0);
+      cam_eol[camera]   = (beat == last_beat);
+      if (cam_ready[camera] !== 1'b1) begin
+        waiting = waiting + 1;
+        longest_camera_wait = (waiting > longest_camera_wait) ? waiting : longest_camera_wait;
+      end else begin
+        waiting = 0;
+        if (beat == 0) begin
+          sol_count[camera] = sol_count[camera] + 1;
+          if (camera == 0 && camera0_sols < 1024) begin
+            camera0_sol_cycle[camera0_sols] = core_cycle;
+            camera0_sols = camera0_sols + 1;
+          end
+        end
+        beats_taken[camera] = beats_taken[camera] + 1;
+        beat = beat + 1;
+      end
+    end
+    @(negedge px_clk);
+    cam_valid[camera] = 1'b0;
+    cam_sol[camera]   = 1'b0;
+    cam_eol[camera]   = 1'b0;
+  endtask
+
+  task automatic camera_case_line(input int camera, input int line, input int stale);
+    for (int i = 0; i < stale; i++) begin
+      send_camera_line(camera, 0, CAMERA_BEATS - 1, 1'b1);
+    end
+    send_camera_line(camera, line, last_beat_of(line, camera), 1'b0);
+  endtask
+
+  task automatic camera_traffic_line(input int camera, input int line);
+    if (camera >= 2) begin
+      wait (!hold_late_cameras || camera_abort);
+    end
+    if (!camera_abort) begin
+      send_camera_line(camera, line, CAMERA_BEATS - 1, 1'b0);
+    end
+  endtask
+
+  // Lines of the loaded case over and over, without events, until stopped
+  task automatic background_traffic();
+    int line;
+    line            = 0;
+    traffic_running = 1'b1;
+    while (!camera_abort) begin
+      fork
+        camera_traffic_line(0, line % line_total);
+        camera_traffic_line(1, line % line_total);
+        camera_traffic_line(2, line % line_total);
+        camera_traffic_line(3, line % line_total);
+      join
+      line = line + 1;
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Descriptor port
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    READY_HIGH,
+    READY_LOW,
+    READY_RANDOM,
+    READY_UNTIL_OPEN,
+    READY_STRETCH
+  } ready_mode_t;
+
+  ready_mode_t  ready_mode         = READY_LOW;
+  logic         sink_compare       = 1'b0;
+  logic         sink_armed         = 1'b0;
+  logic [31:0]  ready_random_state = 32'd7;
+  int           compare_index      = 0;
+  int           beats_received     = 0;
+  int           beat_mismatches    = 0;
+  int           quiet_cycles       = 0;
+  int           tvalid_cycles      = 0;
+  int           ready_high_cycles  = 0;
+  int           ready_cycles       = 0;
+  logic         open_beat_held     = 1'b0;
+  logic [127:0] shown_data         = '0;
+  logic         shown_last         = 1'b0;
+  int           capture_total      = 0;
+  logic [128:0] capture_beats [MAX_CAPTURE];
+
+  // Stretch pattern of the backpressure run, in fab_clk cycles. The first
+  // stretch is long enough to stall the pipeline back to the cameras.
+  localparam int STRETCH_FIRST_LOW = 80000;
+  localparam int STRETCH_LOW       = 12000;
+  localparam int STRETCH_HIGH      = 300;
+  localparam int STRETCH_COUNT     = 4;
+  logic         stretch_started    = 1'b0;
+  int           stretch_phase      = 0;
+  int           stretch_done       = 0;
+
+  function automatic int stretch_low_length();
+    return (stretch_done == 0) ? STRETCH_FIRST_LOW : STRETCH_LOW;
+  endfunction
+
+  function automatic logic next_ready();
+    logic ready;
+    case (ready_mode)
+      READY_HIGH: begin
+        ready = 1'b1;
+      end
+      READY_LOW: begin
+        ready = 1'b0;
+      end
+      READY_RANDOM: begin
+        // High after every low cycle, so at least half of the cycles are high
+        ready_random_state = next_random(ready_random_state);
+        ready = !desc_tready || ready_random_state[16];
+      end
+      READY_UNTIL_OPEN: begin
+        if (desc_tvalid === 1'b1 && desc_tlast === 1'b0 && desc_tdata[DESC_FLUSH] === 1'b0) begin
+          ready          = 1'b0;
+          shown_data     = desc_tdata;
+          shown_last     = desc_tlast;
+          open_beat_held = 1'b1;
+          ready_mode     = READY_LOW;
+        end else begin
+          ready = 1'b1;
+        end
+      end
+      default: begin
+        if (!stretch_started) begin
+          stretch_started = (desc_tvalid === 1'b1);
+          stretch_phase   = 0;
+        end
+        if (!stretch_started) begin
+          ready = 1'b0;
+        end else if (stretch_done >= STRETCH_COUNT) begin
+          ready = 1'b1;
+        end else if (stretch_phase < stretch_low_length()) begin
+          // A low stretch counts only the cycles in which a beat waits
+          ready         = 1'b0;
+          stretch_phase = stretch_phase + ((desc_tvalid === 1'b1) ? 1 : 0);
+        end else begin
+          ready         = 1'b1;
+          stretch_phase = stretch_phase + 1;
+          if (stretch_phase >= stretch_low_length() + STRETCH_HIGH) begin
+            stretch_phase = 0;
+            stretch_done  = stretch_done + 1;
+          end
+        end
+      end
+    endcase
+    return ready;
+  endfunction
+
+  task automatic take_beat(input logic [127:0] data, input logic last);
+    logic [131:0] expected;
+    beats_received = beats_received + 1;
+    if (data[DESC_ABORT] && !abort_beat_well_formed(data, last)) begin
+      fail($sformatf("abort beat is malformed: tlast=%0d data=%h", last, data));
+    end
+    if (sink_compare) begin
+      if (compare_index >= expect_total) begin
+        beat_mismatches = beat_mismatches + 1;
+        fail($sformatf("descriptor beat %0d is beyond the %0d expected: tlast=%0d data=%h",
+                       compare_index, expect_total, last, data));
+      end else begin
+        expected = expect_words[compare_index];
+        if (data !== expected[127:0] || last !== expected[128]) begin
+          beat_mismatches = beat_mismatches + 1;
+          fail($sformatf("descriptor beat %0d: got tlast=%0d data=%h, expected tlast=%0d data=%h",
+                         compare_index, last, data, expected[128], expected[127:0]));
+        end
+      end
+      compare_index = compare_index + 1;
+    end else if (capture_total < MAX_CAPTURE) begin
+      capture_beats[capture_total] = {last, data};
+      capture_total = capture_total + 1;
+    end
+  endtask
+
+  // The ready is driven between rising edges, so a beat is taken at the next
+  // rising edge exactly where desc_tvalid and the new ready are both high now.
+  always @(negedge fab_clk) begin
+    logic ready;
+    ready       = next_ready();
+    desc_tready = ready;
+    if (sink_armed) begin
+      ready_cycles      = ready_cycles + 1;
+      ready_high_cycles = ready_high_cycles + (ready ? 1 : 0);
+      if (desc_tvalid === 1'b1) begin
+        tvalid_cycles = tvalid_cycles + 1;
+        quiet_cycles  = 0;
+        if (ready) begin
+          take_beat(desc_tdata, desc_tlast);
+        end
+      end else begin
+        quiet_cycles = quiet_cycles + 1;
+      end
+    end
+  end
+
+  int           protocol_violations;
+  logic         protocol_armed = 1'b0;
+
+  axis_checker u_axis_checker (
+    .clk        (fab_clk),
+    .armed      (protocol_armed && fab_rst_n),
+    .tvalid     (desc_tvalid),
+    .tready     (desc_tready),
+    .tdata      (desc_tdata),
+    .tlast      (desc_tlast),
+    .violations (protocol_violations)
+  );
+
+  // ==========================================================================
+  // Register ring master
+  // ==========================================================================
+
+  logic [63:0]  ring_packets [MAX_PACKETS];
+  longint       ring_packet_cycle [MAX_PACKETS];
+  int           ring_packets_received = 0;
+  int           ring_packets_consumed = 0;
+  int           ring_fragments        = 0;
+  int           ring_byte_count       = 0;
+  logic [63:0]  ring_byte_buffer      = '0;
+  longint       ring_first_byte_cycle = 0;
+  logic [5:0]   ring_tag              = 6'd0;
+  int           ring_cancel_count     = 0;
+  logic         ring_busy             = 1'b0;
+  longint       ring_request_cycle    = 0;
+  longint       ring_response_cycle   = 0;
+  int           ring_accesses         = 0;
+  int           ring_errors_seen      = 0;
+  int           ring_lost_seen        = 0;
+  int           ring_timeout          = RING_TIMEOUT;
+
+  // Response collector, bytes read between rising edges
+  always @(negedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      if (ring_byte_count == 0) begin
+        ring_first_byte_cycle = ring_cycle;
+      end
+      ring_byte_buffer[8 * ring_byte_count +: 8] = ring_out_data;
+      ring_byte_count = ring_byte_count + 1;
+      if (ring_byte_count == 8) begin
+        ring_packets[ring_packets_received % MAX_PACKETS]      = ring_byte_buffer;
+        ring_packet_cycle[ring_packets_received % MAX_PACKETS] = ring_first_byte_cycle;
+        ring_packets_received = ring_packets_received + 1;
+        ring_byte_count       = 0;
+      end
+    end else begin
+      if (ring_byte_count != 0) begin
+        ring_fragments = ring_fragments + 1;
+      end
+      ring_byte_count = 0;
+    end
+  end
+
+  // A request stops where the ring is reset under it, as the ring's own master would.
+  task automatic ring_send(input logic [63:0] bytes, input bit aligned, output bit sent);
+    sent = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      if (!(aligned && i == 0)) begin
+        @(negedge ring_clk);
+      end
+      if (ring_rst_n !== 1'b1) begin
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'd0;
+        sent          = 1'b0;
+        return;
+      end
+      if (i == 0) begin
+        ring_request_cycle = ring_cycle;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data  = bytes[8 * i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'd0;
+  endtask
+
+  task automatic ring_access(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
+                             input bit aligned, output access_outcome_t outcome, output logic [31:0] read_data);
+    logic [63:0] request;
+    logic [63:0] response;
+    logic [5:0]  tag;
+    bit          sent;
+    int          waited;
+    int          cancel_mark;
+
+    cancel_mark   = ring_cancel_count;
+    ring_busy     = 1'b1;
+    ring_accesses = ring_accesses + 1;
+    read_data     = 32'd0;
+    outcome       = ACCESS_LOST;
+    if (ring_packets_received != ring_packets_consumed) begin
+      fail($sformatf("%0d ring packets arrived with no request outstanding",
+                     ring_packets_received - ring_packets_consumed));
+      ring_packets_consumed = ring_packets_received;
+    end
+
+    tag      = ring_tag;
+    ring_tag = ring_tag + 6'd1;
+    request  = {data, address, tag, kind, NODE_ADDRESS};
+    ring_send(request, aligned, sent);
+
+    waited = 0;
+    while (sent) begin
+      @(posedge ring_clk);
+      if (ring_packets_received != ring_packets_consumed) begin
+        response              = ring_packets[ring_packets_consumed % MAX_PACKETS];
+        ring_response_cycle   = ring_packet_cycle[ring_packets_consumed % MAX_PACKETS];
+        ring_packets_consumed = ring_packets_consumed + 1;
+        if (response[7:0] !== NODE_ADDRESS || response[15:10] !== tag || response[31:16] !== address
+            || (response[9:8] !== KIND_OK && response[9:8] !== KIND_ERROR)) begin
+          fail($sformatf("ring response %h does not answer request %h", response, request));
+          outcome = ACCESS_LOST;
+        end else if (response[9:8] === KIND_ERROR) begin
+          outcome = ACCESS_ERROR;
+          if (response[63:32] !== 32'd0) begin
+            fail($sformatf("ring error response %h carries data", response));
+          end
+        end else begin
+          outcome   = ACCESS_OK;
+          read_data = response[63:32];
+          if (kind == KIND_WRITE && read_data !== data) begin
+            fail($sformatf("ring write response %h does not return the data written", response));
+          end
+        end
+        break;
+      end
+      if (ring_cancel_count != cancel_mark) begin
+        break;
+      end
+      waited = waited + 1;
+      if (waited > ring_timeout) begin
+        break;
+      end
+    end
+
+    if (outcome == ACCESS_ERROR) ring_errors_seen = ring_errors_seen + 1;
+    if (outcome == ACCESS_LOST)  ring_lost_seen   = ring_lost_seen + 1;
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data, output access_outcome_t outcome);
+    logic [31:0] unused;
+    ring_access(KIND_WRITE, address, data, 1'b0, outcome, unused);
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output access_outcome_t outcome, output logic [31:0] data);
+    ring_access(KIND_READ, address, 32'd0, 1'b0, outcome, data);
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] data, input string what);
+    access_outcome_t outcome;
+    ring_write(address, data, outcome);
+    if (outcome != ACCESS_OK) begin
+      fail($sformatf("%s: write of %h to %h got %s", what, data, address, outcome_name(outcome)));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, output logic [31:0] data, input string what);
+    access_outcome_t outcome;
+    ring_read(address, outcome, data);
+    if (outcome != ACCESS_OK) begin
+      fail($sformatf("%s: read of %h got %s", what, address, outcome_name(outcome)));
+    end
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ring_read(REG_RING_STATUS, outcome, data);
+      if (outcome == ACCESS_LOST) begin
+        fail($sformatf("%s: RING_STATUS read was not answered", what));
+        return;
+      end
+      if (outcome == ACCESS_OK && !data[RING_STATUS_IN_RESET]) begin
+        return;
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    fail($sformatf("%s: the core half stayed in reset", what));
+  endtask
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  // Resets reach the logic through synchronizers, so each output is judged
+  // only from SETTLE_EDGES edges of its clock after the assertion.
+  logic         outputs_judged  = 1'b0;
+  int           px_reset_age    = 0;
+  int           core_reset_age  = 0;
+  int           fab_reset_age   = 0;
+  int           ring_reset_age  = 0;
+  int           reset_violations = 0;
+
+  always @(negedge px_clk) begin
+    px_reset_age   = (px_rst_n === 1'b0)   ? px_reset_age + 1   : 0;
+    core_reset_age = (core_rst_n === 1'b0) ? core_reset_age + 1 : 0;
+    if (outputs_judged) begin
+      for (int camera = 0; camera < 4; camera++) begin
+        if ($isunknown(cam_ready[camera])) begin
+          reset_violations = reset_violations + 1;
+          fail($sformatf("cam%0d_ready is unknown", camera));
+        end else if (cam_ready[camera] && (px_reset_age >= SETTLE_EDGES || core_reset_age >= SETTLE_EDGES)) begin
+          reset_violations = reset_violations + 1;
+          fail($sformatf("cam%0d_ready is high while px_rst_n or core_rst_n is asserted", camera));
+        end
+      end
+    end
+  end
+
+  always @(negedge fab_clk) begin
+    fab_reset_age = (fab_rst_n === 1'b0) ? fab_reset_age + 1 : 0;
+    if (outputs_judged && desc_tvalid === 1'b1 && fab_reset_age >= SETTLE_EDGES) begin
+      reset_violations = reset_violations + 1;
+      fail("desc_tvalid is high while fab_rst_n is asserted");
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_reset_age = (ring_rst_n === 1'b0) ? ring_reset_age + 1 : 0;
+    if (outputs_judged) begin
+      if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
+        reset_violations = reset_violations + 1;
+        fail("ring output is unknown");
+      end else if (ring_out_valid && ring_reset_age >= SETTLE_EDGES) begin
+        reset_violations = reset_violations + 1;
+        fail("ring_out_valid is high while ring_rst_n is asserted");
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (outputs_judged && scan_out !== 16'd0) begin
+      reset_violations = reset_violations + 1;
+      fail($sformatf("scan_out is %h with test_mode low", scan_out));
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_all(input realtime hold);
+    camera_abort   = 1'b1;
+    protocol_armed = 1'b0;
+    core_rst_n     = 1'b0;
+    px_rst_n       = 1'b0;
+    fab_rst_n      = 1'b0;
+    ring_rst_n     = 1'b0;
+    #(hold);
+    core_rst_n     = 1'b1;
+    px_rst_n       = 1'b1;
+    fab_rst_n      = 1'b1;
+    ring_rst_n     = 1'b1;
+    sol_count      = '{0, 0, 0, 0};
+    camera_abort   = 1'b0;
+    outputs_judged = 1'b1;
+    protocol_armed = 1'b1;
+    sink_armed     = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    wait_core_ready("after reset");
+  endtask
+
+  // ==========================================================================
+  // Case procedure
+  // ==========================================================================
+
+  int           setup_failures  = 0;
+  int           final_failures  = 0;
+  int           event_errors    = 0;
+  int           discard_extra   = 0;
+
+  task automatic run_setup(input bit registers_only);
+    access_outcome_t outcome;
+    logic [15:0]     address;
+    logic [31:0]     data;
+    for (int i = 0; i < setup_total; i++) begin
+      address = setup_words[i][47:32];
+      data    = setup_words[i][31:0];
+      if (registers_only && address >= TABLE_BASE) begin
+        continue;
+      end
+      ring_write(address, data, outcome);
+      if (outcome != ACCESS_OK) begin
+        setup_failures = setup_failures + 1;
+        fail($sformatf("setup write %0d of %h to %h got %s", i, data, address, outcome_name(outcome)));
+      end
+    end
+  endtask
+
+  task automatic wait_line_count(input int line, input int count);
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    realtime         limit;
+    limit = $realtime + 2000.0 * 1000.0;
+    forever begin
+      ring_read(REG_LINE_COUNT, outcome, data);
+      if (outcome == ACCESS_LOST) begin
+        fail($sformatf("LINE_COUNT read before line %0d was not answered", line));
+        return;
+      end
+      if (outcome == ACCESS_OK && data[15:0] == count[15:0]) begin
+        return;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("LINE_COUNT did not reach %0d before line %0d (last read %0d)", count, line, data[15:0]));
+        return;
+      end
+      repeat (20) @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic run_events(input int line);
+    access_outcome_t outcome;
+    int              count;
+    count = wait_count_of(line);
+    if (count < 0) begin
+      fail($sformatf("line %0d has events but no wait value", line));
+    end else begin
+      wait_line_count(line, count);
+    end
+    for (int i = 0; i < event_total; i++) begin
+      if (event_words[i][63:48] == line[15:0]) begin
+        ring_write(event_words[i][47:32], event_words[i][31:0], outcome);
+        if (outcome == ACCESS_LOST) begin
+          fail($sformatf("event write of %h to %h before line %0d was not answered",
+                         event_words[i][31:0], event_words[i][47:32], line));
+        end else if (outcome == ACCESS_ERROR) begin
+          event_errors = event_errors + 1;
+          note($sformatf("event write of %h to %h before line %0d was refused",
+                         event_words[i][31:0], event_words[i][47:32], line));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_lines(input int stale [4]);
+    for (int line = 0; line < line_total; line++) begin
+      if (line_has_events(line)) begin
+        run_events(line);
+      end
+      fork
+        camera_case_line(0, line, (line == 0) ? stale[0] : 0);
+        camera_case_line(1, line, (line == 0) ? stale[1] : 0);
+        camera_case_line(2, line, (line == 0) ? stale[2] : 0);
+        camera_case_line(3, line, (line == 0) ? stale[3] : 0);
+      join
+    end
+  endtask
+
+  task automatic flush_and_drain();
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    realtime         limit;
+    expect_write(REG_COMMAND, COMMAND_FLUSH, "flush after the last line");
+
+    limit = $realtime + 2000.0 * 1000.0;
+    forever begin
+      ring_read(REG_STATUS, outcome, data);
+      if (outcome == ACCESS_OK && !data[STATUS_FLUSH_BUSY]) begin
+        break;
+      end
+      if (outcome == ACCESS_LOST || $realtime > limit) begin
+        fail($sformatf("STATUS.FLUSH_BUSY did not clear (outcome %s, STATUS %h)", outcome_name(outcome), data));
+        break;
+      end
+      repeat (20) @(negedge ring_clk);
+    end
+
+    limit = $realtime + 2000.0 * 1000.0;
+    @(negedge fab_clk);
+    quiet_cycles = 0;
+    while (quiet_cycles < QUIET_CYCLES && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if (quiet_cycles < QUIET_CYCLES) begin
+      fail("the descriptor port did not fall quiet after the flush");
+    end
+  endtask
+
+  task automatic check_finals();
+    access_outcome_t outcome;
+    logic [15:0]     address;
+    logic [31:0]     expected;
+    logic [31:0]     data;
+    bit              discards_read;
+    discards_read = 1'b0;
+    if (compare_index != expect_total) begin
+      fail($sformatf("case %s: %0d descriptor beats received, %0d expected", case_name, compare_index, expect_total));
+    end
+    for (int i = 0; i < final_total; i++) begin
+      address  = final_words[i][47:32];
+      expected = final_words[i][31:0];
+      if (address == REG_LINES_DISCARDED) begin
+        expected      = expected + discard_extra;
+        discards_read = 1'b1;
+      end
+      ring_read(address, outcome, data);
+      if (outcome != ACCESS_OK || data !== expected) begin
+        final_failures = final_failures + 1;
+        fail($sformatf("final read of %h: got %h (%s), expected %h", address, data, outcome_name(outcome), expected));
+      end
+    end
+
+    // Stale lines must show in LINES_DISCARDED even where the case does not read it
+    if (discard_extra != 0 && !discards_read) begin
+      expect_read(REG_LINES_DISCARDED, data, "LINES_DISCARDED read");
+      if (data < discard_extra) begin
+        fail($sformatf("LINES_DISCARDED is %0d after %0d stale lines", data, discard_extra));
+      end
+    end
+  endtask
+
+  task automatic start_compare();
+    compare_index   = 0;
+    beat_mismatches = 0;
+    sink_compare    = 1'b1;
+  endtask
+
+  // Lines after the setup. A camera that is behind the others in line tags
+  // first sends stale lines, which line alignment must discard.
+  task automatic run_case_body();
+    int stale [4];
+    int ahead;
+    ahead = 0;
+    for (int camera = 0; camera < 4; camera++) begin
+      ahead = (sol_count[camera] > ahead) ? sol_count[camera] : ahead;
+    end
+    discard_extra = 0;
+    for (int camera = 0; camera < 4; camera++) begin
+      stale[camera] = ahead - sol_count[camera];
+      discard_extra = discard_extra + stale[camera];
+    end
+    if (discard_extra != 0) begin
+      note($sformatf("stale lines before line 0: %0d %0d %0d %0d", stale[0], stale[1], stale[2], stale[3]));
+    end
+    start_compare();
+    run_lines(stale);
+    flush_and_drain();
+    check_finals();
+  endtask
+
+  task automatic run_case(input string name, input ready_mode_t mode);
+    load_case(name, 1'b1);
+    ready_mode = mode;
+    reset_all(100.0);
+    run_setup(1'b0);
+    run_case_body();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  int           line_cycles = 0;
+
+  task automatic run_workload();
+    int first;
+    int intervals;
+    run_case("workload", READY_RANDOM);
+    intervals = (camera0_sols >= 6) ? 4 : camera0_sols - 2;
+    if (intervals < 1) begin
+      fail($sformatf("workload: %0d lines are too few to measure the line period", camera0_sols));
+      return;
+    end
+    first       = camera0_sols - 1 - intervals;
+    line_cycles = int'((camera0_sol_cycle[camera0_sols - 1] - camera0_sol_cycle[first] + longint'(intervals / 2))
+                       / longint'(intervals));
+    $display("FIGURE line_cycles %0d", line_cycles);
+    if (line_cycles > 40000) begin
+      fail($sformatf("workload: %0d core cycles a line is above 40000", line_cycles));
+    end
+    note($sformatf("desc_tready was high in %0d of %0d fab cycles", ready_high_cycles, ready_cycles));
+  endtask
+
+  // ==========================================================================
+  // Run: idle
+  // ==========================================================================
+
+  task automatic check_idle(input string when);
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    int              shown;
+    shown = tvalid_cycles;
+    for (int i = 0; i < 8; i++) begin
+      #(2500.0);
+      ring_read(REG_ID, outcome, data);
+      if (outcome != ACCESS_OK || data !== ID_VALUE) begin
+        fail($sformatf("idle %s: ID read gave %h (%s)", when, data, outcome_name(outcome)));
+      end
+    end
+    expect_read(REG_STATUS, data, {"idle ", when});
+    if (data[STATUS_FRONT_OPEN] || data[STATUS_ENCODE_OPEN] || data[STATUS_BLOB_OPEN]) begin
+      fail($sformatf("idle %s: STATUS %h shows an open gate", when, data));
+    end
+    if (data[STATUS_FLUSH_BUSY] || data[STATUS_DRAINING]) begin
+      fail($sformatf("idle %s: STATUS %h shows work in progress", when, data));
+    end
+    if (tvalid_cycles != shown) begin
+      fail($sformatf("idle %s: a descriptor was shown with no camera data", when));
+    end
+    note($sformatf("idle %s: STATUS %h", when, data));
+  endtask
+
+  task automatic check_pass_through();
+    logic [63:0] packet;
+    bit          sent;
+    int          waited;
+    packet = {random_state, 16'h0010, 6'h2A, KIND_READ, OTHER_NODE_ADDRESS};
+    if (ring_packets_received != ring_packets_consumed) begin
+      fail("ring packets arrived with no request outstanding");
+      ring_packets_consumed = ring_packets_received;
+    end
+    ring_send(packet, 1'b0, sent);
+    waited = 0;
+    while (ring_packets_received == ring_packets_consumed && waited < 40) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    if (ring_packets_received == ring_packets_consumed) begin
+      fail("a packet for another node was not passed on");
+    end else begin
+      if (ring_packets[ring_packets_consumed % MAX_PACKETS] !== packet) begin
+        fail($sformatf("a packet for another node came out as %h, sent %h",
+                       ring_packets[ring_packets_consumed % MAX_PACKETS], packet));
+      end
+      note($sformatf("packet for node %0d passed on %0d ring cycles after it went in", OTHER_NODE_ADDRESS,
+                     ring_packet_cycle[ring_packets_consumed % MAX_PACKETS] - ring_request_cycle));
+      ring_packets_consumed = ring_packets_consumed + 1;
+    end
+  endtask
+
+  task automatic run_idle();
+    int none [4];
+    none = '{0, 0, 0, 0};
+    load_case("short", 1'b1);
+    ready_mode = READY_RANDOM;
+    reset_all(100.0);
+    check_idle("after reset");
+    run_setup(1'b0);
+    check_idle("after setup");
+    check_pass_through();
+    start_compare();
+    run_lines(none);
+    flush_and_drain();
+    check_finals();
+    check_idle("after the case");
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    load_case("short", 1'b1);
+    ready_mode      = READY_STRETCH;
+    stretch_started = 1'b0;
+    stretch_done    = 0;
+    reset_all(100.0);
+    run_setup(1'b0);
+    run_case_body();
+    note($sformatf("longest wait of a camera beat for camN_ready: %0d px_clk cycles", longest_camera_wait));
+    if (stretch_done < STRETCH_COUNT) begin
+      fail($sformatf("backpressure: only %0d of %0d long stretches were applied", stretch_done, STRETCH_COUNT));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: ring_reset
+  // ==========================================================================
+
+  int           trials          = 0;
+  int           trial_outcomes [3][3];
+
+  task automatic probe_write_checked(input logic [31:0] value);
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_write(PROBE_ADDRESS, value, outcome);
+      if (outcome == ACCESS_OK) break;
+      wait_core_ready("probe write");
+    end
+    if (outcome != ACCESS_OK) begin
+      fail($sformatf("probe write of %h got %s", value, outcome_name(outcome)));
+    end
+    expect_read(PROBE_ADDRESS, data, "probe read");
+    if (data !== value) begin
+      fail($sformatf("probe word reads %h after writing %h", data, value));
+    end
+  endtask
+
+  // Ring cycles from the first request byte to the last response byte
+  task automatic measure_access(output int cycles);
+    access_outcome_t outcome;
+    ring_write(PROBE_ADDRESS, 32'h0123_4567, outcome);
+    if (outcome != ACCESS_OK) begin
+      fail($sformatf("probe write for timing got %s", outcome_name(outcome)));
+    end
+    cycles = int'(ring_response_cycle - ring_request_cycle) + 8;
+  endtask
+
+  // One trial: write old, then write new with a reset asserted at ring cycle
+  // offset of that access, then write final in the first cycle after the
+  // reset ends. The word must then hold what the responses say.
+  task automatic reset_trial(input bit core, input int offset);
+    access_outcome_t new_outcome;
+    access_outcome_t final_outcome;
+    logic [31:0]     old_value;
+    logic [31:0]     new_value;
+    logic [31:0]     final_value;
+    logic [31:0]     unused;
+    logic [31:0]     data;
+    logic [31:0]     again;
+
+    old_value   = 32'(random_below(32'hFFFF_FFFF));
+    new_value   = 32'(random_below(32'hFFFF_FFFF));
+    final_value = 32'(random_below(32'hFFFF_FFFF));
+    probe_write_checked(old_value);
+
+    // The write after the reset starts at the falling edge where it ends.
+    fork
+      ring_access(KIND_WRITE, PROBE_ADDRESS, new_value, 1'b0, new_outcome, unused);
+      begin
+        @(negedge ring_clk);
+        repeat (offset) @(negedge ring_clk);
+        if (core) begin
+          core_rst_n = 1'b0;
+          #(100.0);
+          wait (!ring_busy);
+          @(negedge ring_clk);
+          core_rst_n = 1'b1;
+        end else begin
+          ring_rst_n = 1'b0;
+          #(100.0);
+          @(negedge ring_clk);
+          ring_rst_n        = 1'b1;
+          ring_cancel_count = ring_cancel_count + 1;
+        end
+        ring_access(KIND_WRITE, PROBE_ADDRESS, final_value, 1'b1, final_outcome, unused);
+      end
+    join
+    if (core && final_outcome == ACCESS_LOST) begin
+      fail($sformatf("core reset at cycle %0d: the access after it was not answered", offset));
+    end
+
+    repeat (20) @(negedge ring_clk);
+    wait_core_ready("after a reset trial");
+    expect_read(PROBE_ADDRESS, data, "probe read after a reset trial");
+    if (final_outcome == ACCESS_OK) begin
+      if (data !== final_value) begin
+        fail($sformatf("%s reset at cycle %0d: write after the reset was acknowledged but the word holds %h, not %h",
+                       core ? "core" : "ring", offset, data, final_value));
+      end
+    end else if (new_outcome == ACCESS_OK) begin
+      if (data !== new_value) begin
+        fail($sformatf("%s reset at cycle %0d: write was acknowledged but the word holds %h, not %h",
+                       core ? "core" : "ring", offset, data, new_value));
+      end
+    end else if (data !== old_value && data !== new_value) begin
+      fail($sformatf("%s reset at cycle %0d: the word holds %h, neither the old %h nor the new %h",
+                     core ? "core" : "ring", offset, data, old_value, new_value));
+    end
+
+    repeat (40) @(negedge ring_clk);
+    expect_read(PROBE_ADDRESS, again, "second probe read after a reset trial");
+    if (again !== data) begin
+      fail($sformatf("%s reset at cycle %0d: the word changed from %h to %h with no access",
+                     core ? "core" : "ring", offset, data, again));
+    end
+
+    trial_outcomes[core ? 0 : 1][new_outcome] = trial_outcomes[core ? 0 : 1][new_outcome] + 1;
+    trial_outcomes[2][final_outcome]          = trial_outcomes[2][final_outcome] + 1;
+    trials = trials + 1;
+  endtask
+
+  task automatic run_ring_reset();
+    int cycles;
+    int none [4];
+    none = '{0, 0, 0, 0};
+    trial_outcomes = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+    load_case("short", 1'b1);
+    ready_mode = READY_RANDOM;
+    reset_all(100.0);
+    measure_access(cycles);
+    note($sformatf("a probe write takes %0d ring cycles", cycles));
+    for (int offset = 0; offset < cycles; offset++) begin
+      reset_trial(1'b1, offset);
+    end
+    for (int offset = 0; offset < cycles; offset++) begin
+      reset_trial(1'b0, offset);
+    end
+    note($sformatf("core reset trials: ok %0d, error %0d, lost %0d",
+                   trial_outcomes[0][ACCESS_OK], trial_outcomes[0][ACCESS_ERROR], trial_outcomes[0][ACCESS_LOST]));
+    note($sformatf("ring reset trials: ok %0d, error %0d, lost %0d",
+                   trial_outcomes[1][ACCESS_OK], trial_outcomes[1][ACCESS_ERROR], trial_outcomes[1][ACCESS_LOST]));
+    note($sformatf("accesses right after a reset: ok %0d, error %0d, lost %0d",
+                   trial_outcomes[2][ACCESS_OK], trial_outcomes[2][ACCESS_ERROR], trial_outcomes[2][ACCESS_LOST]));
+    run_setup(1'b0);
+    run_case_body();
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    realtime limit;
+    int      held_after;
+    load_case("short", 1'b1);
+    ready_mode     = READY_UNTIL_OPEN;
+    open_beat_held = 1'b0;
+    reset_all(100.0);
+    run_setup(1'b0);
+
+    // Traffic until a beat of an open packet is shown and held off
+    sink_compare  = 1'b0;
+    capture_total = 0;
+    fork
+      background_traffic();
+    join_none
+    limit = $realtime + 1000.0 * 1000.0;
+    while (!open_beat_held && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if (!open_beat_held) begin
+      fail("core_reset: no beat of an open packet was shown, so the abort check cannot run");
+      ready_mode = READY_LOW;
+      limit = $realtime + 200.0 * 1000.0;
+      while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+        @(negedge fab_clk);
+      end
+      shown_data = desc_tdata;
+      shown_last = desc_tlast;
+    end
+
+    // Cameras 0 and 1 start a line that cameras 2 and 3 have not
+    hold_late_cameras = 1'b1;
+    limit = $realtime + 400.0 * 1000.0;
+    while (!(sol_count[0] > sol_count[2] && sol_count[1] > sol_count[3]) && $realtime < limit) begin
+      @(negedge px_clk);
+    end
+    if (!(sol_count[0] > sol_count[2] && sol_count[1] > sol_count[3])) begin
+      fail("core_reset: the cameras could not be put out of step before the reset");
+    end
+    note($sformatf("core reset with beat %h/%0d shown, camera lines %0d %0d %0d %0d",
+                   shown_data, shown_last, sol_count[0], sol_count[1], sol_count[2], sol_count[3]));
+
+    @(negedge core_clk);
+    camera_abort = 1'b1;
+    core_rst_n   = 1'b0;
+    #(100.0);
+    core_rst_n   = 1'b1;
+    wait (!traffic_running);
+    hold_late_cameras = 1'b0;
+    camera_abort      = 1'b0;
+
+    // The shown beat must stay and then be delivered, followed by an abort
+    repeat (400) @(negedge fab_clk);
+    if (desc_tvalid !== 1'b1 || desc_tdata !== shown_data || desc_tlast !== shown_last) begin
+      fail($sformatf("core_reset: the shown beat did not stay over the reset (tvalid %0d, %h/%0d)",
+                     desc_tvalid, desc_tdata, desc_tlast));
+    end
+    capture_total = 0;
+    ready_mode    = READY_HIGH;
+    repeat (2000) @(negedge fab_clk);
+    held_after = capture_total;
+    if (held_after == 0 || capture_beats[0] !== {shown_last, shown_data}) begin
+      fail("core_reset: the shown beat was not delivered first after the reset");
+    end
+    if (!shown_last && (held_after < 2 || !capture_beats[1][DESC_ABORT] || !capture_beats[1][128])) begin
+      fail("core_reset: no abort beat with tlast followed the open packet");
+    end
+    if (held_after > 2 || (held_after == 2 && !capture_beats[1][DESC_ABORT])) begin
+      fail($sformatf("core_reset: %0d beats came out after the reset, at most the shown beat and one abort were expected",
+                     held_after));
+    end
+    if (held_after >= 2) begin
+      note($sformatf("abort beat %h, %0d descriptors discarded", capture_beats[1][127:0], capture_beats[1][119:112]));
+    end
+
+    // Setup again and the whole case, cameras out of step by one line
+    wait_core_ready("after the core reset");
+    ready_mode = READY_RANDOM;
+    run_setup(1'b0);
+    if (sol_count[0] == sol_count[2]) begin
+      fail("core_reset: the cameras restart in step, so line alignment is not shown");
+    end
+    run_case_body();
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  // Assert the resets picked by mask (core, px, fab, ring) for exactly 50 ns,
+  // timed to end on a falling ring_clk edge, and start an access on that edge.
+  task automatic pulse_resets(input logic [3:0] mask, input string name);
+    access_outcome_t outcome;
+    logic [31:0]     data;
+    realtime         lead;
+    realtime         start;
+    realtime         held;
+    int              cycles;
+
+    #(real'(random_below(20000)) / 1000.0);
+    @(negedge ring_clk);
+    cycles = int'($ceil(50.0 / (2.0 * ring_half)));
+    lead   = cycles * 2.0 * ring_half - 50.0;
+    #(lead);
+    start  = $realtime;
+
+    if (mask[0] || mask[1]) camera_abort = 1'b1;
+    if (mask[2]) protocol_armed = 1'b0;
+    if (mask[0]) core_rst_n = 1'b0;
+    if (mask[1]) px_rst_n   = 1'b0;
+    if (mask[2]) fab_rst_n  = 1'b0;
+    if (mask[3]) ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    px_rst_n   = 1'b1;
+    fab_rst_n  = 1'b1;
+    ring_rst_n = 1'b1;
+    held = $realtime - start;
+    if (mask[1]) sol_count = '{0, 0, 0, 0};
+    protocol_armed = 1'b1;
+
+    ring_access(KIND_READ, REG_ID, 32'd0, 1'b1, outcome, data);
+    note($sformatf("%s reset held %0.3f ns: access in the first cycle after it got %s",
+                   name, held, outcome_name(outcome)));
+    if (outcome == ACCESS_OK && data !== ID_VALUE) begin
+      fail($sformatf("%s reset: ID read right after it gave %h", name, data));
+    end
+    if (outcome == ACCESS_LOST && !mask[3]) begin
+      fail($sformatf("%s reset: the access right after it was not answered", name));
+    end
+    if (outcome == ACCESS_ERROR && !mask[0] && !mask[3]) begin
+      fail($sformatf("%s reset: the access right after it was refused", name));
+    end
+    repeat (20) @(negedge ring_clk);
+    wait_core_ready({"after the ", name, " reset"});
+  endtask
+
+  task automatic wait_for_shown_beat(input string name);
+    realtime limit;
+    limit = $realtime + 200.0 * 1000.0;
+    while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if (desc_tvalid !== 1'b1) begin
+      note($sformatf("no descriptor was on the port when the %s reset began", name));
+    end
+  endtask
+
+  task automatic restart_traffic();
+    wait (!traffic_running);
+    camera_abort = 1'b0;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  task automatic expect_camera_progress(input string name);
+    int      taken_before;
+    realtime limit;
+    taken_before = beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3];
+    limit  = $realtime + 200.0 * 1000.0;
+    while (beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3] < taken_before + 64 && $realtime < limit) begin
+      @(negedge px_clk);
+    end
+    if (beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3] < taken_before + 64) begin
+      fail($sformatf("the cameras did not resume after the %s reset", name));
+    end
+  endtask
+
+  task automatic run_resets();
+    // Random start of every bench-driven input
+    load_case("short", 1'b1);
+    ready_mode = READY_RANDOM;
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_data[camera]  = next_random(random_state + camera);
+      cam_valid[camera] = random_state[camera];
+      cam_sol[camera]   = random_state[camera + 4];
+      cam_eol[camera]   = random_state[camera + 8];
+    end
+    ring_in_data  = random_state[23:16];
+    ring_in_valid = random_state[24];
+    desc_tready   = random_state[25];
+
+    // All four together from the start, exactly 50 ns
+    core_rst_n = 1'b0;
+    px_rst_n   = 1'b0;
+    fab_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+    #(40.0);
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_valid[camera] = 1'b0;
+    end
+    ring_in_valid = 1'b0;
+    #(10.0);
+    core_rst_n     = 1'b1;
+    px_rst_n       = 1'b1;
+    fab_rst_n      = 1'b1;
+    ring_rst_n     = 1'b1;
+    outputs_judged = 1'b1;
+    protocol_armed = 1'b1;
+    sink_armed     = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    wait_core_ready("after the first reset");
+    run_setup(1'b0);
+
+    // Each reset alone in mid-traffic, then all four together
+    sink_compare = 1'b0;
+    restart_traffic();
+    #(5000.0);
+
+    pulse_resets(4'b0010, "px");
+    restart_traffic();
+    expect_camera_progress("px");
+
+    wait_for_shown_beat("fab");
+    pulse_resets(4'b0100, "fab");
+    expect_camera_progress("fab");
+
+    pulse_resets(4'b1000, "ring");
+    expect_camera_progress("ring");
+
+    pulse_resets(4'b0001, "core");
+    restart_traffic();
+    expect_camera_progress("core");
+    run_setup(1'b1);
+    #(5000.0);
+
+    pulse_resets(4'b1111, "all");
+    wait (!traffic_running);
+    camera_abort = 1'b0;
+
+    // Whole case after the last reset
+    run_setup(1'b0);
+    run_case_body();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  int           ring_period_ps = 10000;
+  realtime      watchdog_ns    = 20.0e6;
+
+  task automatic finish_run();
+    int total;
+    total = errors + protocol_violations;
+    $display("SUMMARY test=%s case=%s seed=%0d", test_name, case_name, seed);
+    $display("SUMMARY beats compared %0d of %0d, mismatches %0d, final reads %0d, failed %0d",
+             compare_index, expect_total, beat_mismatches, final_total, final_failures);
+    $display("SUMMARY ring accesses %0d, error responses %0d, lost %0d, refused events %0d",
+             ring_accesses, ring_errors_seen, ring_lost_seen, event_errors);
+    $display("SUMMARY protocol violations %0d, reset violations %0d, errors %0d, time %0.1f us",
+             protocol_violations, reset_violations, errors, $realtime / 1000.0);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state       = next_random(32'h9E37_79B9 ^ seed);
+    ready_random_state = next_random(32'h7F4A_7C15 ^ seed);
+
+    // +ring_period_ps=N runs ring_clk faster to shorten table loading. The
+    // workload keeps the nominal 10 ns, since its activity gives the power.
+    if ($value$plusargs("ring_period_ps=%d", ring_period_ps)) begin
+      if (test_name == "workload") begin
+        note("+ring_period_ps is ignored in the workload run");
+        ring_period_ps = 10000;
+      end
+    end
+    ring_half = real'(ring_period_ps) / 2000.0;
+
+    // Clock phases at random for the resets run
+    if (test_name == "resets") begin
+      core_phase = real'(random_below(1000)) / 1000.0;
+      px_phase   = real'(random_below(8000)) / 1000.0;
+      fab_phase  = real'(random_below(1250)) / 1000.0;
+      ring_phase = real'(random_below(10000)) / 1000.0;
+    end
+
+    if (test_name == "workload") watchdog_ns = 40.0e6;
+    clocks_on = 1'b1;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_ns / 1000.0));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "backpressure": run_backpressure();
+      "ring_reset":   run_ring_reset();
+      "core_reset":   run_core_reset();
+      "resets":       run_resets();
+      "": begin
+        fail("no +test=NAME given");
+      end
+      default: begin
+        if (file_exists({"tests/cases/", test_name, "/setup.hex"})) begin
+          run_case(test_name, READY_RANDOM);
+        end else begin
+          fail($sformatf("unknown test %s", test_name));
+        end
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
