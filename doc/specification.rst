@@ -108,7 +108,8 @@ long, with beat indices 0 to 511. The rules are listed below.
    ==================================  ============================================================
 
 A framing error sets the error bit in the FIFO word of index 511 of that
-line. The line tag is a 3-bit count of the sol beats that the receiver has
+line. The stitcher counts it in ``FRAMING_ERRORS`` when it reads that word,
+also where the line is discarded. The line tag is a 3-bit count of the sol beats that the receiver has
 accepted since ``px_rst_n``. A core reset does not clear it. While the FIFO
 is in reset from either side, ``camN_ready`` is low, and after the FIFO's
 reset ends the receiver discards beats up to the next sol.
@@ -331,6 +332,9 @@ the write until the new recipe is in use.
 ===================
 
 The raw mask bit of a pixel is ``score > THRESHOLD``, both signed 13-bit.
+``THRESHOLD`` and ``CLEANUP_K`` are used as they stand when each pixel is
+cleaned, and ``HEIGHT_LIMIT`` as it stands at each line end. A write to them
+between lines therefore applies from the next scored line on.
 The cleaned mask bit of pixel ``x`` is 1 where at least ``K`` of the raw mask
 bits at ``x - 4`` to ``x + 4`` are 1, counting positions outside the line as
 0. The count is an adder tree of nine bits followed by a compare with ``K``.
@@ -431,7 +435,9 @@ latched.
 -------------------
 
 At a pipeline enable the merger empties its tables without emitting
-anything, and the number of open blobs is added to ``BLOBS_DISCARDED``.
+anything, and the number of open blobs (labels in use, including blobs whose
+record a split has just emptied) is added to ``BLOBS_DISCARDED``. A flush
+that finds no open blob emits no packet.
 Software flushes before it clears ``ENABLE`` to avoid this.
 
 8. Descriptor output
