@@ -26,12 +26,13 @@ module axis_checker (
     held_last  = 1'b0;
   end
 
-  // Sampled shortly after the falling edge, once the bench has driven the
-  // ready that the next rising edge will see.
-  always @(negedge clk) begin
-    #(0.1);
-    if (!armed) begin
+  // Sampled at the rising edge, where the handshake happens. With no beat
+  // shown or held the process sleeps until desc_tvalid leaves 0.
+  always begin
+    @(posedge clk);
+    if (!armed || (tvalid === 1'b0 && !pending)) begin
       pending = 1'b0;
+      wait (armed && tvalid !== 1'b0);
     end else begin
       if ($isunknown(tvalid)) begin
         report("desc_tvalid is unknown");
