@@ -37,8 +37,8 @@ module idle_control (
   logic encode_wake;
   logic blob_wake;
 
-  // The camera FIFOs' read side sits on the front branch, so that branch
-  // runs while a camera reset clears it.
+  // The stitcher reacts to a reset of the camera FIFOs on the front branch,
+  // so that branch runs for as long as the reset lasts.
   assign front_wake = fifo_read_rst
                     | (|fifo_not_empty)
                     | ffc_table_request
