@@ -264,7 +264,6 @@ module alnasl_dse #(
   idle_control u_idle_control (
     .clk                    (core_root_clk),
     .rst                    (core_rst),
-    .fifo_read_rst          (core_px_rst),
     .fifo_not_empty         (fifo_not_empty),
     .ffc_table_request      (ffc_table_request),
     .weight_table_request   (weight_table_request),

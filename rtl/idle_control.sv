@@ -5,7 +5,6 @@
 module idle_control (
   input  logic       clk,
   input  logic       rst,
-  input  logic       fifo_read_rst,
   input  logic [3:0] fifo_not_empty,
   input  logic       ffc_table_request,
   input  logic       weight_table_request,
@@ -37,10 +36,7 @@ module idle_control (
   logic encode_wake;
   logic blob_wake;
 
-  // The stitcher reacts to a reset of the camera FIFOs on the front branch,
-  // so that branch runs for as long as the reset lasts.
-  assign front_wake = fifo_read_rst
-                    | (|fifo_not_empty)
+  assign front_wake = (|fifo_not_empty)
                     | ffc_table_request
                     | front_busy
                     | (restart_toggle != front_restart_taken)
