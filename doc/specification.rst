@@ -625,6 +625,11 @@ pulses, and every counter lives in ``reg_bank`` on the ungated branch. A gated
 unit reports busy for as long as any of its pulses or outputs can still
 change, so its gate never closes on a pending pulse.
 
+A gate opens one cycle after its enable rises, so a receiver on a gated
+branch misses the edge at which its enable was still low. Each stream between
+two gated branches therefore transfers only where the receiver's gate enable
+is high, and the top masks the stream's ready with that enable.
+
 Commands cross into gated units as toggles. ``reg_bank`` flips a request
 toggle, the unit keeps a copy of the last toggle value that it has acted on,
 and a difference between the two is both the request and a wake request for
