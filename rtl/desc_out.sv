@@ -1,0 +1,205 @@
+// ============================================================================
+// desc_out.sv   Descriptor FIFO into fab_clk and stream port register
+// ============================================================================
+
+module desc_out (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         desc_valid,
+  output logic         desc_ready,
+  input  logic [127:0] desc_data,
+  input  logic         desc_last,
+
+  output logic         fab_discards_pulse,
+  output logic [3:0]   fab_discards_count,
+
+  input  logic         fab_clk,
+  input  logic         fab_rst,
+  input  logic         fab_port_rst,
+  input  logic         fab_core_rst,
+
+  output logic [127:0] desc_tdata,
+  output logic         desc_tvalid,
+  output logic         desc_tlast,
+  input  logic         desc_tready
+);
+
+  function automatic logic [3:0] gray_from_binary(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] binary_from_gray(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic [128:0] entries [8];
+  logic [3:0]   write_pointer;
+  logic [3:0]   write_pointer_gray;
+  logic [3:0]   write_pointer_gray_synced;
+  logic [3:0]   read_pointer;
+  logic [3:0]   read_pointer_gray;
+  logic [3:0]   read_pointer_gray_synced;
+
+  // ==========================================================================
+  // Write side (core_clk)
+  // ==========================================================================
+
+  logic       write_now;
+  logic [3:0] core_level;
+  logic [3:0] next_level;
+  logic       rst_delayed;
+
+  assign write_now  = desc_valid && desc_ready;
+  assign core_level = write_pointer - binary_from_gray(read_pointer_gray_synced);
+  assign next_level = core_level + {3'd0, write_now};
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      entries[write_pointer[2:0]] <= {desc_last, desc_data};
+    end
+  end
+
+  // The ready is registered, so it is computed from the level after this
+  // cycle's write. A stale read pointer only makes it cautious.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer      <= '0;
+      write_pointer_gray <= '0;
+      desc_ready         <= 1'b0;
+    end else begin
+      if (write_now) begin
+        write_pointer      <= write_pointer + 4'd1;
+        write_pointer_gray <= gray_from_binary(write_pointer + 4'd1);
+      end
+      desc_ready <= next_level < 4'd8;
+    end
+  end
+
+  // These flops have no reset because they report the level that a reset
+  // discards, in the first cycle of that reset.
+  always_ff @(posedge clk) begin
+    rst_delayed        <= rst;
+    fab_discards_pulse <= rst && !rst_delayed;
+    fab_discards_count <= core_level;
+  end
+
+  synchronizer #(
+    .WIDTH (4)
+  ) u_read_pointer_sync (
+    .clk (clk),
+    .d   (read_pointer_gray),
+    .q   (read_pointer_gray_synced)
+  );
+
+  // ==========================================================================
+  // Read side (fab_clk)
+  // ==========================================================================
+
+  synchronizer #(
+    .WIDTH (4)
+  ) u_write_pointer_sync (
+    .clk (fab_clk),
+    .d   (write_pointer_gray),
+    .q   (write_pointer_gray_synced)
+  );
+
+  logic         entry_available;
+  logic [3:0]   fab_level;
+  logic         core_reset_delayed;
+  logic         discard_now;
+  logic         packet_open;
+  logic         abort_pending;
+  logic         abort_ready;
+  logic [7:0]   abort_count;
+  logic [8:0]   abort_sum;
+  logic [128:0] head_entry;
+  logic [128:0] next_beat;
+  logic         beat_available;
+  logic         load;
+  logic         pop;
+
+  assign entry_available = (read_pointer_gray != write_pointer_gray_synced) && !fab_rst;
+  assign head_entry      = entries[read_pointer[2:0]];
+  assign fab_level       = binary_from_gray(write_pointer_gray_synced) - read_pointer;
+
+  // core reset seen here
+  assign discard_now = fab_core_rst && !core_reset_delayed;
+  assign abort_sum   = {1'b0, abort_count} + {5'd0, fab_level};
+  assign abort_ready = abort_pending && !discard_now;
+
+  // next beat for the port, or the beat shown where none is waiting
+  assign beat_available = abort_ready || entry_available;
+
+  always_comb begin
+    if (abort_ready) begin
+      next_beat = {1'b1, 8'd0, abort_count, 5'd0, 1'b1, 106'd0};
+    end else if (entry_available) begin
+      next_beat = head_entry;
+    end else begin
+      next_beat = {desc_tlast, desc_tdata};
+    end
+  end
+
+  // desc_tready reaches only these two terms.
+  assign load = desc_tready || !desc_tvalid;
+  assign pop  = load && entry_available && !abort_ready;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+    end else if (pop) begin
+      read_pointer      <= read_pointer + 4'd1;
+      read_pointer_gray <= gray_from_binary(read_pointer + 4'd1);
+    end
+  end
+
+  // A core reset alone leaves the port register and the packet state alone,
+  // so the beat on the port is delivered and an abort beat can follow it.
+  always_ff @(posedge fab_clk) begin
+    if (fab_port_rst) begin
+      core_reset_delayed <= 1'b0;
+      packet_open        <= 1'b0;
+      abort_pending      <= 1'b0;
+      abort_count        <= '0;
+    end else begin
+      core_reset_delayed <= fab_core_rst;
+      if (discard_now) begin
+        packet_open   <= 1'b0;
+        abort_pending <= abort_pending || packet_open || (fab_level != 4'd0);
+        abort_count   <= abort_sum[8] ? 8'hFF : abort_sum[7:0];
+      end else if (load && abort_ready) begin
+        abort_pending <= 1'b0;
+        abort_count   <= '0;
+      end else if (pop) begin
+        packet_open <= !head_entry[128];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_port_rst) begin
+      desc_tvalid <= 1'b0;
+    end else if (load) begin
+      desc_tvalid <= beat_available;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (load) begin
+      desc_tlast <= next_beat[128];
+      desc_tdata <= next_beat[127:0];
+    end
+  end
+
+endmodule
