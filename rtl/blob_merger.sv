@@ -180,12 +180,12 @@ module blob_merger (
   assign closable     = used[lookup_label] && !seen[lookup_label];
   assign record_empty = record[87:64] == 24'd0;
 
-  assign store_now     = (state == STORE) && (touched || (free_valid && !buffer_full));
+  assign store_now     = (state == STORE) && (touched || free_valid);
   assign allocate_now  = store_now && !touched;
   assign exhausted_now = (state == STORE) && !touched && !free_valid;
 
   assign union_now = (state == ROOT_FOUND) && (phase == MERGE) && touched
-                     && (lookup_label != root_label) && !buffer_full;
+                     && (lookup_label != root_label);
   assign close_now = (state == ROOT_FOUND) && (phase == CLOSE) && closable;
 
   assign split_now = (state == SPLIT_CHECK) && (height_limit != 16'd0)
@@ -315,7 +315,7 @@ module blob_merger (
                 state   <= SCAN_NEXT;
               end else if (lookup_label == root_label) begin
                 state <= SCAN_NEXT;
-              end else if (!buffer_full) begin
+              end else begin
                 state <= UNION_MERGE;
               end
             end
@@ -353,9 +353,7 @@ module blob_merger (
           if (store_now) begin
             current_count <= current_count + 9'd1;
           end
-          if (store_now || exhausted_now) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
 
         // line end passes
@@ -640,7 +638,9 @@ module blob_merger (
 
   // The unions of a run stay in the buffer until its search of the previous
   // line is over, and drain earlier only when the buffer is full. A table
-  // read happens only in LOOKUP_ISSUE, so a drain never meets one.
+  // read happens only in LOOKUP_ISSUE, so a drain never meets one. A push
+  // is never followed by LOOKUP_ISSUE, so a buffer filled by one push
+  // drains before the next, and a push always finds room.
   assign searching    = (phase == MERGE) && (state != IDLE) && (state != RUN_SETUP)
                         && (state != RUN_MERGE) && (state != RUN_DONE) && (state != STORE);
   assign parent_read  = (state == LOOKUP_ISSUE) && !buffer_hit;

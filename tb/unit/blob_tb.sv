@@ -529,6 +529,21 @@ module blob_tb;
     end
     send_line_end();
     send_flush();
+
+    // part of a line gets labels while the previous line still holds some
+    for (int k = 0; k < 150; k++) begin
+      send_run(4 * k, 4 * k + 1, random_peak());
+    end
+    send_line_end();
+    for (int k = 0; k < 10; k++) begin
+      send_run(4 * k, 4 * k, random_peak());
+    end
+    for (int k = 0; k < 200; k++) begin
+      send_run(1000 + 3 * k, 1000 + 3 * k, random_peak());
+    end
+    send_line_end();
+    send_line_end();
+    send_flush();
   endtask
 
   // A long scratch takes a side spot every second line, from the left and
