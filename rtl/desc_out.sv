@@ -190,14 +190,15 @@ module desc_out (
   always_ff @(posedge fab_clk) begin
     if (fab_port_rst) begin
       desc_tvalid <= 1'b0;
+      desc_tlast  <= 1'b0;
     end else if (load) begin
       desc_tvalid <= beat_available;
+      desc_tlast  <= next_beat[128];
     end
   end
 
   always_ff @(posedge fab_clk) begin
     if (load) begin
-      desc_tlast <= next_beat[128];
       desc_tdata <= next_beat[127:0];
     end
   end
