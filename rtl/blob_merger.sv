@@ -106,7 +106,7 @@ module blob_merger (
 
   logic [255:0] used;
   logic [255:0] seen;
-  logic [255:0] nonroot;
+  logic [255:0] non_root;
 
   // --------------------------------------------------------------------------
   // Macro ports
@@ -547,13 +547,13 @@ module blob_merger (
 
   always_ff @(posedge clk) begin
     if (rst || restart_now) begin
-      used    <= '0;
-      seen    <= '0;
-      nonroot <= '0;
+      used     <= '0;
+      seen     <= '0;
+      non_root <= '0;
     end else if (free_now) begin
-      used    <= used & ~nonroot;
-      seen    <= '0;
-      nonroot <= '0;
+      used     <= used & ~non_root;
+      seen     <= '0;
+      non_root <= '0;
     end else begin
       if (allocate_now) begin
         used[root_label] <= 1'b1;
@@ -565,7 +565,7 @@ module blob_merger (
         seen[root_label] <= 1'b1;
       end
       if (union_now) begin
-        nonroot[lookup_label] <= 1'b1;
+        non_root[lookup_label] <= 1'b1;
       end
     end
   end
