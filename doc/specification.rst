@@ -390,9 +390,12 @@ The runs of scored line ``y`` are taken in column order. A previous-line run
 - The run is stored with label ``L``, and ``L`` is marked as seen in line
   ``y``.
 
-A root lookup follows one parent pointer a cycle. The parent-table address
-comes from a register, and the compare of the read label with its address
-selects between the next step and the blob-table address. Unions wait in a
+A root lookup follows parent pointers one step at a time. The parent-table
+address comes from a register, and the compare of the read label with its
+address selects between the next step and the blob-table address within one
+cycle. The parent table's address never comes back from its own read data
+in the same cycle, so a step takes an issue cycle and a resolve cycle, and a
+hit in the write buffer resolves in one. Unions wait in a
 small write buffer, which every lookup checks, and are written in cycles
 without a lookup.
 
