@@ -1,0 +1,71 @@
+# ============================================================================
+# grid.tcl   Power grid of alnasl_dse from the rails to the M9 mesh
+# ============================================================================
+
+source flow/settings.tcl
+
+read_db build/pins/pins.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the mesh, and its M9 straps are the block's supply
+# pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) -offset [expr {$grid(m5_pitch) / 4}]
+add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -offset [expr {$grid(m6_pitch) / 4}]
+add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -offset [expr {$grid(m7_pitch) / 4}]
+add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch) -offset [expr {$grid(m8_pitch) / 4}]
+add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -pitch $grid(m9_pitch) -offset [expr {$grid(m9_pitch) / 4}]
+
+# The default V6 and V8 arrays break the cut spacing rules, so both get a
+# wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid(m8_m9_cut_pitch)
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+
+# Every SRAM has its supply on horizontal M4 bars, which M5 straps across the
+# whole macro pick up.
+define_pdn_grid -name srams -macro -cells {^fake} -grid_over_boundary
+
+add_pdn_stripe -grid srams -layer M5 -width $grid(m5_width) -pitch $grid(macro_m5_pitch) -offset [expr {$grid(macro_m5_pitch) / 4}]
+
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The kit gives M8 and M9 no resistance, which stops any drop analysis.
+set_layer_rc -layer M8 -resistance $grid(m8_resistance)
+set_layer_rc -layer M9 -resistance $grid(m9_resistance)
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db  build/grid/grid.odb
+write_def build/grid/grid.def
