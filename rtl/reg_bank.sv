@@ -307,8 +307,13 @@ module reg_bank (
   // it as well, so the whole word goes to the table from one register.
   always_ff @(posedge clk) begin
     if (executing && (hit_ffc || hit_weight) && !refuse) begin
-      if (request_write) begin
-        table_word[32 * table_lane +: 32] <= request_data;
+      // A lane decoder with constant slices: a part-select write at a
+      // variable offset becomes a negative shift in the flattened RTL, and
+      // the flattened model built by Verilator evaluates it wrongly.
+      for (int lane = 0; lane < 8; lane++) begin
+        if (request_write && table_lane == lane) begin
+          table_word[32 * lane +: 32] <= request_data;
+        end
       end
       table_address <= hit_ffc ? request_address[13:4] : {4'd0, request_address[10:5]};
       table_write   <= request_write;

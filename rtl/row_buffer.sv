@@ -199,8 +199,13 @@ module row_buffer (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      line_word[8*lane +: 8] <= pixel_value;
+    // Constant slices: a variable-offset part-select write becomes a
+    // negative shift in the flattened RTL, and the flattened model built by
+    // Verilator evaluates it wrongly.
+    for (int position = 0; position < 8; position++) begin
+      if (accept && lane == position) begin
+        line_word[8*position +: 8] <= pixel_value;
+      end
     end
   end
 
