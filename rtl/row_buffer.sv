@@ -200,8 +200,8 @@ module row_buffer (
 
   always_ff @(posedge clk) begin
     // Constant slices: a variable-offset part-select write becomes a
-    // negative shift in the flattened RTL, and the flattened model that
-    // Verilator builds evaluates it wrongly.
+    // negative shift in the flattened RTL, and a Verilator model of that
+    // evaluates it wrongly.
     for (int position = 0; position < 8; position++) begin
       if (accept && lane == position) begin
         line_word[8*position +: 8] <= pixel_value;
