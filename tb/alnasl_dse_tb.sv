@@ -30,6 +30,12 @@ module alnasl_dse_tb;
   localparam int QUIET_CYCLES    = 2000;
   localparam int SETTLE_EDGES    = 6;
   localparam int MAX_ERRORS_SHOWN = 20;
+  localparam int MAX_ERRORS      = 200;
+  localparam int CAMERA_TIMEOUT  = 25000;
+
+  // Waits in ns: for a register to reach a value, and for the whole run
+  localparam realtime WAIT_LIMIT = 400.0e3;
+  localparam realtime WATCHDOG   = 5.0e6;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -153,12 +159,16 @@ module alnasl_dse_tb;
   string        case_name  = "";
   int           seed       = 1;
   int           errors     = 0;
+  logic         finished   = 1'b0;
   logic [31:0]  random_state = 32'd1;
 
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors <= MAX_ERRORS_SHOWN) begin
       $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
     end
   endfunction
 
@@ -325,6 +335,10 @@ module alnasl_dse_tb;
       if (cam_ready[camera] !== 1'b1) begin
         waiting = waiting + 1;
         longest_camera_wait = (waiting > longest_camera_wait) ? waiting : longest_camera_wait;
+        if (waiting == CAMERA_TIMEOUT) begin
+          fail($sformatf("cam%0d_ready stayed low for %0d px_clk cycles", camera, CAMERA_TIMEOUT));
+          finish_run();
+        end
       end else begin
         waiting = 0;
         if (beat == 0) begin
@@ -839,7 +853,7 @@ module alnasl_dse_tb;
     access_outcome_t outcome;
     logic [31:0]     data;
     realtime         limit;
-    limit = $realtime + 2000.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     forever begin
       ring_read(REG_LINE_COUNT, outcome, data);
       if (outcome == ACCESS_LOST) begin
@@ -900,7 +914,7 @@ module alnasl_dse_tb;
     logic [31:0]     data;
     realtime         limit;
     done  = 1'b0;
-    limit = $realtime + 2000.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     forever begin
       ring_read(REG_STATUS, outcome, data);
       if (outcome == ACCESS_OK && !data[STATUS_FLUSH_BUSY]) begin
@@ -922,7 +936,7 @@ module alnasl_dse_tb;
     expect_write(REG_COMMAND, COMMAND_FLUSH, "flush after the last line");
     wait_flush_done(done);
 
-    limit = $realtime + 2000.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     quiet = QUIET_CYCLES * 2.0 * fab_half;
     #(quiet);
     while (($realtime - last_valid_time < quiet || desc_tvalid === 1'b1) && $realtime < limit) begin
@@ -1274,7 +1288,7 @@ module alnasl_dse_tb;
     fork
       background_traffic();
     join_none
-    limit = $realtime + 1000.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     while (!open_beat_held && traffic_lines < line_total && $realtime < limit) begin
       @(negedge fab_clk);
     end
@@ -1292,7 +1306,7 @@ module alnasl_dse_tb;
     if (!open_beat_held) begin
       fail("core_reset: no beat of an open packet was shown, so the abort check cannot run");
       ready_mode = READY_LOW;
-      limit = $realtime + 200.0 * 1000.0;
+      limit = $realtime + WAIT_LIMIT;
       while (desc_tvalid !== 1'b1 && $realtime < limit) begin
         @(negedge fab_clk);
       end
@@ -1302,7 +1316,7 @@ module alnasl_dse_tb;
 
     // Cameras 0 and 1 start a line that cameras 2 and 3 have not
     hold_late_cameras = 1'b1;
-    limit = $realtime + 400.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     while (!(sol_count[0] > sol_count[2] && sol_count[1] > sol_count[3]) && $realtime < limit) begin
       @(negedge px_clk);
     end
@@ -1412,7 +1426,7 @@ module alnasl_dse_tb;
 
   task automatic wait_for_shown_beat(input string name);
     realtime limit;
-    limit = $realtime + 200.0 * 1000.0;
+    limit = $realtime + WAIT_LIMIT;
     while (desc_tvalid !== 1'b1 && $realtime < limit) begin
       @(negedge fab_clk);
     end
@@ -1433,7 +1447,7 @@ module alnasl_dse_tb;
     int      taken_before;
     realtime limit;
     taken_before = beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3];
-    limit  = $realtime + 200.0 * 1000.0;
+    limit  = $realtime + WAIT_LIMIT;
     while (beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3] < taken_before + 64 && $realtime < limit) begin
       @(negedge px_clk);
     end
@@ -1514,10 +1528,13 @@ module alnasl_dse_tb;
   // ==========================================================================
 
   int           ring_period_ps = 10000;
-  realtime      watchdog_ns    = 20.0e6;
 
-  task automatic finish_run();
+  function automatic void finish_run();
     int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
     total = errors + protocol_violations;
     $display("SUMMARY test=%s case=%s seed=%0d", test_name, case_name, seed);
     $display("SUMMARY beats compared %0d of %0d, mismatches %0d, final reads %0d, failed %0d",
@@ -1532,7 +1549,7 @@ module alnasl_dse_tb;
       $display("BENCH FAIL (%0d errors)", total);
     end
     $finish;
-  endtask
+  endfunction
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -1563,12 +1580,11 @@ module alnasl_dse_tb;
       ring_phase = real'(random_below(10000)) / 1000.0;
     end
 
-    if (test_name == "workload") watchdog_ns = 40.0e6;
     clocks_on = 1'b1;
     fork
       begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_ns / 1000.0));
+        #(WATCHDOG);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, WATCHDOG / 1000.0));
         finish_run();
       end
     join_none
