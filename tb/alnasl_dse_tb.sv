@@ -1141,54 +1141,61 @@ module alnasl_dse_tb;
   int           trials          = 0;
   int           trial_outcomes [3][3];
 
-  task automatic probe_write_checked(input logic [31:0] value);
+  task automatic probe_write_checked(input logic [15:0] address, input logic [31:0] value);
     access_outcome_t outcome;
     logic [31:0]     data;
     for (int attempt = 0; attempt < 20; attempt++) begin
-      ring_write(PROBE_ADDRESS, value, outcome);
+      ring_write(address, value, outcome);
       if (outcome == ACCESS_OK) break;
       wait_core_ready("probe write");
     end
     if (outcome != ACCESS_OK) begin
-      fail($sformatf("probe write of %h got %s", value, outcome_name(outcome)));
+      fail($sformatf("probe write of %h to %h got %s", value, address, outcome_name(outcome)));
     end
-    expect_read(PROBE_ADDRESS, data, "probe read");
+    expect_read(address, data, "probe read");
     if (data !== value) begin
-      fail($sformatf("probe word reads %h after writing %h", data, value));
+      fail($sformatf("%h reads %h after writing %h", address, data, value));
     end
   endtask
 
   // Ring cycles from the first request byte to the last response byte
-  task automatic measure_access(output int cycles);
+  task automatic measure_access(input logic [15:0] address, output int cycles);
     access_outcome_t outcome;
-    ring_write(PROBE_ADDRESS, 32'h0123_4567, outcome);
+    ring_write(address, 32'h0000_4567, outcome);
     if (outcome != ACCESS_OK) begin
-      fail($sformatf("probe write for timing got %s", outcome_name(outcome)));
+      fail($sformatf("write to %h for timing got %s", address, outcome_name(outcome)));
     end
     cycles = int'(ring_response_cycle - ring_request_cycle) + 8;
   endtask
 
   // One trial: write old, then write new with a reset asserted at ring cycle
   // offset of that access, then write final in the first cycle after the
-  // reset ends. The word must then hold what the responses say.
-  task automatic reset_trial(input bit core, input int offset);
+  // reset ends. The target must then hold what the responses say. A core
+  // reset clears HEIGHT_LIMIT and leaves the table word.
+  task automatic reset_trial(input bit core, input logic [15:0] address, input int offset);
     access_outcome_t new_outcome;
     access_outcome_t final_outcome;
+    logic [31:0]     mask;
     logic [31:0]     old_value;
     logic [31:0]     new_value;
     logic [31:0]     final_value;
     logic [31:0]     unused;
     logic [31:0]     data;
     logic [31:0]     again;
+    bit              cleared;
+    string           what;
 
-    old_value   = 32'(random_below(32'hFFFF_FFFF));
-    new_value   = 32'(random_below(32'hFFFF_FFFF));
-    final_value = 32'(random_below(32'hFFFF_FFFF));
-    probe_write_checked(old_value);
+    cleared     = core && address == REG_HEIGHT_LIMIT;
+    mask        = (address == REG_HEIGHT_LIMIT) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+    old_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd1;
+    new_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd2;
+    final_value = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd4;
+    what        = $sformatf("%s reset at cycle %0d of a write to %h", core ? "core" : "ring", offset, address);
+    probe_write_checked(address, old_value);
 
     // The write after the reset starts at the falling edge where it ends.
     fork
-      ring_access(KIND_WRITE, PROBE_ADDRESS, new_value, 1'b0, new_outcome, unused);
+      ring_access(KIND_WRITE, address, new_value, 1'b0, new_outcome, unused);
       begin
         @(negedge ring_clk);
         repeat (offset) @(negedge ring_clk);
@@ -1205,36 +1212,39 @@ module alnasl_dse_tb;
           ring_rst_n        = 1'b1;
           ring_cancel_count = ring_cancel_count + 1;
         end
-        ring_access(KIND_WRITE, PROBE_ADDRESS, final_value, 1'b1, final_outcome, unused);
+        ring_access(KIND_WRITE, address, final_value, 1'b1, final_outcome, unused);
       end
     join
+    // The ring node leaves its reset a few cycles after the port does, so a
+    // request started in the first cycle after a ring reset may be lost. It
+    // must then have no effect, which the reads below check.
     if (core && final_outcome == ACCESS_LOST) begin
-      fail($sformatf("core reset at cycle %0d: the access after it was not answered", offset));
+      fail($sformatf("%s: the access after the reset was not answered", what));
     end
 
     repeat (20) @(negedge ring_clk);
     wait_core_ready("after a reset trial");
-    expect_read(PROBE_ADDRESS, data, "probe read after a reset trial");
+    expect_read(address, data, "read after a reset trial");
     if (final_outcome == ACCESS_OK) begin
       if (data !== final_value) begin
-        fail($sformatf("%s reset at cycle %0d: write after the reset was acknowledged but the word holds %h, not %h",
-                       core ? "core" : "ring", offset, data, final_value));
+        fail($sformatf("%s: the write after the reset was acknowledged, but %h is read, not %h", what, data, final_value));
+      end
+    end else if (cleared) begin
+      if (data !== 32'd0) begin
+        fail($sformatf("%s: %h is read after the reset, not the reset value 0", what, data));
       end
     end else if (new_outcome == ACCESS_OK) begin
       if (data !== new_value) begin
-        fail($sformatf("%s reset at cycle %0d: write was acknowledged but the word holds %h, not %h",
-                       core ? "core" : "ring", offset, data, new_value));
+        fail($sformatf("%s: the write was acknowledged, but %h is read, not %h", what, data, new_value));
       end
     end else if (data !== old_value && data !== new_value) begin
-      fail($sformatf("%s reset at cycle %0d: the word holds %h, neither the old %h nor the new %h",
-                     core ? "core" : "ring", offset, data, old_value, new_value));
+      fail($sformatf("%s: %h is read, neither the old %h nor the new %h", what, data, old_value, new_value));
     end
 
     repeat (40) @(negedge ring_clk);
-    expect_read(PROBE_ADDRESS, again, "second probe read after a reset trial");
+    expect_read(address, again, "second read after a reset trial");
     if (again !== data) begin
-      fail($sformatf("%s reset at cycle %0d: the word changed from %h to %h with no access",
-                     core ? "core" : "ring", offset, data, again));
+      fail($sformatf("%s: %h changed to %h with no access", what, data, again));
     end
 
     trial_outcomes[core ? 0 : 1][new_outcome] = trial_outcomes[core ? 0 : 1][new_outcome] + 1;
@@ -1243,26 +1253,29 @@ module alnasl_dse_tb;
   endtask
 
   task automatic run_ring_reset();
-    int cycles;
-    int none [4];
-    none = '{0, 0, 0, 0};
+    logic [15:0] targets [2];
+    int          cycles;
     trial_outcomes = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+    targets        = '{REG_HEIGHT_LIMIT, PROBE_ADDRESS};
     load_case("short", 1'b1);
     ready_mode = READY_RANDOM;
     reset_all(100.0);
-    measure_access(cycles);
-    note($sformatf("a probe write takes %0d ring cycles", cycles));
-    for (int offset = 0; offset < cycles; offset++) begin
-      reset_trial(1'b1, offset);
+    for (int target = 0; target < 2; target++) begin
+      measure_access(targets[target], cycles);
+      note($sformatf("a write to %h takes %0d ring cycles", targets[target], cycles));
+      for (int offset = 0; offset < cycles; offset++) begin
+        reset_trial(1'b1, targets[target], offset);
+      end
+      for (int offset = 0; offset < cycles; offset++) begin
+        reset_trial(1'b0, targets[target], offset);
+      end
     end
-    for (int offset = 0; offset < cycles; offset++) begin
-      reset_trial(1'b0, offset);
-    end
-    note($sformatf("core reset trials: ok %0d, error %0d, lost %0d",
+    note($sformatf("%0d trials", trials));
+    note($sformatf("writes hit by a core reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[0][ACCESS_OK], trial_outcomes[0][ACCESS_ERROR], trial_outcomes[0][ACCESS_LOST]));
-    note($sformatf("ring reset trials: ok %0d, error %0d, lost %0d",
+    note($sformatf("writes hit by a ring reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[1][ACCESS_OK], trial_outcomes[1][ACCESS_ERROR], trial_outcomes[1][ACCESS_LOST]));
-    note($sformatf("accesses right after a reset: ok %0d, error %0d, lost %0d",
+    note($sformatf("writes right after a reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[2][ACCESS_OK], trial_outcomes[2][ACCESS_ERROR], trial_outcomes[2][ACCESS_LOST]));
     run_setup(1'b0);
     run_case_body();

@@ -15,6 +15,7 @@ package alnasl_dse_tb_pkg;
   localparam logic [15:0] REG_CONTROL          = 16'h0004;
   localparam logic [15:0] REG_COMMAND          = 16'h0008;
   localparam logic [15:0] REG_STATUS           = 16'h000C;
+  localparam logic [15:0] REG_HEIGHT_LIMIT     = 16'h0024;
   localparam logic [15:0] REG_LINE_COUNT       = 16'h002C;
   localparam logic [15:0] REG_LINES_DISCARDED  = 16'h0040;
   localparam logic [15:0] REG_RING_STATUS      = 16'hFFFC;
