@@ -33,7 +33,7 @@ module alnasl_dse_tb;
   localparam int MAX_ERRORS      = 200;
   localparam int CAMERA_TIMEOUT  = 25000;
 
-  // Waits in ns: for a register to reach a value, and for the whole run
+  // Wait limits in ns
   localparam realtime WAIT_LIMIT = 400.0e3;
   localparam realtime WATCHDOG   = 5.0e6;
 
@@ -185,8 +185,8 @@ module alnasl_dse_tb;
   // Cycle counter
   // ==========================================================================
 
-  // Only the ring has a counter. Other cycle counts come from the time, so
-  // that no bench process wakes at every core_clk or fab_clk edge.
+  // Other cycle counts come from the time, so that no bench process wakes
+  // at every core_clk or fab_clk edge.
   longint       ring_cycle = 0;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
@@ -225,9 +225,10 @@ module alnasl_dse_tb;
 
   task automatic load_case(input string name, input bit required);
     string folder;
-    folder   = {"tests/cases/", name, "/"};
+    folder    = {"tests/cases/", name, "/"};
     case_name = name;
 
+    // Sentinels
     for (int i = 0; i < MAX_WORDS; i++)   line_words[i]    = {1'b1, 32'd0};
     for (int i = 0; i < MAX_BEATS; i++)   expect_words[i]  = {1'b1, 131'd0};
     for (int i = 0; i < MAX_SETUP; i++)   setup_words[i]   = {1'b1, 48'd0};
@@ -236,6 +237,7 @@ module alnasl_dse_tb;
     for (int i = 0; i < MAX_FRAMING; i++) framing_words[i] = {1'b1, 32'd0};
     for (int i = 0; i < MAX_FINALS; i++)  final_words[i]   = {1'b1, 48'd0};
 
+    // Files
     if (file_exists({folder, "lines.hex"}))   $readmemh({folder, "lines.hex"}, line_words);
     if (file_exists({folder, "expect.hex"}))  $readmemh({folder, "expect.hex"}, expect_words);
     if (file_exists({folder, "setup.hex"}))   $readmemh({folder, "setup.hex"}, setup_words);
@@ -244,6 +246,7 @@ module alnasl_dse_tb;
     if (file_exists({folder, "framing.hex"})) $readmemh({folder, "framing.hex"}, framing_words);
     if (file_exists({folder, "final.hex"}))   $readmemh({folder, "final.hex"}, final_words);
 
+    // Entry counts
     line_total    = 0;
     expect_total  = 0;
     setup_total   = 0;
@@ -374,7 +377,7 @@ module alnasl_dse_tb;
     end
   endtask
 
-  // Lines of the loaded case over and over, without events, until stopped
+  // Repeated case lines without events
   task automatic background_traffic();
     int line;
     line            = 0;
@@ -586,7 +589,7 @@ module alnasl_dse_tb;
   int           ring_lost_seen        = 0;
   int           ring_timeout          = RING_TIMEOUT;
 
-  // Response collector, bytes read between rising edges
+  // Response collector
   always @(negedge ring_clk) begin
     if (ring_out_valid === 1'b1) begin
       if (ring_byte_count == 0) begin
@@ -608,7 +611,7 @@ module alnasl_dse_tb;
     end
   end
 
-  // A request stops where the ring is reset under it, as the ring's own master would.
+  // A request stops where the ring is reset under it, as a master on the ring would.
   task automatic ring_send(input logic [63:0] bytes, input bit aligned, output bit sent);
     sent = 1'b1;
     for (int i = 0; i < 8; i++) begin
@@ -652,11 +655,13 @@ module alnasl_dse_tb;
       ring_packets_consumed = ring_packets_received;
     end
 
+    // Request
     tag      = ring_tag;
     ring_tag = ring_tag + 6'd1;
     request  = {data, address, tag, kind, NODE_ADDRESS};
     ring_send(request, aligned, sent);
 
+    // Response
     waited = 0;
     while (sent) begin
       @(posedge ring_clk);
@@ -770,7 +775,7 @@ module alnasl_dse_tb;
     end
   end
 
-  // fab_rst_n must bring desc_tvalid low within SETTLE_EDGES cycles
+  // Descriptor port in fab reset
   always begin
     @(negedge fab_rst_n);
     repeat (SETTLE_EDGES) @(negedge fab_clk);
@@ -1158,7 +1163,7 @@ module alnasl_dse_tb;
     end
   endtask
 
-  // Ring cycles from the first request byte to the last response byte
+  // Access length in ring cycles
   task automatic measure_access(input logic [15:0] address, output int cycles);
     access_outcome_t outcome;
     ring_write(address, 32'h0000_4567, outcome);
@@ -1191,6 +1196,8 @@ module alnasl_dse_tb;
     new_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd2;
     final_value = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd4;
     what        = $sformatf("%s reset at cycle %0d of a write to %h", core ? "core" : "ring", offset, address);
+
+    // Old value
     probe_write_checked(address, old_value);
 
     // The write after the reset starts at the falling edge where it ends.
@@ -1222,6 +1229,7 @@ module alnasl_dse_tb;
       fail($sformatf("%s: the access after the reset was not answered", what));
     end
 
+    // Read-back
     repeat (20) @(negedge ring_clk);
     wait_core_ready("after a reset trial");
     expect_read(address, data, "read after a reset trial");
@@ -1247,6 +1255,7 @@ module alnasl_dse_tb;
       fail($sformatf("%s: %h changed to %h with no access", what, data, again));
     end
 
+    // Tally
     trial_outcomes[core ? 0 : 1][new_outcome] = trial_outcomes[core ? 0 : 1][new_outcome] + 1;
     trial_outcomes[2][final_outcome]          = trial_outcomes[2][final_outcome] + 1;
     trials = trials + 1;
@@ -1295,7 +1304,7 @@ module alnasl_dse_tb;
     reset_all(100.0);
     run_setup(1'b0);
 
-    // Traffic until a beat of an open packet is shown and held off
+    // Traffic until an open packet shows
     sink_compare  = 1'b0;
     capture_total = 0;
     fork
@@ -1327,7 +1336,7 @@ module alnasl_dse_tb;
       shown_last = desc_tlast;
     end
 
-    // Cameras 0 and 1 start a line that cameras 2 and 3 have not
+    // Cameras 0 and 1 ahead
     hold_late_cameras = 1'b1;
     limit = $realtime + WAIT_LIMIT;
     while (!(sol_count[0] > sol_count[2] && sol_count[1] > sol_count[3]) && $realtime < limit) begin
@@ -1348,7 +1357,7 @@ module alnasl_dse_tb;
     hold_late_cameras = 1'b0;
     camera_abort      = 1'b0;
 
-    // The shown beat must stay and then be delivered, followed by an abort
+    // Shown beat, then abort beat
     repeat (400) @(negedge fab_clk);
     if (desc_tvalid !== 1'b1 || desc_tdata !== shown_data || desc_tlast !== shown_last) begin
       fail($sformatf("core_reset: the shown beat did not stay over the reset (tvalid %0d, %h/%0d)",
@@ -1375,7 +1384,7 @@ module alnasl_dse_tb;
       fail("core_reset: the abort beat counts no discarded descriptor, but the last flush descriptor was queued");
     end
 
-    // Setup again and the whole case, cameras out of step by one line
+    // Case with cameras out of step
     wait_core_ready("after the core reset");
     ready_mode = READY_RANDOM;
     run_setup(1'b0);
@@ -1399,6 +1408,7 @@ module alnasl_dse_tb;
     realtime         held;
     int              cycles;
 
+    // Start on a ring edge
     #(real'(random_below(20000)) / 1000.0);
     @(negedge ring_clk);
     cycles = int'($ceil(50.0 / (2.0 * ring_half)));
@@ -1406,6 +1416,7 @@ module alnasl_dse_tb;
     #(lead);
     start  = $realtime;
 
+    // Pulse
     if (mask[0] || mask[1]) camera_abort = 1'b1;
     if (mask[2]) protocol_armed = 1'b0;
     if (mask[0]) core_rst_n = 1'b0;
@@ -1421,6 +1432,7 @@ module alnasl_dse_tb;
     if (mask[1]) sol_count = '{0, 0, 0, 0};
     protocol_armed = 1'b1;
 
+    // Access at the release
     ring_access(KIND_READ, REG_ID, 32'd0, 1'b1, outcome, data);
     note($sformatf("%s reset held %0.3f ns: access in the first cycle after it got %s",
                    name, held, outcome_name(outcome)));
@@ -1470,7 +1482,7 @@ module alnasl_dse_tb;
   endtask
 
   task automatic run_resets();
-    // Random start of every bench-driven input
+    // Random bench inputs
     load_case("short", 1'b1);
     ready_mode = READY_RANDOM;
     for (int camera = 0; camera < 4; camera++) begin
@@ -1483,7 +1495,7 @@ module alnasl_dse_tb;
     ring_in_valid = random_state[24];
     desc_tready   = random_state[25];
 
-    // All four together from the start, exactly 50 ns
+    // All four resets for 50 ns
     core_rst_n = 1'b0;
     px_rst_n   = 1'b0;
     fab_rst_n  = 1'b0;
@@ -1505,7 +1517,7 @@ module alnasl_dse_tb;
     wait_core_ready("after the first reset");
     run_setup(1'b0);
 
-    // Each reset alone in mid-traffic, then all four together
+    // Each reset alone, then all
     sink_compare = 1'b0;
     restart_traffic();
     #(5000.0);
@@ -1531,7 +1543,7 @@ module alnasl_dse_tb;
     wait (!traffic_running);
     camera_abort = 1'b0;
 
-    // Whole case after the last reset
+    // Whole case after the resets
     run_setup(1'b0);
     run_case_body();
   endtask
@@ -1548,7 +1560,9 @@ module alnasl_dse_tb;
       return;
     end
     finished = 1'b1;
-    total = errors + protocol_violations;
+    total    = errors + protocol_violations;
+
+    // Summary
     $display("SUMMARY test=%s case=%s seed=%0d", test_name, case_name, seed);
     $display("SUMMARY beats compared %0d of %0d, mismatches %0d, final reads %0d, failed %0d",
              compare_index, expect_total, beat_mismatches, final_total, final_failures);
@@ -1566,6 +1580,8 @@ module alnasl_dse_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
+
+    // Plusargs
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
@@ -1585,7 +1601,7 @@ module alnasl_dse_tb;
     end
     ring_half = real'(ring_period_ps) / 2000.0;
 
-    // Clock phases at random for the resets run
+    // Random clock phases
     if (test_name == "resets") begin
       core_phase = real'(random_below(1000)) / 1000.0;
       px_phase   = real'(random_below(8000)) / 1000.0;
@@ -1593,6 +1609,7 @@ module alnasl_dse_tb;
       ring_phase = real'(random_below(10000)) / 1000.0;
     end
 
+    // Clocks and watchdog
     clocks_on = 1'b1;
     fork
       begin
@@ -1602,6 +1619,7 @@ module alnasl_dse_tb;
       end
     join_none
 
+    // Run selection
     case (test_name)
       "workload":     run_workload();
       "idle":         run_idle();
