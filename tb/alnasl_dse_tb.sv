@@ -182,14 +182,14 @@ module alnasl_dse_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle counter
+  // Cycle counts
   // ==========================================================================
 
-  // Other cycle counts come from the time, so that no bench process wakes
-  // at every core_clk or fab_clk edge.
-  longint       ring_cycle = 0;
-
-  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+  // Cycle counts come from the time, so that no bench process wakes at
+  // every clock edge.
+  function automatic longint ring_cycle();
+    return longint'($floor(($realtime - ring_phase) / (2.0 * ring_half)));
+  endfunction
 
   // ==========================================================================
   // Case files
@@ -370,7 +370,9 @@ module alnasl_dse_tb;
 
   task automatic camera_traffic_line(input int camera, input int line);
     if (camera >= 2) begin
-      wait (!hold_late_cameras || camera_abort);
+      while (hold_late_cameras && !camera_abort) begin
+        @(negedge px_clk);
+      end
     end
     if (!camera_abort) begin
       send_camera_line(camera, line, CAMERA_BEATS - 1, 1'b0);
@@ -541,7 +543,7 @@ module alnasl_dse_tb;
     @(negedge fab_clk);
     if (!sink_armed || desc_tvalid !== 1'b1) begin
       desc_tready = idle_ready();
-      wait (sink_armed && desc_tvalid === 1'b1);
+      wait (desc_tvalid === 1'b1);
     end else begin
       ready       = next_ready();
       desc_tready = ready;
@@ -576,6 +578,9 @@ module alnasl_dse_tb;
   int           ring_packets_received = 0;
   int           ring_packets_consumed = 0;
   int           ring_fragments        = 0;
+  int           ring_resets           = 0;
+  int           ring_packet_resets    = 0;
+  longint       ring_release_cycle    = 0;
   int           ring_byte_count       = 0;
   logic [63:0]  ring_byte_buffer      = '0;
   longint       ring_first_byte_cycle = 0;
@@ -589,11 +594,15 @@ module alnasl_dse_tb;
   int           ring_lost_seen        = 0;
   int           ring_timeout          = RING_TIMEOUT;
 
-  // Response collector
-  always @(negedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
+  // Response collector, asleep while ring_out_valid is low
+  always begin
+    @(negedge ring_clk);
+    if (!outputs_judged) begin
+      ring_byte_count = 0;
+    end else if (ring_out_valid === 1'b1 && !$isunknown(ring_out_data)) begin
       if (ring_byte_count == 0) begin
-        ring_first_byte_cycle = ring_cycle;
+        ring_first_byte_cycle = ring_cycle();
+        ring_packet_resets    = ring_resets;
       end
       ring_byte_buffer[8 * ring_byte_count +: 8] = ring_out_data;
       ring_byte_count = ring_byte_count + 1;
@@ -604,10 +613,22 @@ module alnasl_dse_tb;
         ring_byte_count       = 0;
       end
     end else begin
+      if (ring_out_valid !== 1'b0) begin
+        reset_violations = reset_violations + 1;
+        fail("ring output is unknown");
+      end
       if (ring_byte_count != 0) begin
         ring_fragments = ring_fragments + 1;
+        // A request that was arriving as the node left reset may come out
+        // as a short packet, so one is allowed across a ring reset and for
+        // 16 cycles after it.
+        if (ring_resets == ring_packet_resets && ring_rst_n === 1'b1
+            && ring_first_byte_cycle > ring_release_cycle + 16) begin
+          fail($sformatf("a ring packet ended after %0d bytes with no ring reset", ring_byte_count));
+        end
       end
       ring_byte_count = 0;
+      wait (ring_out_valid !== 1'b0);
     end
   end
 
@@ -625,7 +646,7 @@ module alnasl_dse_tb;
         return;
       end
       if (i == 0) begin
-        ring_request_cycle = ring_cycle;
+        ring_request_cycle = ring_cycle();
       end
       ring_in_valid = 1'b1;
       ring_in_data  = bytes[8 * i +: 8];
@@ -752,7 +773,6 @@ module alnasl_dse_tb;
   logic         outputs_judged  = 1'b0;
   int           px_reset_age    = 0;
   int           core_reset_age  = 0;
-  int           ring_reset_age  = 0;
   int           reset_violations = 0;
 
   always @(negedge px_clk) begin
@@ -775,9 +795,8 @@ module alnasl_dse_tb;
     end
   end
 
-  // Descriptor port in fab reset
-  always begin
-    @(negedge fab_rst_n);
+  // Outputs in fab and ring reset, forked where the reset is asserted
+  task automatic watch_fab_reset();
     repeat (SETTLE_EDGES) @(negedge fab_clk);
     while (fab_rst_n === 1'b0) begin
       if (outputs_judged && desc_tvalid !== 1'b0) begin
@@ -786,39 +805,59 @@ module alnasl_dse_tb;
       end
       @(negedge fab_clk);
     end
-  end
+  endtask
 
-  always @(negedge ring_clk) begin
-    ring_reset_age = (ring_rst_n === 1'b0) ? ring_reset_age + 1 : 0;
-    if (outputs_judged) begin
-      if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
-        reset_violations = reset_violations + 1;
-        fail("ring output is unknown");
-      end else if (ring_out_valid && ring_reset_age >= SETTLE_EDGES) begin
+  task automatic watch_ring_reset();
+    repeat (SETTLE_EDGES) @(negedge ring_clk);
+    while (ring_rst_n === 1'b0) begin
+      if (outputs_judged && ring_out_valid !== 1'b0) begin
         reset_violations = reset_violations + 1;
         fail("ring_out_valid is high while ring_rst_n is asserted");
       end
+      @(negedge ring_clk);
     end
-  end
-
+  endtask
 
   // ==========================================================================
   // Resets
   // ==========================================================================
 
+  // Every reset of the bench goes through these two tasks. Bench processes
+  // never wait on a reset edge, since the simulator can miss an edge made
+  // right after another event in the same time step.
+  task automatic assert_resets(input logic [3:0] mask);
+    if (mask[0]) core_rst_n = 1'b0;
+    if (mask[1]) px_rst_n   = 1'b0;
+    if (mask[2]) fab_rst_n  = 1'b0;
+    if (mask[3]) ring_rst_n = 1'b0;
+    if (mask[2]) begin
+      fork
+        watch_fab_reset();
+      join_none
+    end
+    if (mask[3]) begin
+      ring_resets = ring_resets + 1;
+      fork
+        watch_ring_reset();
+      join_none
+    end
+  endtask
+
+  task automatic release_resets(input logic [3:0] mask);
+    if (mask[0]) core_rst_n = 1'b1;
+    if (mask[1]) px_rst_n   = 1'b1;
+    if (mask[2]) fab_rst_n  = 1'b1;
+    if (mask[3]) ring_rst_n = 1'b1;
+    if (mask[1]) sol_count  = '{0, 0, 0, 0};
+    if (mask[3]) ring_release_cycle = ring_cycle();
+  endtask
+
   task automatic reset_all(input realtime hold);
     camera_abort   = 1'b1;
     protocol_armed = 1'b0;
-    core_rst_n     = 1'b0;
-    px_rst_n       = 1'b0;
-    fab_rst_n      = 1'b0;
-    ring_rst_n     = 1'b0;
+    assert_resets(4'b1111);
     #(hold);
-    core_rst_n     = 1'b1;
-    px_rst_n       = 1'b1;
-    fab_rst_n      = 1'b1;
-    ring_rst_n     = 1'b1;
-    sol_count      = '{0, 0, 0, 0};
+    release_resets(4'b1111);
     camera_abort   = 1'b0;
     outputs_judged = 1'b1;
     protocol_armed = 1'b1;
@@ -1207,16 +1246,18 @@ module alnasl_dse_tb;
         @(negedge ring_clk);
         repeat (offset) @(negedge ring_clk);
         if (core) begin
-          core_rst_n = 1'b0;
+          assert_resets(4'b0001);
           #(100.0);
-          wait (!ring_busy);
+          while (ring_busy) begin
+            @(negedge ring_clk);
+          end
           @(negedge ring_clk);
-          core_rst_n = 1'b1;
+          release_resets(4'b0001);
         end else begin
-          ring_rst_n = 1'b0;
+          assert_resets(4'b1000);
           #(100.0);
           @(negedge ring_clk);
-          ring_rst_n        = 1'b1;
+          release_resets(4'b1000);
           ring_cancel_count = ring_cancel_count + 1;
         end
         ring_access(KIND_WRITE, address, final_value, 1'b1, final_outcome, unused);
@@ -1350,10 +1391,12 @@ module alnasl_dse_tb;
 
     @(negedge core_clk);
     camera_abort = 1'b1;
-    core_rst_n   = 1'b0;
+    assert_resets(4'b0001);
     #(100.0);
-    core_rst_n   = 1'b1;
-    wait (!traffic_running);
+    release_resets(4'b0001);
+    while (traffic_running) begin
+      @(negedge px_clk);
+    end
     hold_late_cameras = 1'b0;
     camera_abort      = 1'b0;
 
@@ -1419,17 +1462,10 @@ module alnasl_dse_tb;
     // Pulse
     if (mask[0] || mask[1]) camera_abort = 1'b1;
     if (mask[2]) protocol_armed = 1'b0;
-    if (mask[0]) core_rst_n = 1'b0;
-    if (mask[1]) px_rst_n   = 1'b0;
-    if (mask[2]) fab_rst_n  = 1'b0;
-    if (mask[3]) ring_rst_n = 1'b0;
+    assert_resets(mask);
     repeat (cycles) @(negedge ring_clk);
-    core_rst_n = 1'b1;
-    px_rst_n   = 1'b1;
-    fab_rst_n  = 1'b1;
-    ring_rst_n = 1'b1;
-    held = $realtime - start;
-    if (mask[1]) sol_count = '{0, 0, 0, 0};
+    release_resets(mask);
+    held           = $realtime - start;
     protocol_armed = 1'b1;
 
     // Access at the release
@@ -1461,7 +1497,9 @@ module alnasl_dse_tb;
   endtask
 
   task automatic restart_traffic();
-    wait (!traffic_running);
+    while (traffic_running) begin
+      @(negedge px_clk);
+    end
     camera_abort = 1'b0;
     fork
       background_traffic();
@@ -1496,20 +1534,14 @@ module alnasl_dse_tb;
     desc_tready   = random_state[25];
 
     // All four resets for 50 ns
-    core_rst_n = 1'b0;
-    px_rst_n   = 1'b0;
-    fab_rst_n  = 1'b0;
-    ring_rst_n = 1'b0;
+    assert_resets(4'b1111);
     #(40.0);
     for (int camera = 0; camera < 4; camera++) begin
       cam_valid[camera] = 1'b0;
     end
     ring_in_valid = 1'b0;
     #(10.0);
-    core_rst_n     = 1'b1;
-    px_rst_n       = 1'b1;
-    fab_rst_n      = 1'b1;
-    ring_rst_n     = 1'b1;
+    release_resets(4'b1111);
     outputs_judged = 1'b1;
     protocol_armed = 1'b1;
     sink_armed     = 1'b1;
@@ -1540,7 +1572,9 @@ module alnasl_dse_tb;
     #(5000.0);
 
     pulse_resets(4'b1111, "all");
-    wait (!traffic_running);
+    while (traffic_running) begin
+      @(negedge px_clk);
+    end
     camera_abort = 1'b0;
 
     // Whole case after the resets
