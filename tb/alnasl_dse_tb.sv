@@ -13,29 +13,29 @@ module alnasl_dse_tb;
   // Limits
   // ==========================================================================
 
-  localparam int LINE_WORDS      = 2048;
-  localparam int CAMERA_BEATS    = 512;
-  localparam int MAX_LINES       = 64;
-  localparam int MAX_WORDS       = MAX_LINES * LINE_WORDS;
-  localparam int MAX_BEATS       = 16384;
-  localparam int MAX_SETUP       = 8192;
-  localparam int MAX_EVENTS      = 4096;
-  localparam int MAX_WAITS       = 1024;
-  localparam int MAX_FRAMING     = 1024;
-  localparam int MAX_FINALS      = 256;
-  localparam int MAX_PACKETS     = 64;
-  localparam int MAX_CAPTURE     = 16;
+  localparam int LINE_WORDS       = 2048;
+  localparam int CAMERA_BEATS     = 512;
+  localparam int MAX_LINES        = 64;
+  localparam int MAX_WORDS        = MAX_LINES * LINE_WORDS;
+  localparam int MAX_BEATS        = 16384;
+  localparam int MAX_SETUP        = 8192;
+  localparam int MAX_EVENTS       = 4096;
+  localparam int MAX_WAITS        = 1024;
+  localparam int MAX_FRAMING      = 1024;
+  localparam int MAX_FINALS       = 256;
+  localparam int MAX_PACKETS      = 64;
+  localparam int MAX_CAPTURE      = 16;
 
-  localparam int RING_TIMEOUT    = 200;
-  localparam int QUIET_CYCLES    = 2000;
-  localparam int SETTLE_EDGES    = 6;
+  localparam int RING_TIMEOUT     = 200;
+  localparam int QUIET_CYCLES     = 2000;
+  localparam int SETTLE_EDGES     = 6;
   localparam int MAX_ERRORS_SHOWN = 20;
-  localparam int MAX_ERRORS      = 200;
-  localparam int CAMERA_TIMEOUT  = 25000;
+  localparam int MAX_ERRORS       = 200;
+  localparam int CAMERA_TIMEOUT   = 25000;
 
   // Wait limits in ns
-  localparam realtime WAIT_LIMIT = 400.0e3;
-  localparam realtime WATCHDOG   = 5.0e6;
+  localparam realtime WAIT_LIMIT   = 400.0e3;
+  localparam realtime WATCHDOG     = 5.0e6;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -155,12 +155,14 @@ module alnasl_dse_tb;
   // Messages, errors and random numbers
   // ==========================================================================
 
-  string        test_name  = "";
-  string        case_name  = "";
-  int           seed       = 1;
-  int           errors     = 0;
-  logic         finished   = 1'b0;
-  logic [31:0]  random_state = 32'd1;
+  string        test_name        = "";
+  string        case_name        = "";
+  int           seed             = 1;
+  int           errors           = 0;
+  int           reset_violations = 0;
+  logic         finished         = 1'b0;
+  logic         outputs_judged   = 1'b0;
+  logic [31:0]  random_state     = 32'd1;
 
   function automatic void fail(string message);
     errors = errors + 1;
@@ -545,8 +547,8 @@ module alnasl_dse_tb;
       desc_tready = idle_ready();
       wait (desc_tvalid === 1'b1);
     end else begin
-      ready       = next_ready();
-      desc_tready = ready;
+      ready             = next_ready();
+      desc_tready       = ready;
       last_valid_time   = $realtime;
       tvalid_cycles     = tvalid_cycles + 1;
       ready_high_cycles = ready_high_cycles + (ready ? 1 : 0);
@@ -592,7 +594,6 @@ module alnasl_dse_tb;
   int           ring_accesses         = 0;
   int           ring_errors_seen      = 0;
   int           ring_lost_seen        = 0;
-  int           ring_timeout          = RING_TIMEOUT;
 
   // Response collector, asleep while ring_out_valid is low
   always begin
@@ -712,7 +713,7 @@ module alnasl_dse_tb;
         break;
       end
       waited = waited + 1;
-      if (waited > ring_timeout) begin
+      if (waited > RING_TIMEOUT) begin
         break;
       end
     end
@@ -770,10 +771,8 @@ module alnasl_dse_tb;
 
   // Resets reach the logic through synchronizers, so each output is judged
   // only from SETTLE_EDGES edges of its clock after the assertion.
-  logic         outputs_judged  = 1'b0;
-  int           px_reset_age    = 0;
-  int           core_reset_age  = 0;
-  int           reset_violations = 0;
+  int           px_reset_age   = 0;
+  int           core_reset_age = 0;
 
   always @(negedge px_clk) begin
     px_reset_age   = (px_rst_n === 1'b0)   ? px_reset_age + 1   : 0;
@@ -1598,10 +1597,12 @@ module alnasl_dse_tb;
 
     // Summary
     $display("SUMMARY test=%s case=%s seed=%0d", test_name, case_name, seed);
-    $display("SUMMARY beats compared %0d of %0d, mismatches %0d, final reads %0d, failed %0d",
-             compare_index, expect_total, beat_mismatches, final_total, final_failures);
-    $display("SUMMARY ring accesses %0d, error responses %0d, lost %0d, refused events %0d",
-             ring_accesses, ring_errors_seen, ring_lost_seen, event_errors);
+    $display("SUMMARY beats received %0d, compared %0d of %0d, mismatches %0d",
+             beats_received, compare_index, expect_total, beat_mismatches);
+    $display("SUMMARY setup writes failed %0d, final reads %0d, failed %0d",
+             setup_failures, final_total, final_failures);
+    $display("SUMMARY ring accesses %0d, error responses %0d, lost %0d, refused events %0d, short packets %0d",
+             ring_accesses, ring_errors_seen, ring_lost_seen, event_errors, ring_fragments);
     $display("SUMMARY protocol violations %0d, reset violations %0d, errors %0d, time %0.1f us",
              protocol_violations, reset_violations, errors, $realtime / 1000.0);
     if (total == 0) begin
