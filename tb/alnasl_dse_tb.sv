@@ -1614,8 +1614,6 @@ module alnasl_dse_tb;
   endfunction
 
   initial begin
-    $timeformat(-9, 3, " ns", 12);
-
     // Plusargs
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
