@@ -247,5 +247,8 @@ union of their effects.
                  counted in ``FAB_DISCARDS``. The first packet afterwards may lack its start.
    ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
                  received is lost. An access in flight is made at most once and its response
-                 is lost. ``ring_out_valid`` is low during the reset.
+                 is lost. ``ring_out_valid`` is low during the reset. The node leaves reset
+                 four ``ring_clk`` cycles after ``ring_rst_n`` rises and frames packets only
+                 from its first idle input cycle on, so a packet that began earlier is
+                 dropped whole, with no response and no fragment on ``ring_out``.
    ============  ==================================================================================

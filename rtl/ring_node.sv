@@ -50,6 +50,7 @@ module ring_node (
   logic        busy;
   logic        in_start;
   logic        in_gap;
+  logic        in_framed;
   logic        pass_byte;
   logic        decide_byte;
   logic        deciding;
@@ -73,8 +74,18 @@ module ring_node (
   // --------------------------------------------------------------------------
 
   assign busy     = access_state != ACCESS_IDLE;
-  assign in_start = ring_in_valid & (in_index == 3'd0);
+  assign in_start = ring_in_valid & (in_index == 3'd0) & in_framed;
   assign in_gap   = ~ring_in_valid & (in_index != 3'd0);
+
+  // After a reset the node may wake in the middle of a packet, so it frames
+  // packets only from the first idle cycle on and drops what comes before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_framed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      in_framed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,7 +100,9 @@ module ring_node (
   // A packet for this node is held back one byte until its kind shows
   // whether it is a request to take off or a response to pass on.
   always_comb begin
-    if (in_start) begin
+    if (!in_framed) begin
+      byte_route = ROUTE_DROP;
+    end else if (in_start) begin
       if (busy) begin
         byte_route = ROUTE_DROP;
       end else if (ring_in_data == NODE_ADDRESS) begin

@@ -582,7 +582,6 @@ module alnasl_dse_tb;
   int           ring_fragments        = 0;
   int           ring_resets           = 0;
   int           ring_packet_resets    = 0;
-  longint       ring_release_cycle    = 0;
   int           ring_byte_count       = 0;
   logic [63:0]  ring_byte_buffer      = '0;
   longint       ring_first_byte_cycle = 0;
@@ -620,11 +619,8 @@ module alnasl_dse_tb;
       end
       if (ring_byte_count != 0) begin
         ring_fragments = ring_fragments + 1;
-        // A request that was arriving as the node left reset may come out
-        // as a short packet, so one is allowed across a ring reset and for
-        // 16 cycles after it.
-        if (ring_resets == ring_packet_resets && ring_rst_n === 1'b1
-            && ring_first_byte_cycle > ring_release_cycle + 16) begin
+        // Only a ring reset that cuts a packet short may leave a fragment.
+        if (ring_resets == ring_packet_resets && ring_rst_n === 1'b1) begin
           fail($sformatf("a ring packet ended after %0d bytes with no ring reset", ring_byte_count));
         end
       end
@@ -848,7 +844,6 @@ module alnasl_dse_tb;
     if (mask[2]) fab_rst_n  = 1'b1;
     if (mask[3]) ring_rst_n = 1'b1;
     if (mask[1]) sol_count  = '{0, 0, 0, 0};
-    if (mask[3]) ring_release_cycle = ring_cycle();
   endtask
 
   task automatic reset_all(input realtime hold);

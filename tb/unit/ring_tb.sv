@@ -357,7 +357,9 @@ module ring_tb;
         crossing_rst = 1'b0;
       end
     join
-    expect_fragment(30, 1, 6'h34, "request lost in a ring reset");
+    // The node frames packets only after an idle cycle, so no fragment of the
+    // interrupted request leaves it.
+    expect_fragment(30, 0, 6'h34, "request lost in a ring reset");
     check(ring_out_valid == 1'b0, "ring_out_valid low after the ring reset");
 
     make(packet, 8'h03, 2'd0, 6'h35, 16'h0004, 32'h0);
