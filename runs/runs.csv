@@ -1,0 +1,5 @@
+run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+01a,detailed placement,stand-in netlist,-4.9,-9.8,18.4,0.100,not routed,5978.0,55.6,01_stand_in_flow.rst
+01b,detailed placement,stand-in netlist,-7.6,-15.3,18.3,,not routed,5970.5,54.0,01_stand_in_flow.rst
+02,early sign-off,stand-in netlist,,,,,not routed,,,02_early_constraints.rst
+03,detailed placement,RTL 656a905,101.4,0.0,-8.4,0.099,not routed,6754.8,53.3,03_rtl_placement.rst
