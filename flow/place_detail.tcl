@@ -42,6 +42,15 @@ report_checks -path_delay min -group_path_count 10 \
     -fields {fanout cap slew input_pin} -digits 1 > build/place/hold.rpt
 check_setup -verbose > build/place/check_setup.rpt
 
+set report build/place/srams.rpt
+file delete $report
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        report_checks -path_delay max -from [get_cells [$inst getName]] -format end -digits 1 >> $report
+        report_checks -path_delay max -to [get_cells [$inst getName]] -format end -digits 1 >> $report
+    }
+}
+
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
