@@ -28,7 +28,7 @@ module alnasl_dse_tb;
 
   localparam int RING_TIMEOUT     = 200;
   localparam int QUIET_CYCLES     = 2000;
-  localparam int SETTLE_EDGES     = 6;
+  localparam int RESET_EDGES      = 3;
   localparam int MAX_ERRORS_SHOWN = 20;
   localparam int MAX_ERRORS       = 200;
   localparam int CAMERA_TIMEOUT   = 25000;
@@ -765,20 +765,34 @@ module alnasl_dse_tb;
   // Reset monitors
   // ==========================================================================
 
-  // Resets reach the logic through synchronizers, so each output is judged
-  // only from SETTLE_EDGES edges of its clock after the assertion.
-  int           px_reset_age   = 0;
-  int           core_reset_age = 0;
+  // A reset reaches an output flop through the asynchronous stage of its
+  // synchronizer and two plain flops, so each output is judged from the
+  // third rising edge of its clock after the assertion.
+  realtime      core_assert_time = 0.0;
+  realtime      px_assert_time   = 0.0;
+  realtime      fab_assert_time  = 0.0;
+  realtime      ring_assert_time = 0.0;
+  int           fab_reset_checks  = 0;
+  int           ring_reset_checks = 0;
+
+  // A clock rises first at its phase plus half a period.
+  function automatic longint rising_edges_since(realtime since, realtime phase, realtime half);
+    return longint'($floor(($realtime - phase - half) / (2.0 * half)))
+         - longint'($floor((since - phase - half) / (2.0 * half)));
+  endfunction
+
+  function automatic bit reset_settled(logic reset_n, realtime since, realtime phase, realtime half);
+    return reset_n === 1'b0 && rising_edges_since(since, phase, half) >= RESET_EDGES;
+  endfunction
 
   always @(negedge px_clk) begin
-    px_reset_age   = (px_rst_n === 1'b0)   ? px_reset_age + 1   : 0;
-    core_reset_age = (core_rst_n === 1'b0) ? core_reset_age + 1 : 0;
     if (outputs_judged) begin
       for (int camera = 0; camera < 4; camera++) begin
         if ($isunknown(cam_ready[camera])) begin
           reset_violations = reset_violations + 1;
           fail($sformatf("cam%0d_ready is unknown", camera));
-        end else if (cam_ready[camera] && (px_reset_age >= SETTLE_EDGES || core_reset_age >= SETTLE_EDGES)) begin
+        end else if (cam_ready[camera] && (reset_settled(px_rst_n, px_assert_time, px_phase, px_half)
+                                           || reset_settled(core_rst_n, core_assert_time, px_phase, px_half))) begin
           reset_violations = reset_violations + 1;
           fail($sformatf("cam%0d_ready is high while px_rst_n or core_rst_n is asserted", camera));
         end
@@ -792,8 +806,11 @@ module alnasl_dse_tb;
 
   // Outputs in fab and ring reset, forked where the reset is asserted
   task automatic watch_fab_reset();
-    repeat (SETTLE_EDGES) @(negedge fab_clk);
+    while (fab_rst_n === 1'b0 && !reset_settled(fab_rst_n, fab_assert_time, fab_phase, fab_half)) begin
+      @(negedge fab_clk);
+    end
     while (fab_rst_n === 1'b0) begin
+      fab_reset_checks = fab_reset_checks + 1;
       if (outputs_judged && desc_tvalid !== 1'b0) begin
         reset_violations = reset_violations + 1;
         fail("desc_tvalid is high while fab_rst_n is asserted");
@@ -803,8 +820,11 @@ module alnasl_dse_tb;
   endtask
 
   task automatic watch_ring_reset();
-    repeat (SETTLE_EDGES) @(negedge ring_clk);
+    while (ring_rst_n === 1'b0 && !reset_settled(ring_rst_n, ring_assert_time, ring_phase, ring_half)) begin
+      @(negedge ring_clk);
+    end
     while (ring_rst_n === 1'b0) begin
+      ring_reset_checks = ring_reset_checks + 1;
       if (outputs_judged && ring_out_valid !== 1'b0) begin
         reset_violations = reset_violations + 1;
         fail("ring_out_valid is high while ring_rst_n is asserted");
@@ -821,6 +841,10 @@ module alnasl_dse_tb;
   // never wait on a reset edge, since the simulator can miss an edge made
   // right after another event in the same time step.
   task automatic assert_resets(input logic [3:0] mask);
+    if (mask[0]) core_assert_time = $realtime;
+    if (mask[1]) px_assert_time   = $realtime;
+    if (mask[2]) fab_assert_time  = $realtime;
+    if (mask[3]) ring_assert_time = $realtime;
     if (mask[0]) core_rst_n = 1'b0;
     if (mask[1]) px_rst_n   = 1'b0;
     if (mask[2]) fab_rst_n  = 1'b0;
@@ -1598,6 +1622,8 @@ module alnasl_dse_tb;
              setup_failures, final_total, final_failures);
     $display("SUMMARY ring accesses %0d, error responses %0d, lost %0d, refused events %0d, short packets %0d",
              ring_accesses, ring_errors_seen, ring_lost_seen, event_errors, ring_fragments);
+    $display("SUMMARY output cycles judged in fab reset %0d, in ring reset %0d",
+             fab_reset_checks, ring_reset_checks);
     $display("SUMMARY protocol violations %0d, reset violations %0d, errors %0d, time %0.1f us",
              protocol_violations, reset_violations, errors, $realtime / 1000.0);
     if (total == 0) begin
