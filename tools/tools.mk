@@ -23,6 +23,18 @@ ROUTER := $(PIN) laypnr -threads $(THREADS) -exit
 VIEWER := QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Runs of the project's own checks, in four states and with no cell timing.
+simulate = $(PIN) poppy sim -f $(1) $(addprefix --top ,$(2)) -nospecify --threads $(THREADS)
+
+# Runs for power start from zeros in every register and memory, because an
+# unknown value has no toggles to count, and record one scope from a time in ps.
+simulate_activity = $(PIN) poppy sim -f $(1) --top $(2) -nospecify -initreg 0 --x-initial 0 \
+                    --activity $(3) --activity-scope $(4) --activity-from $(5)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
