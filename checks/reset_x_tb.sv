@@ -149,7 +149,8 @@ module reset_x_tb;
     if (unknowns == 0) begin
       $display("reset_x: PASS no control output unknown from %0.3f to %0.3f ns", checked_from, $realtime);
     end else begin
-      $error("reset_x: FAIL %0d unknown values on control outputs", unknowns);
+      $display("reset_x: FAIL %0d unknown values on control outputs", unknowns);
+      $error("reset check failed");
     end
     $finish;
   end

@@ -129,7 +129,8 @@ module scan_shift_tb;
     if (total_wrong == 0) begin
       $display("scan_shift: PASS %0d chains, %0d shifts", CHAINS, shifts);
     end else begin
-      $error("scan_shift: FAIL %0d bits wrong", total_wrong);
+      $display("scan_shift: FAIL %0d bits wrong", total_wrong);
+      $error("scan shift failed");
     end
     $finish;
   end
