@@ -27,11 +27,22 @@ module alnasl_dse_tb;
   localparam int MAX_CAPTURE      = 16;
 
   localparam int RING_TIMEOUT     = 200;
+  localparam int RING_STREAM_PACKETS = 6;
+
+  // Table words read back, and words rewritten lane by lane
+  localparam int TABLE_WORDS [3]  = '{0, 101, 238};
+  localparam int STAGED_WEIGHT_WORD = 20;
+  localparam int STAGED_FFC_WORD    = 77;
   localparam int QUIET_CYCLES     = 2000;
   localparam int RESET_EDGES      = 3;
   localparam int MAX_ERRORS_SHOWN = 20;
   localparam int MAX_ERRORS       = 200;
   localparam int CAMERA_TIMEOUT   = 25000;
+
+  // An empty camera FIFO takes the first beats of a line at the full beat
+  // rate, but for the one cycle that ready drops after the sol beat.
+  localparam int FIRST_BEATS      = 24;
+  localparam int FIRST_BEAT_WAITS = 2;
 
   // Wait limits in ns
   localparam realtime WAIT_LIMIT   = 400.0e3;
@@ -311,11 +322,14 @@ module alnasl_dse_tb;
   logic         camera_abort       = 1'b0;
   logic         hold_late_cameras  = 1'b0;
   logic         traffic_running    = 1'b0;
+  logic         traffic_stop       = 1'b0;
   int           traffic_lines      = 0;
   int           sol_count   [4]    = '{0, 0, 0, 0};
   int           beats_taken [4]    = '{0, 0, 0, 0};
   int           camera0_sols       = 0;
   int           longest_camera_wait = 0;
+  logic         time_first_beats [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int           first_beat_waits [4] = '{0, 0, 0, 0};
   realtime      camera0_sol_time [1024];
 
   // Beats are driven between rising edges. camN_ready comes from a flop on
@@ -325,6 +339,9 @@ module alnasl_dse_tb;
     int waiting;
     beat    = 0;
     waiting = 0;
+    if (time_first_beats[camera]) begin
+      first_beat_waits[camera] = 0;
+    end
     while (beat <= last_beat) begin
       @(negedge px_clk);
       if (camera_abort) begin
@@ -339,6 +356,9 @@ module alnasl_dse_tb;
       cam_eol[camera]   = (beat == last_beat);
       if (cam_ready[camera] !== 1'b1) begin
         waiting = waiting + 1;
+        if (time_first_beats[camera] && beat < FIRST_BEATS) begin
+          first_beat_waits[camera] = first_beat_waits[camera] + 1;
+        end
         longest_camera_wait = (waiting > longest_camera_wait) ? waiting : longest_camera_wait;
         if (waiting == CAMERA_TIMEOUT) begin
           fail($sformatf("cam%0d_ready stayed low for %0d px_clk cycles", camera, CAMERA_TIMEOUT));
@@ -361,6 +381,13 @@ module alnasl_dse_tb;
     cam_valid[camera] = 1'b0;
     cam_sol[camera]   = 1'b0;
     cam_eol[camera]   = 1'b0;
+    if (time_first_beats[camera] && last_beat >= FIRST_BEATS) begin
+      time_first_beats[camera] = 1'b0;
+      if (first_beat_waits[camera] > FIRST_BEAT_WAITS) begin
+        fail($sformatf("cam%0d: the first %0d beats into an empty FIFO waited %0d px_clk cycles for camN_ready",
+                       camera, FIRST_BEATS, first_beat_waits[camera]));
+      end
+    end
   endtask
 
   task automatic camera_case_line(input int camera, input int line, input int stale);
@@ -386,7 +413,8 @@ module alnasl_dse_tb;
     int line;
     line            = 0;
     traffic_running = 1'b1;
-    while (!camera_abort) begin
+    traffic_stop    = 1'b0;
+    while (!camera_abort && !traffic_stop) begin
       fork
         camera_traffic_line(0, line % line_total);
         camera_traffic_line(1, line % line_total);
@@ -1065,6 +1093,7 @@ module alnasl_dse_tb;
     if (discard_extra != 0) begin
       note($sformatf("stale lines before line 0: %0d %0d %0d %0d", stale[0], stale[1], stale[2], stale[3]));
     end
+    time_first_beats = '{1'b1, 1'b1, 1'b1, 1'b1};
     start_compare();
     run_lines(stale);
     flush_and_drain();
@@ -1101,6 +1130,364 @@ module alnasl_dse_tb;
       fail($sformatf("workload: %0d core cycles a line is above 40000", line_cycles));
     end
     note($sformatf("desc_tready was high in %0d of %0d fab_clk cycles with a beat shown", ready_high_cycles, tvalid_cycles));
+  endtask
+
+  // ==========================================================================
+  // Ring rules
+  // ==========================================================================
+
+  // Packet bytes from the next falling edge, back to back, then one idle cycle
+  task automatic ring_drive(input logic [63:0] packets [], input int count, output longint first_cycle,
+                            output longint last_cycle);
+    for (int i = 0; i < packets.size() * 8 && i < count; i++) begin
+      @(negedge ring_clk);
+      if (i == 0) begin
+        first_cycle = ring_cycle();
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data  = packets[i / 8][8 * (i % 8) +: 8];
+      last_cycle    = ring_cycle();
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'd0;
+  endtask
+
+  task automatic ring_collect(input int limit, output bit got, output logic [63:0] packet, output longint cycle);
+    int waited;
+    waited = 0;
+    got    = 1'b0;
+    packet = '0;
+    cycle  = 0;
+    while (ring_packets_received == ring_packets_consumed && waited < limit) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    if (ring_packets_received != ring_packets_consumed) begin
+      packet                = ring_packets[ring_packets_consumed % MAX_PACKETS];
+      cycle                 = ring_packet_cycle[ring_packets_consumed % MAX_PACKETS];
+      ring_packets_consumed = ring_packets_consumed + 1;
+      got                   = 1'b1;
+    end
+  endtask
+
+  function automatic logic [63:0] ring_packet(logic [7:0] node, logic [1:0] kind, logic [5:0] tag,
+                                              logic [15:0] address, logic [31:0] data);
+    return {data, address, tag, kind, node};
+  endfunction
+
+  task automatic expect_discards(input int count, input string what);
+    logic [31:0] data;
+    expect_read(REG_RING_STATUS, data, what);
+    if (data !== 32'(count)) begin
+      fail($sformatf("%s: RING_STATUS is %h, expected %0d discarded packets and the core half out of reset",
+                     what, data, count));
+    end
+  endtask
+
+  task automatic check_ring_rules();
+    logic [63:0] packets [];
+    logic [63:0] packet;
+    logic [31:0] data;
+    longint      first_cycle;
+    longint      last_cycle;
+    longint      cycle;
+    bit          got;
+    int          discards;
+
+    discards = 0;
+    expect_discards(discards, "RING_STATUS before the ring checks");
+
+    // Responses for this node pass on unchanged. The node holds the first
+    // byte one cycle more than for other nodes, since only the kind byte
+    // tells a response from a request that it must take off the ring whole.
+    for (int kind = KIND_OK; kind <= KIND_ERROR; kind++) begin
+      packets = new [1];
+      packets[0] = ring_packet(NODE_ADDRESS, 2'(kind), 6'h15, REG_ID, random_state);
+      ring_drive(packets, 8, first_cycle, last_cycle);
+      ring_collect(40, got, packet, cycle);
+      if (!got || packet !== packets[0]) begin
+        fail($sformatf("a response packet %h for this node came out as %h", packets[0], got ? packet : 64'd0));
+      end else if (cycle - first_cycle != 2) begin
+        fail($sformatf("a response packet for this node was passed on after %0d ring cycles, not 2",
+                       cycle - first_cycle));
+      end
+      random_state = next_random(random_state);
+    end
+
+    // A request that arrives while one is held is dropped
+    packets = new [1];
+    packets[0] = ring_packet(NODE_ADDRESS, KIND_READ, 6'h21, REG_ID, 32'd0);
+    ring_drive(packets, 8, first_cycle, last_cycle);
+    packets[0] = ring_packet(NODE_ADDRESS, KIND_WRITE, 6'h22, REG_HEIGHT_LIMIT, 32'h0000_0055);
+    ring_drive(packets, 8, first_cycle, last_cycle);
+    ring_collect(RING_TIMEOUT, got, packet, cycle);
+    if (!got || packet !== ring_packet(NODE_ADDRESS, KIND_OK, 6'h21, REG_ID, ID_VALUE)) begin
+      fail($sformatf("the read held while a second request arrived was answered with %h", packet));
+    end
+    ring_collect(60, got, packet, cycle);
+    if (got) begin
+      fail($sformatf("a request that arrived while another was held was answered with %h", packet));
+    end
+    discards = discards + 1;
+
+    // The response waits for an idle input cycle, and packets that arrive
+    // meanwhile are dropped, also those for other nodes.
+    packets = new [1];
+    packets[0] = ring_packet(NODE_ADDRESS, KIND_READ, 6'h23, REG_LINE_LENGTH, 32'd0);
+    ring_drive(packets, 8, first_cycle, last_cycle);
+    packets = new [RING_STREAM_PACKETS];
+    for (int i = 0; i < RING_STREAM_PACKETS; i++) begin
+      packets[i] = ring_packet(OTHER_NODE_ADDRESS, KIND_READ, 6'(i), REG_ID, 32'(i));
+    end
+    ring_drive(packets, 8 * RING_STREAM_PACKETS, first_cycle, last_cycle);
+    ring_collect(RING_TIMEOUT, got, packet, cycle);
+    if (!got || packet !== ring_packet(NODE_ADDRESS, KIND_OK, 6'h23, REG_LINE_LENGTH, 32'd8000)) begin
+      fail($sformatf("the read held during a stream of packets was answered with %h", packet));
+    end else if (cycle <= last_cycle + 1) begin
+      fail($sformatf("a response began in ring cycle %0d, inside a stream that ended in cycle %0d", cycle, last_cycle));
+    end
+    ring_collect(60, got, packet, cycle);
+    if (got) begin
+      fail($sformatf("packet %h came out of a stream that arrived during an access", packet));
+    end
+    discards = discards + RING_STREAM_PACKETS;
+
+    // A gap inside a request drops it
+    packets = new [1];
+    packets[0] = ring_packet(NODE_ADDRESS, KIND_WRITE, 6'h24, REG_HEIGHT_LIMIT, 32'h0000_0066);
+    ring_drive(packets, 5, first_cycle, last_cycle);
+    ring_collect(60, got, packet, cycle);
+    if (got) begin
+      fail($sformatf("a request with a gap was answered with %h", packet));
+    end
+    discards = discards + 1;
+    expect_discards(discards, "RING_STATUS after dropped packets");
+
+    // Neither dropped write took effect, and RING_STATUS ignores writes.
+    expect_read(REG_HEIGHT_LIMIT, data, "HEIGHT_LIMIT after dropped writes");
+    if (data !== 32'd0) begin
+      fail($sformatf("HEIGHT_LIMIT is %h after two dropped writes", data));
+    end
+    expect_write(REG_RING_STATUS, 32'h0000_01FF, "write to RING_STATUS");
+    expect_discards(discards, "RING_STATUS after a write to it");
+
+    expect_write(REG_COMMAND, COMMAND_CLEAR, "CLEAR_COUNTERS");
+    expect_discards(0, "RING_STATUS after CLEAR_COUNTERS");
+    note($sformatf("%0d dropped packets were counted in RING_STATUS and cleared", discards));
+  endtask
+
+  // ==========================================================================
+  // Access outcomes
+  // ==========================================================================
+
+  task automatic expect_error(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
+                              input string what);
+    access_outcome_t outcome;
+    logic [31:0]     unused;
+    ring_access(kind, address, data, 1'b0, outcome, unused);
+    if (outcome != ACCESS_ERROR) begin
+      fail($sformatf("%s: %s of %h got %s, not an error", what, kind == KIND_WRITE ? "write" : "read",
+                     address, outcome_name(outcome)));
+    end
+  endtask
+
+  task automatic expect_refused(input bit set, input string what);
+    logic [31:0] data;
+    expect_read(REG_STATUS, data, what);
+    if (data[STATUS_REFUSED] !== set) begin
+      fail($sformatf("%s: STATUS %h has REFUSED %0d, expected %0d", what, data, data[STATUS_REFUSED], set));
+    end
+  endtask
+
+  task automatic expect_value(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    expect_read(address, data, what);
+    if (data !== value) begin
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, value));
+    end
+  endtask
+
+  // With ENABLE high after the setup
+  task automatic check_access_errors();
+    logic [15:0] unmapped [10];
+
+    // Unmapped and unaligned addresses
+    unmapped = '{16'h004C, 16'h007C, 16'h0080, 16'h3FFC, 16'h8800, 16'hC000, 16'hFFF8, 16'h0001, 16'h0002, 16'h0007};
+    foreach (unmapped[i]) begin
+      expect_error(KIND_READ, unmapped[i], 32'd0, "unmapped address");
+      expect_error(KIND_WRITE, unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+    end
+    expect_error(KIND_WRITE, REG_HEIGHT_LIMIT + 16'd2, 32'h0000_0077, "unaligned register");
+    expect_value(REG_HEIGHT_LIMIT, 32'd0, "HEIGHT_LIMIT after an unaligned write");
+    expect_refused(1'b0, "STATUS after unmapped accesses");
+
+    // Read-only registers ignore writes
+    expect_write(REG_ID, 32'd0, "write to ID");
+    expect_value(REG_ID, ID_VALUE, "ID after a write");
+    expect_write(REG_LINE_LENGTH, 32'd0, "write to LINE_LENGTH");
+    expect_value(REG_LINE_LENGTH, 32'd8000, "LINE_LENGTH after a write");
+
+    // Tables and seams while ENABLE is high, and REFUSED write one to clear
+    expect_error(KIND_WRITE, FFC_TABLE + 16'h209C, 32'd0, "FFC write while enabled");
+    expect_refused(1'b1, "STATUS after a refused FFC write");
+    expect_write(REG_STATUS, ~(32'd1 << STATUS_REFUSED), "STATUS write without the REFUSED bit");
+    expect_refused(1'b1, "STATUS after a write of 0 to REFUSED");
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+    expect_refused(1'b0, "STATUS after clearing REFUSED");
+
+    expect_error(KIND_WRITE, REG_SEAM1, 32'h0000_0020, "SEAM1 write while enabled");
+    expect_refused(1'b1, "STATUS after a refused seam write");
+    expect_value(REG_SEAM1, 32'd64, "SEAM1 after a refused write");
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+
+    expect_error(KIND_READ, WEIGHT_TABLE + 16'h0004, 32'd0, "weight read while enabled");
+    expect_refused(1'b1, "STATUS after a refused weight read");
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+
+    expect_error(KIND_WRITE, WEIGHT_TABLE + 16'h00FC, 32'd0, "weight write while enabled");
+    expect_refused(1'b1, "STATUS after a refused weight write");
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+    expect_refused(1'b0, "STATUS after the refused accesses");
+  endtask
+
+  // ==========================================================================
+  // Table reads and front gate wake-up
+  // ==========================================================================
+
+  function automatic logic [31:0] setup_value_of(logic [15:0] address);
+    logic [31:0] value;
+    value = 32'hDEAD_0000;
+    for (int i = 0; i < setup_total; i++) begin
+      if (setup_words[i][47:32] == address) begin
+        value = setup_words[i][31:0];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] final_value_of(logic [15:0] address);
+    for (int i = 0; i < final_total; i++) begin
+      if (final_words[i][47:32] == address) begin
+        return final_words[i][31:0];
+      end
+    end
+    return 32'hDEAD_0000;
+  endfunction
+
+  task automatic wait_not_draining(input string what);
+    logic [31:0] data;
+    realtime     limit;
+    limit = $realtime + WAIT_LIMIT;
+    forever begin
+      expect_read(REG_STATUS, data, what);
+      if (!data[STATUS_DRAINING] || $realtime > limit) begin
+        break;
+      end
+      repeat (20) @(negedge ring_clk);
+    end
+    if (data[STATUS_DRAINING]) begin
+      fail($sformatf("%s: STATUS.DRAINING stayed high", what));
+    end
+  endtask
+
+  task automatic timed_read(input logic [15:0] address, input logic [31:0] expected, output int cycles);
+    logic [31:0] data;
+    expect_read(address, data, "timed table read");
+    cycles = int'(ring_response_cycle - ring_request_cycle);
+    if (data !== expected) begin
+      fail($sformatf("table read of %h gave %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // ENABLE is low, and the case has left the tables as its setup wrote them.
+  task automatic check_tables();
+    logic [15:0] address;
+    logic [31:0] lanes [8];
+
+    // Reads of words from the setup
+    for (int camera = 0; camera < 4; camera++) begin
+      foreach (TABLE_WORDS[i]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          address = FFC_TABLE + 16'(4096 * camera + 16 * ((TABLE_WORDS[i] + 17 * camera) % 256) + 4 * lane);
+          expect_value(address, setup_value_of(address), "FFC table read");
+        end
+      end
+    end
+    foreach (TABLE_WORDS[i]) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        address = WEIGHT_TABLE + 16'(32 * (TABLE_WORDS[i] % 64) + 4 * lane);
+        expect_value(address, setup_value_of(address), "weight table read");
+      end
+    end
+
+    // An unaligned table access is answered with an error.
+    expect_error(KIND_READ, FFC_TABLE + 16'h0102, 32'd0, "unaligned FFC read");
+    expect_error(KIND_WRITE, WEIGHT_TABLE + 16'h0041, 32'd0, "unaligned weight write");
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+
+    // A word takes its lanes at the write of the top lane.
+    for (int lane = 0; lane < 8; lane++) begin
+      lanes[lane] = next_random(random_state + 32'(lane));
+    end
+    address = WEIGHT_TABLE + 16'(32 * STAGED_WEIGHT_WORD);
+    for (int lane = 0; lane < 7; lane++) begin
+      expect_write(address + 16'(4 * lane), lanes[lane], "weight lane write");
+    end
+    expect_value(address, setup_value_of(address), "weight lane 0 before the top lane");
+    expect_write(address + 16'd28, lanes[7], "weight top lane write");
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_value(address + 16'(4 * lane), lanes[lane], "weight lane after the top lane");
+    end
+    address = FFC_TABLE + 16'(4096 * 3 + 16 * STAGED_FFC_WORD);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_write(address + 16'(4 * lane), lanes[lane + 4], "FFC lane write");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_value(address + 16'(4 * lane), lanes[lane + 4], "FFC lane after the top lane");
+    end
+    expect_refused(1'b0, "STATUS after the table accesses");
+  endtask
+
+  // A table access wakes the front gate, which opens one cycle after its
+  // enable rises, so the access takes one core cycle longer with the gate
+  // closed than with the gate held open by discarded camera lines. With
+  // ring_clk at the core period this shows as one ring cycle.
+  task automatic check_front_wake();
+    logic [15:0] address;
+    logic [31:0] data;
+    int          closed_cycles;
+    int          open_cycles;
+    int          taken;
+    realtime     limit;
+
+    address = FFC_TABLE + 16'h1230;
+    repeat (40) @(negedge ring_clk);
+    timed_read(address, setup_value_of(address), closed_cycles);
+
+    fork
+      background_traffic();
+    join_none
+    taken = beats_taken[3];
+    limit = $realtime + WAIT_LIMIT;
+    while (beats_taken[3] < taken + 64 && $realtime < limit) begin
+      @(negedge px_clk);
+    end
+    expect_read(REG_STATUS, data, "STATUS while lines are discarded");
+    if (!data[STATUS_FRONT_OPEN] || data[STATUS_DRAINING]) begin
+      fail($sformatf("STATUS %h while disabled lines stream: the front gate should be open and DRAINING low", data));
+    end
+    timed_read(address, setup_value_of(address), open_cycles);
+    traffic_stop = 1'b1;
+    while (traffic_running) begin
+      @(negedge px_clk);
+    end
+
+    note($sformatf("FFC read with the front gate closed %0d ring cycles, open %0d", closed_cycles, open_cycles));
+    if (ring_half * 2.0 == 2.0 * core_half && closed_cycles != open_cycles + 1) begin
+      fail($sformatf("an FFC read took %0d ring cycles with the front gate closed and %0d with it open",
+                     closed_cycles, open_cycles));
+    end
   endtask
 
   // ==========================================================================
@@ -1170,10 +1557,21 @@ module alnasl_dse_tb;
     run_setup(1'b0);
     check_idle("after setup");
     check_pass_through();
+    check_ring_rules();
+    check_access_errors();
+    time_first_beats = '{1'b1, 1'b1, 1'b1, 1'b1};
     start_compare();
     run_lines(none);
     flush_and_drain();
     check_finals();
+
+    // Disabled
+    expect_write(REG_CONTROL, setup_value_of(REG_CONTROL) & ~32'd1, "clear ENABLE after the case");
+    wait_not_draining("after ENABLE fell");
+    expect_value(REG_LINE_COUNT, final_value_of(REG_LINE_COUNT), "LINE_COUNT after ENABLE fell");
+    check_front_wake();
+    check_tables();
+    expect_value(REG_LINE_COUNT, final_value_of(REG_LINE_COUNT), "LINE_COUNT after disabled lines");
     check_idle("after the case");
   endtask
 
@@ -1624,6 +2022,8 @@ module alnasl_dse_tb;
              ring_accesses, ring_errors_seen, ring_lost_seen, event_errors, ring_fragments);
     $display("SUMMARY output cycles judged in fab reset %0d, in ring reset %0d",
              fab_reset_checks, ring_reset_checks);
+    $display("SUMMARY waits of the first %0d beats of the first case line: %0d %0d %0d %0d",
+             FIRST_BEATS, first_beat_waits[0], first_beat_waits[1], first_beat_waits[2], first_beat_waits[3]);
     $display("SUMMARY protocol violations %0d, reset violations %0d, errors %0d, time %0.1f us",
              protocol_violations, reset_violations, errors, $realtime / 1000.0);
     if (total == 0) begin

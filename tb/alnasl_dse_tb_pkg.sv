@@ -15,16 +15,30 @@ package alnasl_dse_tb_pkg;
   localparam logic [15:0] REG_CONTROL          = 16'h0004;
   localparam logic [15:0] REG_COMMAND          = 16'h0008;
   localparam logic [15:0] REG_STATUS           = 16'h000C;
+  localparam logic [15:0] REG_SEAM0            = 16'h0010;
+  localparam logic [15:0] REG_SEAM1            = 16'h0014;
   localparam logic [15:0] REG_HEIGHT_LIMIT     = 16'h0024;
+  localparam logic [15:0] REG_LINE_LENGTH      = 16'h0028;
   localparam logic [15:0] REG_LINE_COUNT       = 16'h002C;
+  localparam logic [15:0] REG_RUN_OVERFLOW     = 16'h0030;
   localparam logic [15:0] REG_LINES_DISCARDED  = 16'h0040;
+  localparam logic [15:0] REG_FRAMING_ERRORS   = 16'h0044;
+  localparam logic [15:0] REG_FAB_DISCARDS     = 16'h0048;
   localparam logic [15:0] REG_RING_STATUS      = 16'hFFFC;
   localparam logic [15:0] TABLE_BASE           = 16'h4000;
+  localparam logic [15:0] FFC_TABLE            = 16'h4000;
+  localparam logic [15:0] WEIGHT_TABLE         = 16'h8000;
+
+  // Counters from LINE_COUNT to FAB_DISCARDS, one register a word
+  localparam logic [15:0] FIRST_COUNTER        = 16'h002C;
+  localparam logic [15:0] LAST_COUNTER         = 16'h0048;
 
   localparam logic [31:0] ID_VALUE             = 32'h4453_4531;
   localparam logic [31:0] COMMAND_FLUSH        = 32'h0000_0001;
+  localparam logic [31:0] COMMAND_CLEAR        = 32'h0000_0002;
 
   localparam int          STATUS_FLUSH_BUSY    = 0;
+  localparam int          STATUS_REFUSED       = 2;
   localparam int          STATUS_DRAINING      = 3;
   localparam int          STATUS_FRONT_OPEN    = 4;
   localparam int          STATUS_ENCODE_OPEN   = 5;
