@@ -39,6 +39,12 @@ module alnasl_dse_tb;
   localparam int MAX_ERRORS       = 200;
   localparam int CAMERA_TIMEOUT   = 25000;
 
+  // Camera line faults of framing.hex, and the data of junk beats
+  localparam logic [1:0]  EARLY_EOL   = 2'd0;
+  localparam logic [1:0]  SOL_BREAK   = 2'd1;
+  localparam logic [1:0]  MISSING_EOL = 2'd2;
+  localparam logic [31:0] JUNK_BEAT   = 32'hFFFF_FFFF;
+
   // An empty camera FIFO takes the first beats of a line at the full beat
   // rate, but for the one cycle that ready drops after the sol beat.
   localparam int FIRST_BEATS      = 24;
@@ -288,13 +294,25 @@ module alnasl_dse_tb;
                    name, line_total, setup_total, event_total, expect_total, final_total));
   endtask
 
-  function automatic int last_beat_of(int line, int camera);
+  function automatic logic [11:0] framing_of(int line, int camera);
     for (int i = 0; i < framing_total; i++) begin
       if (framing_words[i][31:16] == line[15:0] && framing_words[i][15:12] == camera[3:0]) begin
-        return int'(framing_words[i][11:0]);
+        return framing_words[i][11:0];
       end
     end
-    return CAMERA_BEATS - 1;
+    return {EARLY_EOL, 10'(CAMERA_BEATS - 1)};
+  endfunction
+
+  function automatic logic [1:0] framing_kind_of(int line, int camera);
+    logic [11:0] word;
+    word = framing_of(line, camera);
+    return word[11:10];
+  endfunction
+
+  function automatic int framing_beat_of(int line, int camera);
+    logic [11:0] word;
+    word = framing_of(line, camera);
+    return int'(word[9:0]);
   endfunction
 
   function automatic int wait_count_of(int line);
@@ -334,15 +352,29 @@ module alnasl_dse_tb;
 
   // Beats are driven between rising edges. camN_ready comes from a flop on
   // px_clk, so its value here is the one that the next rising edge sees.
-  task automatic send_camera_line(input int camera, input int line, input int last_beat, input bit zero);
-    int beat;
-    int waiting;
-    beat    = 0;
-    waiting = 0;
+  // After the beats first_beat to last_beat of the line come junk beats
+  // without sol, and where next_sol is set, the sol beat of the next line.
+  task automatic send_camera_line(input int camera, input int line, input int first_beat, input int last_beat,
+                                  input bit eol, input bit zero, input int junk, input bit next_sol);
+    int          index;
+    int          count;
+    int          line_beats;
+    int          beat;
+    int          waiting;
+    int          next_last;
+    logic [31:0] data;
+    logic        sol;
+    logic        last;
+
+    line_beats = last_beat - first_beat + 1;
+    count      = line_beats + junk + (next_sol ? 1 : 0);
+    next_last  = next_sol ? framing_beat_of(line + 1, camera) : 0;
+    index      = 0;
+    waiting    = 0;
     if (time_first_beats[camera]) begin
       first_beat_waits[camera] = 0;
     end
-    while (beat <= last_beat) begin
+    while (index < count) begin
       @(negedge px_clk);
       if (camera_abort) begin
         cam_valid[camera] = 1'b0;
@@ -350,13 +382,31 @@ module alnasl_dse_tb;
         cam_eol[camera]   = 1'b0;
         return;
       end
+
+      // Beat
+      beat = first_beat + index;
+      if (index < line_beats) begin
+        data = zero ? 32'd0 : line_words[line * LINE_WORDS + camera * CAMERA_BEATS + beat][31:0];
+        sol  = beat == 0;
+        last = eol && beat == last_beat;
+      end else if (index < line_beats + junk) begin
+        data = JUNK_BEAT;
+        sol  = 1'b0;
+        last = 1'b0;
+      end else begin
+        data = line_words[(line + 1) * LINE_WORDS + camera * CAMERA_BEATS][31:0];
+        sol  = 1'b1;
+        last = framing_kind_of(line + 1, camera) == EARLY_EOL && next_last == 0;
+      end
       cam_valid[camera] = 1'b1;
-      cam_data[camera]  = zero ? 32'd0 : line_words[line * LINE_WORDS + camera * CAMERA_BEATS + beat][31:0];
-      cam_sol[camera]   = (beat == 0);
-      cam_eol[camera]   = (beat == last_beat);
+      cam_data[camera]  = data;
+      cam_sol[camera]   = sol;
+      cam_eol[camera]   = last;
+
+      // Handshake
       if (cam_ready[camera] !== 1'b1) begin
         waiting = waiting + 1;
-        if (time_first_beats[camera] && beat < FIRST_BEATS) begin
+        if (time_first_beats[camera] && index < FIRST_BEATS) begin
           first_beat_waits[camera] = first_beat_waits[camera] + 1;
         end
         longest_camera_wait = (waiting > longest_camera_wait) ? waiting : longest_camera_wait;
@@ -366,7 +416,7 @@ module alnasl_dse_tb;
         end
       end else begin
         waiting = 0;
-        if (beat == 0) begin
+        if (sol) begin
           sol_count[camera] = sol_count[camera] + 1;
           if (camera == 0 && camera0_sols < 1024) begin
             camera0_sol_time[camera0_sols] = $realtime;
@@ -374,14 +424,16 @@ module alnasl_dse_tb;
           end
         end
         beats_taken[camera] = beats_taken[camera] + 1;
-        beat = beat + 1;
+        index = index + 1;
       end
     end
     @(negedge px_clk);
     cam_valid[camera] = 1'b0;
     cam_sol[camera]   = 1'b0;
     cam_eol[camera]   = 1'b0;
-    if (time_first_beats[camera] && last_beat >= FIRST_BEATS) begin
+
+    // First beats of the case
+    if (time_first_beats[camera] && first_beat == 0 && line_beats >= FIRST_BEATS) begin
       time_first_beats[camera] = 1'b0;
       if (first_beat_waits[camera] > FIRST_BEAT_WAITS) begin
         fail($sformatf("cam%0d: the first %0d beats into an empty FIFO waited %0d px_clk cycles for camN_ready",
@@ -390,11 +442,25 @@ module alnasl_dse_tb;
     end
   endtask
 
+  task automatic send_whole_line(input int camera, input int line, input bit zero);
+    send_camera_line(camera, line, 0, CAMERA_BEATS - 1, 1'b1, zero, 0, 1'b0);
+  endtask
+
+  // A camera whose previous line ended on a sol break has sent this line's
+  // sol beat already.
   task automatic camera_case_line(input int camera, input int line, input int stale);
+    int first;
+    int beat;
     for (int i = 0; i < stale; i++) begin
-      send_camera_line(camera, 0, CAMERA_BEATS - 1, 1'b1);
+      send_whole_line(camera, 0, 1'b1);
     end
-    send_camera_line(camera, line, last_beat_of(line, camera), 1'b0);
+    first = (line > 0 && framing_kind_of(line - 1, camera) == SOL_BREAK) ? 1 : 0;
+    beat  = framing_beat_of(line, camera);
+    case (framing_kind_of(line, camera))
+      SOL_BREAK:   send_camera_line(camera, line, first, beat, 1'b0, 1'b0, 0, 1'b1);
+      MISSING_EOL: send_camera_line(camera, line, first, CAMERA_BEATS - 1, 1'b0, 1'b0, beat, 1'b0);
+      default:     send_camera_line(camera, line, first, beat, 1'b1, 1'b0, 0, 1'b0);
+    endcase
   endtask
 
   task automatic camera_traffic_line(input int camera, input int line);
@@ -404,7 +470,7 @@ module alnasl_dse_tb;
       end
     end
     if (!camera_abort) begin
-      send_camera_line(camera, line, CAMERA_BEATS - 1, 1'b0);
+      send_whole_line(camera, line, 1'b0);
     end
   endtask
 
@@ -1576,6 +1642,18 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
+  // Run: framing
+  // ==========================================================================
+
+  task automatic run_framing();
+    run_case("framing", READY_RANDOM);
+    expect_write(REG_COMMAND, COMMAND_CLEAR, "CLEAR_COUNTERS after the case");
+    for (logic [15:0] address = FIRST_COUNTER; address <= LAST_COUNTER; address += 16'd4) begin
+      expect_value(address, 32'd0, "counter after CLEAR_COUNTERS");
+    end
+  endtask
+
+  // ==========================================================================
   // Run: backpressure
   // ==========================================================================
 
@@ -2077,6 +2155,7 @@ module alnasl_dse_tb;
     case (test_name)
       "workload":     run_workload();
       "idle":         run_idle();
+      "framing":      run_framing();
       "backpressure": run_backpressure();
       "ring_reset":   run_ring_reset();
       "core_reset":   run_core_reset();
