@@ -3,3 +3,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 01b,detailed placement,stand-in netlist,-7.6,-15.3,18.3,,not routed,5970.5,54.0,01_stand_in_flow.rst
 02,early sign-off,stand-in netlist,,,,,not routed,,,02_early_constraints.rst
 03,detailed placement,RTL 656a905,101.4,0.0,-8.4,0.099,not routed,6754.8,53.3,03_rtl_placement.rst
+04,equivalence,RTL 45e8940,,,,,not routed,,,04_equivalence.rst
