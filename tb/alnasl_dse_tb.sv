@@ -25,6 +25,7 @@ module alnasl_dse_tb;
   localparam int MAX_FINALS       = 256;
   localparam int MAX_PACKETS      = 64;
   localparam int MAX_CAPTURE      = 16;
+  localparam int MAX_SKIPPED      = 16;
 
   localparam int RING_TIMEOUT     = 200;
   localparam int RING_STREAM_PACKETS = 6;
@@ -49,6 +50,14 @@ module alnasl_dse_tb;
   // rate, but for the one cycle that ready drops after the sol beat.
   localparam int FIRST_BEATS      = 24;
   localparam int FIRST_BEAT_WAITS = 2;
+
+  // A camera waits up to three camera lines of its own accord while the
+  // others are read, so a longer wait shows a stall from the descriptor port.
+  localparam int STALL_WAIT       = 6000;
+
+  // Descriptor FIFO depth, and the wait in fab_clk cycles that fills it
+  localparam int FIFO_ENTRIES     = 8;
+  localparam int FIFO_FILL_CYCLES = 2000;
 
   // Wait limits in ns
   localparam realtime WAIT_LIMIT   = 400.0e3;
@@ -521,21 +530,22 @@ module alnasl_dse_tb;
   int           capture_total      = 0;
   logic [128:0] capture_beats [MAX_CAPTURE];
 
-  // Stretch pattern of the backpressure run, in fab_clk cycles. The first
-  // stretch is long enough to stall the pipeline back to the cameras.
-  localparam int STRETCH_FIRST_LOW = 80000;
-  localparam int STRETCH_LOW       = 12000;
-  localparam int STRETCH_HIGH      = 300;
-  localparam int STRETCH_COUNT     = 3;
-  logic         stretch_started    = 1'b0;
+  // Stretches of desc_tready low in the backpressure run, in fab_clk cycles
+  // with a beat shown, each followed by a high window. The first stalls the
+  // pipeline back to the cameras.
+  localparam int STRETCH_LENGTHS [8] = '{64000, 3000, 12000, 700, 6000, 1500, 400, 2500};
+  localparam int STRETCH_LATER       = 200;
+  localparam int STRETCH_HIGH        = 300;
+  localparam int STRETCH_MINIMUM     = 8;
+  logic         stretch_high       = 1'b0;
   int           stretch_phase      = 0;
   int           stretch_done       = 0;
 
-  function automatic int stretch_low_length();
-    return (stretch_done == 0) ? STRETCH_FIRST_LOW : STRETCH_LOW;
+  function automatic int stretch_length();
+    return (stretch_done < $size(STRETCH_LENGTHS)) ? STRETCH_LENGTHS[stretch_done] : STRETCH_LATER;
   endfunction
 
-  // Ready while no beat is shown. A high stretch ends once the port drains.
+  // Ready while no beat is shown. A high window ends once the port drains.
   function automatic logic idle_ready();
     case (ready_mode)
       READY_LOW: begin
@@ -545,11 +555,9 @@ module alnasl_dse_tb;
         return desc_tready;
       end
       READY_STRETCH: begin
-        if (stretch_started && stretch_done < STRETCH_COUNT && stretch_phase >= stretch_low_length()) begin
-          stretch_phase = 0;
-          stretch_done  = stretch_done + 1;
-        end
-        return stretch_started && stretch_done >= STRETCH_COUNT;
+        stretch_high  = 1'b0;
+        stretch_phase = 0;
+        return 1'b0;
       end
       default: begin
         return 1'b1;
@@ -583,33 +591,47 @@ module alnasl_dse_tb;
         end
       end
       default: begin
-        if (!stretch_started) begin
-          stretch_started = 1'b1;
-          stretch_phase   = 0;
-        end
-        if (stretch_done >= STRETCH_COUNT) begin
-          ready = 1'b1;
-        end else if (stretch_phase < stretch_low_length()) begin
+        if (stretch_high) begin
+          ready         = 1'b1;
+          stretch_phase = stretch_phase + 1;
+          if (stretch_phase >= STRETCH_HIGH) begin
+            stretch_high  = 1'b0;
+            stretch_phase = 0;
+          end
+        end else if (stretch_phase < stretch_length()) begin
           ready         = 1'b0;
           stretch_phase = stretch_phase + 1;
         end else begin
           ready         = 1'b1;
-          stretch_phase = stretch_phase + 1;
-          if (stretch_phase >= stretch_low_length() + STRETCH_HIGH) begin
-            stretch_phase = 0;
-            stretch_done  = stretch_done + 1;
-          end
+          stretch_done  = stretch_done + 1;
+          stretch_high  = 1'b1;
+          stretch_phase = 1;
         end
       end
     endcase
     return ready;
   endfunction
 
+  // After a fab reset the stream resumes at a later expected beat, and the
+  // beats skipped are counted for the FAB_DISCARDS check.
+  logic         resume_pending     = 1'b0;
+  int           beats_skipped      = 0;
+
   task automatic take_beat(input logic [127:0] data, input logic last);
     logic [131:0] expected;
     beats_received = beats_received + 1;
     if (data[DESC_ABORT] && !abort_beat_well_formed(data, last)) begin
       fail($sformatf("abort beat is malformed: tlast=%0d data=%h", last, data));
+    end
+    if (sink_compare && resume_pending) begin
+      resume_pending = 1'b0;
+      for (int i = compare_index; i < expect_total && i <= compare_index + MAX_SKIPPED; i++) begin
+        if (expect_words[i][128:0] === {last, data}) begin
+          beats_skipped = i - compare_index;
+          compare_index = i;
+          break;
+        end
+      end
     end
     if (sink_compare) begin
       if (compare_index >= expect_total) begin
@@ -986,6 +1008,7 @@ module alnasl_dse_tb;
   int           final_failures  = 0;
   int           event_errors    = 0;
   int           discard_extra   = 0;
+  int           fab_discard_extra = 0;
 
   task automatic run_setup(input bit registers_only);
     access_outcome_t outcome;
@@ -1119,6 +1142,9 @@ module alnasl_dse_tb;
       if (address == REG_LINES_DISCARDED) begin
         expected      = expected + discard_extra;
         discards_read = 1'b1;
+      end
+      if (address == REG_FAB_DISCARDS) begin
+        expected = expected + fab_discard_extra;
       end
       ring_read(address, outcome, data);
       if (outcome != ACCESS_OK || data !== expected) begin
@@ -1642,6 +1668,61 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
+  // Run: labels
+  // ==========================================================================
+
+  // With the first packet held off, the FIFO fills, and a fab reset clears
+  // it with the beat on the port. Only the queued descriptors count in
+  // FAB_DISCARDS, and the stream resumes just after them.
+  task automatic fab_reset_in_packet();
+    realtime limit;
+    bit      shown;
+    limit = $realtime + WAIT_LIMIT;
+    while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    repeat (FIFO_FILL_CYCLES) @(negedge fab_clk);
+    shown = desc_tvalid === 1'b1;
+    if (!shown) begin
+      fail("labels: no beat was on the port for the fab reset");
+    end
+
+    protocol_armed = 1'b0;
+    assert_resets(4'b0100);
+    #(50.0);
+    release_resets(4'b0100);
+    protocol_armed = 1'b1;
+    resume_pending = 1'b1;
+    ready_mode     = READY_RANDOM;
+    note($sformatf("fab reset with beat %0d of the case on the port", compare_index));
+
+    // Skipped beats once the stream resumes
+    limit = $realtime + WAIT_LIMIT;
+    while (resume_pending && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if (resume_pending || beats_skipped == 0) begin
+      fail("labels: the stream did not resume after the fab reset at a later beat of the case");
+    end
+    fab_discard_extra = beats_skipped - (shown ? 1 : 0);
+    note($sformatf("%0d beats were lost in the fab reset, %0d of them queued", beats_skipped, fab_discard_extra));
+    if (fab_discard_extra < FIFO_ENTRIES) begin
+      fail($sformatf("labels: only %0d descriptors were queued at the fab reset", fab_discard_extra));
+    end
+  endtask
+
+  task automatic run_labels();
+    load_case("labels", 1'b1);
+    ready_mode = READY_LOW;
+    reset_all(100.0);
+    run_setup(1'b0);
+    fork
+      fab_reset_in_packet();
+    join_none
+    run_case_body();
+  endtask
+
+  // ==========================================================================
   // Run: framing
   // ==========================================================================
 
@@ -1658,17 +1739,22 @@ module alnasl_dse_tb;
   // ==========================================================================
 
   task automatic run_backpressure();
-    load_case("short", 1'b1);
-    ready_mode      = READY_STRETCH;
-    stretch_started = 1'b0;
-    stretch_done    = 0;
+    load_case("labels", 1'b1);
+    ready_mode    = READY_STRETCH;
+    stretch_high  = 1'b0;
+    stretch_phase = 0;
+    stretch_done  = 0;
     reset_all(100.0);
     run_setup(1'b0);
     run_case_body();
     note($sformatf("longest wait of a camera beat for camN_ready: %0d px_clk cycles", longest_camera_wait));
-    note($sformatf("%0d long stretches of desc_tready low were applied", stretch_done));
-    if (stretch_done == 0) begin
-      fail("backpressure: no descriptor was held off for a whole stretch");
+    note($sformatf("%0d stretches of desc_tready low were applied", stretch_done));
+    if (stretch_done < STRETCH_MINIMUM) begin
+      fail($sformatf("backpressure: %0d stretches held a beat off, not %0d", stretch_done, STRETCH_MINIMUM));
+    end
+    if (longest_camera_wait < STALL_WAIT) begin
+      fail($sformatf("backpressure: the longest camera wait of %0d px_clk cycles shows no stall from the port",
+                     longest_camera_wait));
     end
   endtask
 
@@ -1937,21 +2023,43 @@ module alnasl_dse_tb;
 
   // Assert the resets picked by mask (core, px, fab, ring) for exactly 50 ns,
   // timed to end on a falling ring_clk edge, and start an access on that edge.
-  task automatic pulse_resets(input logic [3:0] mask, input string name);
+  // With in_response set, the reset begins while a response leaves the node.
+  task automatic pulse_resets(input logic [3:0] mask, input string name, input bit in_response);
     access_outcome_t outcome;
     logic [31:0]     data;
+    logic [63:0]     request [];
+    longint          first_cycle;
+    longint          last_cycle;
     realtime         lead;
     realtime         start;
     realtime         held;
     int              cycles;
+    int              waited;
+    int              judged;
+    string           when;
 
     // Start on a ring edge
-    #(real'(random_below(20000)) / 1000.0);
-    @(negedge ring_clk);
+    if (in_response) begin
+      request    = new [1];
+      request[0] = ring_packet(NODE_ADDRESS, KIND_READ, 6'h3F, REG_ID, 32'd0);
+      ring_drive(request, 8, first_cycle, last_cycle);
+      waited = 0;
+      while (ring_out_valid !== 1'b1 && waited < RING_TIMEOUT) begin
+        @(negedge ring_clk);
+        waited = waited + 1;
+      end
+      if (ring_out_valid !== 1'b1) begin
+        fail($sformatf("%s reset: no response left the node to cut", name));
+      end
+    end else begin
+      #(real'(random_below(20000)) / 1000.0);
+      @(negedge ring_clk);
+    end
     cycles = int'($ceil(50.0 / (2.0 * ring_half)));
     lead   = cycles * 2.0 * ring_half - 50.0;
     #(lead);
     start  = $realtime;
+    judged = ring_reset_checks;
 
     // Pulse
     if (mask[0] || mask[1]) camera_abort = 1'b1;
@@ -1961,11 +2069,15 @@ module alnasl_dse_tb;
     release_resets(mask);
     held           = $realtime - start;
     protocol_armed = 1'b1;
+    if (in_response && ring_reset_checks == judged) begin
+      fail($sformatf("%s reset: ring_out_valid was not judged during the reset", name));
+    end
 
     // Access at the release
     ring_access(KIND_READ, REG_ID, 32'd0, 1'b1, outcome, data);
-    note($sformatf("%s reset held %0.3f ns: access in the first cycle after it got %s",
-                   name, held, outcome_name(outcome)));
+    when = in_response ? " from inside a response" : "";
+    note($sformatf("%s reset held %0.3f ns%s: access in the first cycle after it got %s",
+                   name, held, when, outcome_name(outcome)));
     if (outcome == ACCESS_OK && data !== ID_VALUE) begin
       fail($sformatf("%s reset: ID read right after it gave %h", name, data));
     end
@@ -2048,31 +2160,32 @@ module alnasl_dse_tb;
     restart_traffic();
     #(5000.0);
 
-    pulse_resets(4'b0010, "px");
+    pulse_resets(4'b0010, "px", 1'b0);
     restart_traffic();
     expect_camera_progress("px");
 
     wait_for_shown_beat("fab");
-    pulse_resets(4'b0100, "fab");
+    pulse_resets(4'b0100, "fab", 1'b0);
     expect_camera_progress("fab");
 
-    pulse_resets(4'b1000, "ring");
+    pulse_resets(4'b1000, "ring", 1'b1);
     expect_camera_progress("ring");
 
-    pulse_resets(4'b0001, "core");
+    pulse_resets(4'b0001, "core", 1'b0);
     restart_traffic();
     expect_camera_progress("core");
     run_setup(1'b1);
     #(5000.0);
 
-    pulse_resets(4'b1111, "all");
+    pulse_resets(4'b1111, "all", 1'b1);
     while (traffic_running) begin
       @(negedge px_clk);
     end
     camera_abort = 1'b0;
 
-    // Whole case after the resets
-    run_setup(1'b0);
+    // Whole case after the resets. The tables keep their contents through
+    // every reset, so only the registers are written again.
+    run_setup(1'b1);
     run_case_body();
   endtask
 
@@ -2156,6 +2269,7 @@ module alnasl_dse_tb;
       "workload":     run_workload();
       "idle":         run_idle();
       "framing":      run_framing();
+      "labels":       run_labels();
       "backpressure": run_backpressure();
       "ring_reset":   run_ring_reset();
       "core_reset":   run_core_reset();
