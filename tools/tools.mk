@@ -30,9 +30,12 @@ VIEWER := QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS)
 simulate = $(PIN) poppy sim -f $(1) $(addprefix --top ,$(2)) -nospecify --threads $(THREADS)
 
 # Runs for power start from zeros in every register and memory, because an
-# unknown value has no toggles to count, and record one scope from a time in ps.
-simulate_activity = $(PIN) poppy sim -f $(1) --top $(2) -nospecify -initreg 0 --x-initial 0 \
-                    --activity $(3) --activity-scope $(4) --activity-from $(5)
+# unknown value has no toggles to count, and record one scope between two
+# times in ps. Such a run ends at its time limit, which poppy reports as a
+# failure, so the status file is what tells that it got there.
+simulate_activity = { $(PIN) poppy sim -f $(1) --top $(2) -nospecify -initreg 0 --x-initial 0 \
+                      --activity $(3) --activity-scope $(4) --activity-from $(5) -timeout $(6) \
+                      --status $(3).status --status-ended $(7); grep -q "^timeout " $(3).status; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
