@@ -1,0 +1,113 @@
+# ============================================================================
+# checks.mk   Targets of the project's own sign-off checks
+# ============================================================================
+
+CHECK_DIR    := build/checks
+CELL_MODELS  := $(CHECK_DIR)/cells.v
+MACRO_MODELS := $(wildcard macros/*.sv)
+BENCH_FILES  := tb/alnasl_dse_tb_pkg.sv tb/axis_checker.sv tb/alnasl_dse_tb.sv
+
+# Each check reads the latest layout that exists, the final one once routed,
+# and the sign-off run's parasitics where they are newer than the layout.
+newer = $(shell test -f $(1) && test $(1) -nt $(2) && echo $(1))
+
+CHECK_NETLIST  ?= $(firstword $(wildcard build/final/final.v) build/place/placed.v)
+CHECK_DEF      ?= $(firstword $(wildcard build/final/final.def build/cts/cts.def) build/place/placed.def)
+CLOCK_DEF      ?= $(firstword $(wildcard build/final/final.def) build/cts/cts.def)
+CLOCK_SCHEDULE ?= build/cts/schedule.sdc
+CLOCK_SPEF     ?= $(if $(wildcard build/final/final.def),$(firstword \
+                  $(call newer,build/signoff_full/parasitics/SS.spef,build/final/final.def) build/final/final.spef))
+POWER_DEF      ?= $(if $(wildcard build/final/final.v),build/final/final.def,build/place/placed.def)
+POWER_SPEF     ?= $(if $(wildcard build/final/final.v),$(firstword \
+                  $(call newer,build/signoff_full/parasitics/TT.spef,build/final/final.def) build/final/final.spef))
+
+# A check passes on its own PASS line and a clean exit, so a tool that stops
+# early fails it too.
+check_run = $(1) > $(3) 2>&1; status=$$?; grep "^$(2):" $(3) || tail -n 20 $(3); \
+            grep -q "^$(2): PASS" $(3) && test $$status -eq 0
+
+.PHONY: checks check-scan check-reset-x check-utilization check-clock-tree
+.PHONY: check-hold-buffers check-slvt check-idle-power
+
+checks: check-scan check-reset-x check-utilization check-clock-tree check-hold-buffers check-slvt check-idle-power
+
+$(CELL_MODELS): checks/cell_models.py
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/cell_models.py $@
+
+# ----------------------------------------------------------------------------
+# Scan and reset simulations
+# ----------------------------------------------------------------------------
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 checks/scan_chains.py $(CHECK_NETLIST) $(CHECK_DIR)/scan/chains.svh | tail -n 1
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) checks/scan_shift_tb.sv \
+	    +incdir+$(CHECK_DIR)/scan > $(CHECK_DIR)/scan/files.f
+	$(call check_run,$(call simulate,$(CHECK_DIR)/scan/files.f,scan_shift_tb),scan_shift,$(CHECK_DIR)/scan/shift.log)
+
+check-reset-x: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/reset_x
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) checks/reset_x_tb.sv > $(CHECK_DIR)/reset_x/files.f
+	$(call check_run,$(call simulate,$(CHECK_DIR)/reset_x/files.f,reset_x_tb),reset_x,$(CHECK_DIR)/reset_x/reset_x.log)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+
+check-utilization:
+	@mkdir -p $(CHECK_DIR)
+	$(call check_run,python3 checks/utilization.py $(CHECK_DEF),utilization,$(CHECK_DIR)/utilization.log)
+
+check-hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	$(call check_run,python3 checks/hold_buffers.py $(CHECK_DEF),hold_buffers,$(CHECK_DIR)/hold_buffers.log)
+
+check-slvt:
+	@mkdir -p $(CHECK_DIR)
+	$(call check_run,python3 checks/slvt_share.py $(CHECK_DEF),slvt_share,$(CHECK_DIR)/slvt_share.log)
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	$(call check_run,CLOCK_LAYOUT=$(CLOCK_DEF) CLOCK_SCHEDULE=$(CLOCK_SCHEDULE) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(ROUTER) checks/clock_tree.tcl,clock_tree,$(CHECK_DIR)/clock_tree.log)
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+POWER_DIR := $(CHECK_DIR)/power
+
+# The netlist, DEF and parasitics are copied first, so that a layout written
+# during the long runs cannot mix with the one simulated. The idle and
+# workload runs then go side by side, each recording the window that a run
+# of the bench on the RTL has found.
+check-idle-power: $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.window $(POWER_DIR)/*.saif $(POWER_DIR)/layout.*
+	cp $(CHECK_NETLIST) $(POWER_DIR)/layout.v
+	cp $(POWER_DEF) $(POWER_DIR)/layout.def
+	$(if $(POWER_SPEF),cp $(POWER_SPEF) $(POWER_DIR)/layout.spef)
+	@echo "idle_power: netlist $(CHECK_NETLIST), layout $(POWER_DEF), parasitics $(or $(POWER_SPEF),estimated)"
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) checks/power_window.sv > $(POWER_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(POWER_DIR)/layout.v $(BENCH_FILES) > $(POWER_DIR)/netlist.f
+	$(MAKE) --no-print-directory -j 2 $(POWER_DIR)/idle.pins.saif $(POWER_DIR)/workload.pins.saif
+	$(call check_run,POWER_LAYOUT=$(POWER_DIR)/layout.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_DIR)/layout.spef) \
+	    POWER_IDLE=$(POWER_DIR)/idle.pins.saif POWER_WORKLOAD=$(POWER_DIR)/workload.pins.saif \
+	    $(ROUTER) checks/idle_power.tcl,idle_power,$(POWER_DIR)/idle_power.log)
+
+.PRECIOUS: $(POWER_DIR)/%.window $(POWER_DIR)/%.nets.saif
+
+$(POWER_DIR)/%.window:
+	$(call run,$(call simulate,$(POWER_DIR)/rtl.f,alnasl_dse_tb power_window) +test=$* +period_ns=1.0,$(POWER_DIR)/$*_rtl.log)
+	python3 checks/power_window.py $* $(POWER_DIR)/$*_rtl.log > $@
+	@echo "idle_power: $* window from $$(cut -d' ' -f1 $@) to $$(cut -d' ' -f2 $@) ps"
+
+$(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window
+	$(call simulate_activity,$(POWER_DIR)/netlist.f,alnasl_dse_tb,$@,alnasl_dse_tb.dut,$$(cut -d' ' -f1 $<),$$(cut -d' ' -f2 $<),\
+	    +test=$* +period_ns=1.0) > $(POWER_DIR)/$*_netlist.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/$*_netlist.log; echo "idle_power: FAIL the $* run stopped before its window ended"; exit 1; }
+	! grep -E "^(ERROR|BENCH FAIL)" $(POWER_DIR)/$*_netlist.log || { echo "idle_power: FAIL the $* run fails on the netlist"; exit 1; }
+
+$(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.nets.saif
+	python3 checks/saif_pins.py $(POWER_DIR)/layout.v $< $@
