@@ -137,3 +137,4 @@ ci: signoff_bench flow_ci early floorplan_check floorplan_check_fails equiv_plac
 clean:
 	rm -rf build/synth build/floorplan build/pins build/grid build/scan build/place build/equiv build/checks
 include flow/backend.mk
+include checks/checks.mk
