@@ -21,7 +21,7 @@ PICTURE       := doc/images/alnasl_dse_placed.png
 run = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all synth equiv floorplan pins grid scan place_global stitch place picture
-.PHONY: reports ci flow_ci early floorplan_check floorplan_check_fails signoff_bench clean
+.PHONY: reports ci signoff_function flow_ci early floorplan_check floorplan_check_fails signoff_bench clean
 
 all: place reports
 
@@ -38,11 +38,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
 	cat build/synth/cell_report.txt
 
 equiv: $(SYNTH_NETLIST)
-	$(call run,$(EQUIVALENCE) $(SYNTH_NETLIST) build/equiv/synth build/synth/hints $(RTL_FILES),build/equiv_synth.log)
+	$(call run,$(EQUIVALENCE) $(SYNTH_NETLIST) build/equiv/synth build/synth/stages $(RTL_FILES),build/equiv_synth.log)
 	tail -n 5 build/equiv_synth.log
 
 equiv_placed: build/place/placed.v
-	$(call run,$(EQUIVALENCE) build/place/placed.v build/equiv/placed build/synth/hints $(RTL_FILES),build/equiv_placed.log)
+	$(call run,$(EQUIVALENCE) build/place/placed.v build/equiv/placed build/synth/stages $(RTL_FILES),build/equiv_placed.log)
 	tail -n 5 build/equiv_placed.log
 
 # ----------------------------------------------------------------------------
@@ -130,9 +130,15 @@ floorplan_check_fails:
 	@echo "floorplan check refuses every fault of tests/cases/bad_floorplan.def"
 
 signoff_bench:
-	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench --out build/signoff_bench
 
-ci: signoff_bench flow_ci early floorplan_check floorplan_check_fails equiv_placed
+# Function checks of the sign-off command, mutants included
+signoff_function:
+	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench,mutants --out build/signoff_function
+
+# The integration run: every step runs, and the summary counts them.
+ci:
+	.ci/steps.sh
 
 clean:
 	rm -rf build/synth build/floorplan build/pins build/grid build/scan build/place build/equiv build/checks
