@@ -489,7 +489,9 @@ crosses. Each clock root has a test clock mux that selects ``scan_clk`` when
 
 The ``core_clk`` tree runs from the south port through the test mux and a
 root buffer to three root clock gates near the die centre (front, encode and
-blob) and one ungated branch. Leaf clock gates come from synthesis. The clock
+blob) and one ungated branch. Synthesis adds no leaf clock gates, because the equivalence check of this
+flow could not relate the registers behind them to the RTL. The root gates
+do the idle gating. The clock
 cells are LVT and the tree is routed on M5 and above to meet the insertion
 limit of 350 ps.
 
