@@ -593,7 +593,10 @@ def flush(case):
     case.recipe = 2
     case.recipes[case.recipe] = pass_through()
     case.registers = [(THRESHOLD, 128), (CLEANUP_K, 2), (HEIGHT_LIMIT, 0)]
-    case.add_events(3, [(COMMAND, COMMAND_FLUSH)])
+    # A flush before any line scores nothing, and a second flush while the
+    # first is busy is acknowledged without effect.
+    case.add_events(0, [(COMMAND, COMMAND_FLUSH)])
+    case.add_events(3, [(COMMAND, COMMAND_FLUSH), (COMMAND, COMMAND_FLUSH)])
     case.add_events(5, [(CLEANUP_K, 3)])
 
     def early(events):

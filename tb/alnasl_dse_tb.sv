@@ -55,6 +55,9 @@ module alnasl_dse_tb;
   // others are read, so a longer wait shows a stall from the descriptor port.
   localparam int STALL_WAIT       = 6000;
 
+  // Wait in ns from a camera 3 line start until the stitcher is in that line
+  localparam realtime MID_LINE_DELAY = 4000.0;
+
   // Descriptor FIFO depth, and the wait in fab_clk cycles that fills it
   localparam int FIFO_ENTRIES     = 8;
   localparam int FIFO_FILL_CYCLES = 2000;
@@ -1723,6 +1726,91 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
+  // Run: flush
+  // ==========================================================================
+
+  task automatic read_line_count(output int count);
+    logic [31:0] data;
+    expect_read(REG_LINE_COUNT, data, "LINE_COUNT read");
+    count = int'(data[15:0]);
+  endtask
+
+  task automatic wait_sol(input int camera, input int sols);
+    realtime limit;
+    limit = $realtime + WAIT_LIMIT;
+    while (sol_count[camera] < sols && $realtime < limit) begin
+      @(negedge px_clk);
+    end
+    if (sol_count[camera] < sols) begin
+      fail($sformatf("camera %0d did not reach line start %0d", camera, sols));
+    end
+  endtask
+
+  // ENABLE falls while a line streams. That line completes and scores the
+  // line before it, DRAINING refuses table and seam writes meanwhile, later
+  // lines are discarded, and a flush while disabled scores the last line.
+  task automatic check_enable_cleared_mid_line();
+    logic [31:0] data;
+    logic [31:0] control;
+    int          count_start;
+    int          count_drained;
+    int          count_end;
+    bit          done;
+
+    control      = final_value_of(REG_CONTROL);
+    sink_compare = 1'b0;
+    fork
+      background_traffic();
+    join_none
+
+    // Into the second line, which scores the first
+    wait_sol(3, sol_count[3] + 2);
+    #(MID_LINE_DELAY);
+    read_line_count(count_start);
+    expect_write(REG_CONTROL, control & ~32'd1, "clear ENABLE during a line");
+    expect_read(REG_STATUS, data, "STATUS after ENABLE fell");
+    if (!data[STATUS_DRAINING]) begin
+      fail($sformatf("STATUS %h shows no DRAINING while the line in progress completes", data));
+    end
+    expect_error(KIND_WRITE, FFC_TABLE + 16'h0F0C, 32'd0, "FFC write while draining");
+    expect_error(KIND_WRITE, REG_SEAM0, 32'd64, "SEAM0 write while draining");
+    expect_refused(1'b1, "STATUS after writes while draining");
+    wait_not_draining("after ENABLE fell during a line");
+    read_line_count(count_drained);
+    if (count_drained != count_start + 1) begin
+      fail($sformatf("LINE_COUNT went from %0d to %0d after ENABLE fell during a line, not by one",
+                     count_start, count_drained));
+    end
+
+    // Disabled lines
+    wait_sol(0, sol_count[0] + 2);
+    read_line_count(count_end);
+    if (count_end != count_drained) begin
+      fail($sformatf("LINE_COUNT went from %0d to %0d while lines were discarded", count_drained, count_end));
+    end
+    expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
+    expect_write(REG_SEAM0, 32'd64, "SEAM0 write while disabled");
+    expect_write(REG_COMMAND, COMMAND_FLUSH, "flush while disabled");
+    wait_flush_done(done);
+    read_line_count(count_end);
+    if (count_end != count_drained + 1) begin
+      fail($sformatf("LINE_COUNT went from %0d to %0d at a flush while disabled, not by one",
+                     count_drained, count_end));
+    end
+    traffic_stop = 1'b1;
+    while (traffic_running) begin
+      @(negedge px_clk);
+    end
+    note($sformatf("ENABLE fell at LINE_COUNT %0d, the line in progress made it %0d, the flush %0d",
+                   count_start, count_drained, count_end));
+  endtask
+
+  task automatic run_flush();
+    run_case("flush", READY_RANDOM);
+    check_enable_cleared_mid_line();
+  endtask
+
+  // ==========================================================================
   // Run: framing
   // ==========================================================================
 
@@ -2269,6 +2357,7 @@ module alnasl_dse_tb;
       "workload":     run_workload();
       "idle":         run_idle();
       "framing":      run_framing();
+      "flush":        run_flush();
       "labels":       run_labels();
       "backpressure": run_backpressure();
       "ring_reset":   run_ring_reset();
