@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Arrivals are midway between early and late, as the port budgets count
-# them, and leave out SRAMs and clock gates.
+# them. Clock gates are left out, and SRAM clock pins count as registers.
 proc report_clock_arrivals {file} {
     set report [open $file w]
     puts $report [format "%-10s %-12s %7s %9s %9s %9s %9s" clock scene registers min mean max spread]
