@@ -481,6 +481,24 @@ def blobs(case):
     draw_run(rows[5], 5180, 5260)
     draw_run(rows[6], 5000, 5260)
 
+    # Six legs with six roots joined by one run, which fills the merger's
+    # buffer of pending unions
+    for y in (0, 1):
+        for x in range(5500, 5740, 40):
+            draw_run(rows[y], x, x + 10)
+    draw_run(rows[2], 5500, 5710)
+
+    # One run over two legs of one blob, alone and after a union
+    draw_run(rows[0], 6600, 6800)
+    draw_run(rows[1], 6600, 6620)
+    draw_run(rows[1], 6780, 6800)
+    draw_run(rows[2], 6600, 6800)
+    draw_run(rows[3], 6100, 6300)
+    draw_run(rows[4], 6000, 6020)
+    draw_run(rows[4], 6100, 6120)
+    draw_run(rows[4], 6280, 6300)
+    draw_run(rows[5], 6000, 6300)
+
     # Line ends
     for y in (1, 2):
         draw_run(rows[y], 0, 20)
