@@ -542,26 +542,31 @@ def labels(case):
 
 def recipe_change(case):
     overlaps = [64, 64, 64]
-    rows = 7
+    rows = 8
     width = CAMERAS * CAMERA_PIXELS - sum(overlaps)
     case.ffc = shading_tables(case)
-    defects = random_defects(case, 36, rows, width)
+    defects = random_defects(case, 40, rows, width)
     case.lines = camera_views(case, web_scene(case, rows, width, defects), overlaps, case.ffc)
 
     stitched = stitched_lines(case, overlaps)
     first = calibrate(random_recipe(case), stitched, 98, level=-3)
     second = calibrate(random_recipe(case), stitched, 98, level=-10)
     rewritten = calibrate(second, stitched, 97, level=20)
+    first_rewritten = calibrate(first, stitched, 96, level=15)
     case.recipes[1] = first
     case.recipes[4] = second
     case.recipe = 1
     case.registers = [(CLEANUP_K, 2), (HEIGHT_LIMIT, 0)]
 
     # Line 4 is sent while disabled, so that the constants are written with
-    # the merger idle, and line 3 is never scored.
+    # the merger idle, and line 3 is never scored. Recipe 1 is rewritten
+    # while not selected, so its new constants apply only when line 7
+    # selects it again.
     case.add_events(3, [(CONTROL, 1 | 4 << 1)])
     case.add_events(4, [(CONTROL, 4 << 1)])
-    case.add_events(5, case.constants_rewrite(4, rewritten) + [(CONTROL, 1 | 4 << 1)])
+    case.add_events(5, case.constants_rewrite(4, rewritten) + case.constants_rewrite(1, first_rewritten)
+                    + [(CONTROL, 1 | 4 << 1)])
+    case.add_events(7, [(CONTROL, 1 | 1 << 1)])
 
     def active(block):
         return all(3 <= entry[2] <= WORKLOAD_RUNS for entry in block.history if entry[0] == "line")
@@ -577,7 +582,13 @@ def recipe_change(case):
     def not_rewritten(events):
         events[5] = events[5][-1:]
 
-    require_effect(case, [early, unchanged, not_rewritten])
+    def first_not_rewritten(events):
+        events[5] = events[5][:WEIGHT_LANES] + events[5][-1:]
+
+    def not_back(events):
+        del events[7]
+
+    require_effect(case, [early, unchanged, not_rewritten, first_not_rewritten, not_back])
     return case
 
 
