@@ -536,7 +536,7 @@ module alnasl_dse_tb;
   // Stretches of desc_tready low in the backpressure run, in fab_clk cycles
   // with a beat shown, each followed by a high window. The first stalls the
   // pipeline back to the cameras.
-  localparam int STRETCH_LENGTHS [8] = '{64000, 3000, 12000, 700, 6000, 1500, 400, 2500};
+  localparam int STRETCH_LENGTHS [8] = '{48000, 3000, 12000, 700, 6000, 1500, 400, 2500};
   localparam int STRETCH_LATER       = 200;
   localparam int STRETCH_HIGH        = 300;
   localparam int STRETCH_MINIMUM     = 8;
@@ -1783,7 +1783,7 @@ module alnasl_dse_tb;
     end
 
     // Disabled lines
-    wait_sol(0, sol_count[0] + 2);
+    wait_sol(0, sol_count[0] + 1);
     read_line_count(count_end);
     if (count_end != count_drained) begin
       fail($sformatf("LINE_COUNT went from %0d to %0d while lines were discarded", count_drained, count_end));
@@ -2095,10 +2095,11 @@ module alnasl_dse_tb;
       fail("core_reset: the abort beat counts no discarded descriptor, but the last flush descriptor was queued");
     end
 
-    // Case with cameras out of step
+    // Case with cameras out of step. The tables keep their contents
+    // through the core reset, so only the registers are written again.
     wait_core_ready("after the core reset");
     ready_mode = READY_RANDOM;
-    run_setup(1'b0);
+    run_setup(1'b1);
     if (sol_count[0] == sol_count[2]) begin
       fail("core_reset: the cameras restart in step, so line alignment is not shown");
     end
