@@ -56,16 +56,49 @@ model = ["macros/fakeram7_256x32.sv"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The chip feeds the block from bumps 50 um apart on each rail, taken as
-# points on the M9 straps, the VSS bumps midway between those of VDD.
+# The chip feeds the block from bumps 50 um apart on each rail, the VSS
+# bumps midway between those of VDD. Each bump is a 16 um pad over one M9
+# strap of its rail, taken as points every 2 um along the strap under it.
 [power]
-sources.VDD = [["M9",  20.91, 36.4], ["M9",  70.91, 36.4], ["M9", 120.91, 36.4], ["M9", 170.91, 36.4], ["M9", 220.91, 36.4],
-               ["M9",  20.91, 86.4], ["M9",  70.91, 86.4], ["M9", 120.91, 86.4], ["M9", 170.91, 86.4], ["M9", 220.91, 86.4],
-               ["M9",  20.91, 136.4], ["M9",  70.91, 136.4], ["M9", 120.91, 136.4], ["M9", 170.91, 136.4], ["M9", 220.91, 136.4]]
-sources.VSS = [["M9",  33.41, 11.4], ["M9",  83.41, 11.4], ["M9", 133.41, 11.4], ["M9", 183.41, 11.4], ["M9", 233.41, 11.4],
-               ["M9",  33.41, 61.4], ["M9",  83.41, 61.4], ["M9", 133.41, 61.4], ["M9", 183.41, 61.4], ["M9", 233.41, 61.4],
-               ["M9",  33.41, 111.4], ["M9",  83.41, 111.4], ["M9", 133.41, 111.4], ["M9", 183.41, 111.4], ["M9", 233.41, 111.4],
-               ["M9",  33.41, 161.4], ["M9",  83.41, 161.4], ["M9", 133.41, 161.4], ["M9", 183.41, 161.4], ["M9", 233.41, 161.4]]
+sources.VDD = [
+    ["M9",  20.91,   28.4], ["M9",  20.91,   30.4], ["M9",  20.91,   32.4], ["M9",  20.91,   34.4], ["M9",  20.91,   36.4], ["M9",  20.91,   38.4], ["M9",  20.91,   40.4], ["M9",  20.91,   42.4], ["M9",  20.91,   44.4],
+    ["M9",  70.91,   28.4], ["M9",  70.91,   30.4], ["M9",  70.91,   32.4], ["M9",  70.91,   34.4], ["M9",  70.91,   36.4], ["M9",  70.91,   38.4], ["M9",  70.91,   40.4], ["M9",  70.91,   42.4], ["M9",  70.91,   44.4],
+    ["M9", 120.91,   28.4], ["M9", 120.91,   30.4], ["M9", 120.91,   32.4], ["M9", 120.91,   34.4], ["M9", 120.91,   36.4], ["M9", 120.91,   38.4], ["M9", 120.91,   40.4], ["M9", 120.91,   42.4], ["M9", 120.91,   44.4],
+    ["M9", 170.91,   28.4], ["M9", 170.91,   30.4], ["M9", 170.91,   32.4], ["M9", 170.91,   34.4], ["M9", 170.91,   36.4], ["M9", 170.91,   38.4], ["M9", 170.91,   40.4], ["M9", 170.91,   42.4], ["M9", 170.91,   44.4],
+    ["M9", 220.91,   28.4], ["M9", 220.91,   30.4], ["M9", 220.91,   32.4], ["M9", 220.91,   34.4], ["M9", 220.91,   36.4], ["M9", 220.91,   38.4], ["M9", 220.91,   40.4], ["M9", 220.91,   42.4], ["M9", 220.91,   44.4],
+    ["M9",  20.91,   78.4], ["M9",  20.91,   80.4], ["M9",  20.91,   82.4], ["M9",  20.91,   84.4], ["M9",  20.91,   86.4], ["M9",  20.91,   88.4], ["M9",  20.91,   90.4], ["M9",  20.91,   92.4], ["M9",  20.91,   94.4],
+    ["M9",  70.91,   78.4], ["M9",  70.91,   80.4], ["M9",  70.91,   82.4], ["M9",  70.91,   84.4], ["M9",  70.91,   86.4], ["M9",  70.91,   88.4], ["M9",  70.91,   90.4], ["M9",  70.91,   92.4], ["M9",  70.91,   94.4],
+    ["M9", 120.91,   78.4], ["M9", 120.91,   80.4], ["M9", 120.91,   82.4], ["M9", 120.91,   84.4], ["M9", 120.91,   86.4], ["M9", 120.91,   88.4], ["M9", 120.91,   90.4], ["M9", 120.91,   92.4], ["M9", 120.91,   94.4],
+    ["M9", 170.91,   78.4], ["M9", 170.91,   80.4], ["M9", 170.91,   82.4], ["M9", 170.91,   84.4], ["M9", 170.91,   86.4], ["M9", 170.91,   88.4], ["M9", 170.91,   90.4], ["M9", 170.91,   92.4], ["M9", 170.91,   94.4],
+    ["M9", 220.91,   78.4], ["M9", 220.91,   80.4], ["M9", 220.91,   82.4], ["M9", 220.91,   84.4], ["M9", 220.91,   86.4], ["M9", 220.91,   88.4], ["M9", 220.91,   90.4], ["M9", 220.91,   92.4], ["M9", 220.91,   94.4],
+    ["M9",  20.91,  128.4], ["M9",  20.91,  130.4], ["M9",  20.91,  132.4], ["M9",  20.91,  134.4], ["M9",  20.91,  136.4], ["M9",  20.91,  138.4], ["M9",  20.91,  140.4], ["M9",  20.91,  142.4], ["M9",  20.91,  144.4],
+    ["M9",  70.91,  128.4], ["M9",  70.91,  130.4], ["M9",  70.91,  132.4], ["M9",  70.91,  134.4], ["M9",  70.91,  136.4], ["M9",  70.91,  138.4], ["M9",  70.91,  140.4], ["M9",  70.91,  142.4], ["M9",  70.91,  144.4],
+    ["M9", 120.91,  128.4], ["M9", 120.91,  130.4], ["M9", 120.91,  132.4], ["M9", 120.91,  134.4], ["M9", 120.91,  136.4], ["M9", 120.91,  138.4], ["M9", 120.91,  140.4], ["M9", 120.91,  142.4], ["M9", 120.91,  144.4],
+    ["M9", 170.91,  128.4], ["M9", 170.91,  130.4], ["M9", 170.91,  132.4], ["M9", 170.91,  134.4], ["M9", 170.91,  136.4], ["M9", 170.91,  138.4], ["M9", 170.91,  140.4], ["M9", 170.91,  142.4], ["M9", 170.91,  144.4],
+    ["M9", 220.91,  128.4], ["M9", 220.91,  130.4], ["M9", 220.91,  132.4], ["M9", 220.91,  134.4], ["M9", 220.91,  136.4], ["M9", 220.91,  138.4], ["M9", 220.91,  140.4], ["M9", 220.91,  142.4], ["M9", 220.91,  144.4],
+]
+sources.VSS = [
+    ["M9",  33.41,    3.4], ["M9",  33.41,    5.4], ["M9",  33.41,    7.4], ["M9",  33.41,    9.4], ["M9",  33.41,   11.4], ["M9",  33.41,   13.4], ["M9",  33.41,   15.4], ["M9",  33.41,   17.4], ["M9",  33.41,   19.4],
+    ["M9",  83.41,    3.4], ["M9",  83.41,    5.4], ["M9",  83.41,    7.4], ["M9",  83.41,    9.4], ["M9",  83.41,   11.4], ["M9",  83.41,   13.4], ["M9",  83.41,   15.4], ["M9",  83.41,   17.4], ["M9",  83.41,   19.4],
+    ["M9", 133.41,    3.4], ["M9", 133.41,    5.4], ["M9", 133.41,    7.4], ["M9", 133.41,    9.4], ["M9", 133.41,   11.4], ["M9", 133.41,   13.4], ["M9", 133.41,   15.4], ["M9", 133.41,   17.4], ["M9", 133.41,   19.4],
+    ["M9", 183.41,    3.4], ["M9", 183.41,    5.4], ["M9", 183.41,    7.4], ["M9", 183.41,    9.4], ["M9", 183.41,   11.4], ["M9", 183.41,   13.4], ["M9", 183.41,   15.4], ["M9", 183.41,   17.4], ["M9", 183.41,   19.4],
+    ["M9", 233.41,    3.4], ["M9", 233.41,    5.4], ["M9", 233.41,    7.4], ["M9", 233.41,    9.4], ["M9", 233.41,   11.4], ["M9", 233.41,   13.4], ["M9", 233.41,   15.4], ["M9", 233.41,   17.4], ["M9", 233.41,   19.4],
+    ["M9",  33.41,   53.4], ["M9",  33.41,   55.4], ["M9",  33.41,   57.4], ["M9",  33.41,   59.4], ["M9",  33.41,   61.4], ["M9",  33.41,   63.4], ["M9",  33.41,   65.4], ["M9",  33.41,   67.4], ["M9",  33.41,   69.4],
+    ["M9",  83.41,   53.4], ["M9",  83.41,   55.4], ["M9",  83.41,   57.4], ["M9",  83.41,   59.4], ["M9",  83.41,   61.4], ["M9",  83.41,   63.4], ["M9",  83.41,   65.4], ["M9",  83.41,   67.4], ["M9",  83.41,   69.4],
+    ["M9", 133.41,   53.4], ["M9", 133.41,   55.4], ["M9", 133.41,   57.4], ["M9", 133.41,   59.4], ["M9", 133.41,   61.4], ["M9", 133.41,   63.4], ["M9", 133.41,   65.4], ["M9", 133.41,   67.4], ["M9", 133.41,   69.4],
+    ["M9", 183.41,   53.4], ["M9", 183.41,   55.4], ["M9", 183.41,   57.4], ["M9", 183.41,   59.4], ["M9", 183.41,   61.4], ["M9", 183.41,   63.4], ["M9", 183.41,   65.4], ["M9", 183.41,   67.4], ["M9", 183.41,   69.4],
+    ["M9", 233.41,   53.4], ["M9", 233.41,   55.4], ["M9", 233.41,   57.4], ["M9", 233.41,   59.4], ["M9", 233.41,   61.4], ["M9", 233.41,   63.4], ["M9", 233.41,   65.4], ["M9", 233.41,   67.4], ["M9", 233.41,   69.4],
+    ["M9",  33.41,  103.4], ["M9",  33.41,  105.4], ["M9",  33.41,  107.4], ["M9",  33.41,  109.4], ["M9",  33.41,  111.4], ["M9",  33.41,  113.4], ["M9",  33.41,  115.4], ["M9",  33.41,  117.4], ["M9",  33.41,  119.4],
+    ["M9",  83.41,  103.4], ["M9",  83.41,  105.4], ["M9",  83.41,  107.4], ["M9",  83.41,  109.4], ["M9",  83.41,  111.4], ["M9",  83.41,  113.4], ["M9",  83.41,  115.4], ["M9",  83.41,  117.4], ["M9",  83.41,  119.4],
+    ["M9", 133.41,  103.4], ["M9", 133.41,  105.4], ["M9", 133.41,  107.4], ["M9", 133.41,  109.4], ["M9", 133.41,  111.4], ["M9", 133.41,  113.4], ["M9", 133.41,  115.4], ["M9", 133.41,  117.4], ["M9", 133.41,  119.4],
+    ["M9", 183.41,  103.4], ["M9", 183.41,  105.4], ["M9", 183.41,  107.4], ["M9", 183.41,  109.4], ["M9", 183.41,  111.4], ["M9", 183.41,  113.4], ["M9", 183.41,  115.4], ["M9", 183.41,  117.4], ["M9", 183.41,  119.4],
+    ["M9", 233.41,  103.4], ["M9", 233.41,  105.4], ["M9", 233.41,  107.4], ["M9", 233.41,  109.4], ["M9", 233.41,  111.4], ["M9", 233.41,  113.4], ["M9", 233.41,  115.4], ["M9", 233.41,  117.4], ["M9", 233.41,  119.4],
+    ["M9",  33.41,  153.4], ["M9",  33.41,  155.4], ["M9",  33.41,  157.4], ["M9",  33.41,  159.4], ["M9",  33.41,  161.4], ["M9",  33.41,  163.4], ["M9",  33.41,  165.4], ["M9",  33.41,  167.4], ["M9",  33.41,  169.4],
+    ["M9",  83.41,  153.4], ["M9",  83.41,  155.4], ["M9",  83.41,  157.4], ["M9",  83.41,  159.4], ["M9",  83.41,  161.4], ["M9",  83.41,  163.4], ["M9",  83.41,  165.4], ["M9",  83.41,  167.4], ["M9",  83.41,  169.4],
+    ["M9", 133.41,  153.4], ["M9", 133.41,  155.4], ["M9", 133.41,  157.4], ["M9", 133.41,  159.4], ["M9", 133.41,  161.4], ["M9", 133.41,  163.4], ["M9", 133.41,  165.4], ["M9", 133.41,  167.4], ["M9", 133.41,  169.4],
+    ["M9", 183.41,  153.4], ["M9", 183.41,  155.4], ["M9", 183.41,  157.4], ["M9", 183.41,  159.4], ["M9", 183.41,  161.4], ["M9", 183.41,  163.4], ["M9", 183.41,  165.4], ["M9", 183.41,  167.4], ["M9", 183.41,  169.4],
+    ["M9", 233.41,  153.4], ["M9", 233.41,  155.4], ["M9", 233.41,  157.4], ["M9", 233.41,  159.4], ["M9", 233.41,  161.4], ["M9", 233.41,  163.4], ["M9", 233.41,  165.4], ["M9", 233.41,  167.4], ["M9", 233.41,  169.4],
+]
 
 # ----------------------------------------------------------------------------
 # Inserted logic
@@ -130,3 +163,57 @@ scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "the ring reset enters a two-flop synchronizer in each domain that it resets"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# Each build damages the files that its check reads, whichever of the final
+# and the placed layout that is.
+[[fault]]
+name    = "scan_flop_without_enable"
+build   = "python3 tests/faults/scan_enable_low.py build/final/final.v build/place/placed.v"
+command = "make check-scan"
+says    = "bits wrong"
+needs   = ["build/final/final.v", "build/place/placed.v"]
+
+[[fault]]
+name    = "descriptor_last_without_reset"
+patch   = "tests/faults/desc_tlast_reset.patch"
+command = "make check-reset-x"
+says    = "desc_tlast unknown"
+
+[[fault]]
+name    = "core_cut_short"
+build   = "python3 tests/faults/damage_layout.py short_core build/final/final.def build/cts/cts.def build/place/placed.def"
+command = "make check-utilization"
+says    = "is not 3:2"
+needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
+
+[[fault]]
+name    = "unmet_clock_offset"
+build   = "cat tests/cases/unmet_offset.sdc >> build/cts/schedule.sdc"
+command = "make check-clock-tree"
+says    = "misses its plan"
+needs   = ["build/final/final.def", "build/final/final.spef", "build/cts/cts.def"]
+
+[[fault]]
+name    = "large_hold_buffers"
+build   = "python3 tests/faults/damage_layout.py large_hold_buffers build/final/final.def build/cts/cts.def"
+command = "make check-hold-buffers"
+says    = "hold buffers take"
+needs   = ["build/final/final.def", "build/cts/cts.def"]
+
+[[fault]]
+name    = "logic_in_slvt"
+build   = "python3 tests/faults/damage_layout.py slvt_logic build/final/final.def build/cts/cts.def build/place/placed.def"
+command = "make check-slvt"
+says    = "of the cells, over 25%"
+needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
+
+[[fault]]
+name    = "root_gates_always_open"
+build   = "python3 tests/faults/root_gates_open.py build/final/final.v build/place/placed.v"
+command = "make check-idle-power"
+says    = "of full load, over 15%"
+needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef", "build/place/placed.v"]

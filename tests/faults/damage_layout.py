@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+# ============================================================================
+# damage_layout.py   Deliberate test bugs in a layout's DEF
+# ============================================================================
+
+import os
+import re
+import sys
+
+
+def short_core(text):
+    """Drop the top fifth of the rows, so the core is smaller and squatter."""
+    rows = [(match, int(match.group(1))) for match in re.finditer(r"^ROW \S+ \S+ \d+ (\d+) .*\n", text, re.M)]
+    cut = max(y for _, y in rows) * 0.8
+    for match, y in reversed(rows):
+        if y > cut:
+            text = text[:match.start()] + text[match.end():]
+    return text
+
+
+def large_hold_buffers(text):
+    """Give every hold buffer the twelve-fold size."""
+    return re.sub(r"^(\s*- hold\d+ )BUFx\w+_ASAP7_75t_(R|L|SL) ", r"\1BUFx12_ASAP7_75t_\2 ", text, flags=re.M)
+
+
+def slvt_logic(text):
+    """Move every RVT gate but the flops and clock gates to SLVT."""
+    return re.sub(r"^(\s*- \S+ )(?!SDF|DFF|ICG|TAP|FILL|DECAP)(\w+)_ASAP7_75t_R ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
+
+
+FAULTS = {"short_core": short_core, "large_hold_buffers": large_hold_buffers, "slvt_logic": slvt_logic}
+
+if len(sys.argv) < 3 or sys.argv[1] not in FAULTS:
+    sys.exit(f"usage: damage_layout.py {'|'.join(FAULTS)} DEF...")
+for path in sys.argv[2:]:
+    if not os.path.exists(path):
+        continue
+    text = open(path).read()
+    damaged = FAULTS[sys.argv[1]](text)
+    if damaged == text:
+        sys.exit(f"damage_layout: {sys.argv[1]} changed nothing in {path}")
+    open(path, "w").write(damaged)
+    print(f"damage_layout: {sys.argv[1]} applied to {path}")
