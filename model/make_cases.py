@@ -499,6 +499,10 @@ def blobs(case):
     draw_run(rows[4], 6280, 6300)
     draw_run(rows[5], 6000, 6300)
 
+    # Spots in the first line alone, so that its packet holds ten descriptors
+    for x in range(7000, 7900, 100):
+        draw_run(rows[0], x, x + 12)
+
     # Line ends
     for y in (1, 2):
         draw_run(rows[y], 0, 20)

@@ -1671,6 +1671,33 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
+  // Run: blobs
+  // ==========================================================================
+
+  // The first packet of ten descriptors is held off from its start, so the
+  // merger offers the last of them to a full FIFO.
+  task automatic hold_first_packet();
+    realtime limit;
+    limit = $realtime + WAIT_LIMIT;
+    while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    repeat (FIFO_FILL_CYCLES) @(negedge fab_clk);
+    ready_mode = READY_RANDOM;
+  endtask
+
+  task automatic run_blobs();
+    load_case("blobs", 1'b1);
+    ready_mode = READY_LOW;
+    reset_all(100.0);
+    run_setup(1'b0);
+    fork
+      hold_first_packet();
+    join_none
+    run_case_body();
+  endtask
+
+  // ==========================================================================
   // Run: labels
   // ==========================================================================
 
@@ -2360,6 +2387,7 @@ module alnasl_dse_tb;
       "framing":      run_framing();
       "flush":        run_flush();
       "labels":       run_labels();
+      "blobs":        run_blobs();
       "backpressure": run_backpressure();
       "ring_reset":   run_ring_reset();
       "core_reset":   run_core_reset();
