@@ -4,3 +4,8 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 02,early sign-off,stand-in netlist,,,,,not routed,,,02_early_constraints.rst
 03,detailed placement,RTL 656a905,101.4,0.0,-8.4,0.099,not routed,6754.8,53.3,03_rtl_placement.rst
 04,equivalence,RTL 45e8940,,,,,not routed,,,04_equivalence.rst
+04,clock tree,RTL 656a905,76.2,0.0,15.0,,not routed,7486.8,54.5,04_clock_tree.rst
+05a,detailed route,RTL 656a905,96.6,0.0,-125.7,0,1,7411.8,54.3,05_shift_hold.rst
+05b,detailed route,RTL 656a905,72.9,0.0,7.4,0,1,7708.8,55.0,05_shift_hold.rst
+06,whole sign-off,RTL 656a905,79.4,0.0,8.3,0,1,7708.8,55.0,06_first_signoff.rst
+06b,detailed route,RTL 45e8940,91.3,0.0,10.8,0,1,8337.8,56.5,06_first_signoff.rst
