@@ -112,7 +112,12 @@ each bump is now taken as a pad of 16 um over its strap, with nine points
 
 Run 06b rebuilt the layout from the synthesis netlist of 45e8940 with
 ``make backend`` and ran slack, electrical, equiv, routing, power, ir and
-clocks on it. Equiv, slack, electrical and clocks passed, and routing kept
-its one marker at the same corner. Rtl and gatesim were not rerun, because
+clocks on it, with the bumps taken as pads. Equiv, slack, electrical, power
+and clocks passed, and routing kept its one marker at the same corner. The
+drop fell to 3.79 % on VDD and 4.37 % on VSS, with the median pin at 1.0 %
+and 0.7 %. Only pins of the camera FIFO macros on the west edge stay over
+the bar of 21 mV, one on VDD and 27 on VSS. The grid reaches each of these
+6.08 um wide macros with one or two M5 straps, so the remaining drop lies in
+the macro grid and not in the mesh or the bumps. Rtl and gatesim were not rerun, because
 rtl alone took 25 minutes in the whole run. What is still open stands in
 signoff/pending.
