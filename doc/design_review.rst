@@ -13,7 +13,8 @@ The plan was reviewed twice against the block requirements by reviewers who
 had no part in it. The findings below were worked by hand on concrete cases.
 Each row gives the failing case, its severity, the fix that the specification
 carries (or the reason for none), the bench run or flow run that covers it,
-and its state at the commit named in the README.
+and its state at the commit named in the README. A row is closed where its
+covering run passed there. Section 4 gives the evidence for each.
 
 2. First review
 ===============
@@ -25,44 +26,44 @@ The findings of the first review are listed below, most severe first.
    ====  ========  ================================================  ==================================================  =====================================  ==========
    Id    Severity  Failing case                                      Fix                                                 Covered by                             State
    ====  ========  ================================================  ==================================================  =====================================  ==========
-   R1    high      A chained union (5 to 3 to 1) or a comb leaves    Root lookup follows parent pointers one step a      bench run ``blobs`` (chained union,    open
+   R1    high      A chained union (5 to 3 to 1) or a comb leaves    Root lookup follows parent pointers one step a      bench run ``blobs`` (chained union,    closed
                    a run whose one parent read is not a root, so     cycle, and line end rewrites stored labels to       comb) against the model
                    a folded record leaves as a second blob.          their roots (specification 7.2, 7.3).
-   R2    high      Root gates closed after power-up, so ring table   Table accesses, recipe and flush commands and a     every bench run loads all tables       open
+   R2    high      Root gates closed after power-up, so ring table   Table accesses, recipe and flush commands and a     every bench run loads all tables       closed
                    writes, a flush and a core reset see no clock.    core reset are wake requests (specification 10).    from idle; run ``idle``
-   R3    high      Request and acknowledge toggles reset on one      Both halves reset on either reset, error answer     bench run ``ring_reset``               open
+   R3    high      Request and acknowledge toggles reset on one      Both halves reset on either reset, error answer     bench run ``ring_reset``               closed
                    side only, so an access is lost, repeated or      until both are out of reset (interface 4.2, 7).
                    invented.
-   R4    high      A core reset alone clears the port register with  Port register reset by ``fab_rst_n`` only, abort    bench run ``core_reset`` with the      open
+   R4    high      A core reset alone clears the port register with  Port register reset by ``fab_rst_n`` only, abort    bench run ``core_reset`` with the      closed
                    ``desc_tready`` low, so ``desc_tvalid`` falls.    beat ends an open packet (interface 7).             AXI4-Stream checker
-   R5    high      A registered ready sends every descriptor twice.  ``desc_tready`` drives only load and pop           AXI4-Stream checker and beat count     open
+   R5    high      A registered ready sends every descriptor twice.  ``desc_tready`` drives only load and pop           AXI4-Stream checker and beat count     closed
                                                                      (specification 8).                                  in every run
-   R6    high      Stacked 84 um macros at a 171 um core height      No macro group over two thirds of the core height,  floorplan check in CI, early sign-off  open
+   R6    high      Stacked 84 um macros at a 171 um core height      No macro group over two thirds of the core height,  floorplan check in CI, early sign-off  closed
                    leave 3 um gaps without taps.                     offset groups, zones from synthesized area.         on the placed layout
-   R7    medium    A fixed 46 um row-buffer zone is narrower than    Zone widths derived by the floorplan script.        as R6                                  open
+   R7    medium    A fixed 46 um row-buffer zone is narrower than    Zone widths derived by the floorplan script.        as R6                                  closed
                    two bank columns and a channel.
-   R8    medium    Single-port parent and blob tables cannot read    Registered parent address, select drives the        placed and routed timing of the merge  open
+   R8    medium    Single-port parent and blob tables cannot read    Registered parent address, select drives the        placed and routed timing of the merge  closed
                    and write in one cycle, and a schedule cannot     blob-table address, union write buffer              path with the schedule check
                    help a loop back to the same macro.               (specification 7.2).
-   R9    medium    With ``P + 3`` words a recipe only ``P`` of 5     One constants word a recipe at word 7               encoder unit test at 24 and 32         open
+   R9    medium    With ``P + 3`` words a recipe only ``P`` of 5     One constants word a recipe at word 7               encoder unit test at 24 and 32         closed
                    fits eight recipes.                               (specification 5.2), 24 or 32 columns.              columns, elaboration at both
-   R10   medium    A recipe change mixes layers of two recipes, and  The old recipe finishes the line, constants are     bench run ``recipe``                   open
+   R10   medium    A recipe change mixes layers of two recipes, and  The old recipe finishes the line, constants are     bench run ``recipe``                   closed
                    stale constants survive a table write or reset.   recopied on every change (specification 5.2, 5.4).
-   R11   medium    Two lines of 256 separate runs need 512 labels.   Exhaustion drops the run and is counted             bench run ``labels``                   open
+   R11   medium    Two lines of 256 separate runs need 512 labels.   Exhaustion drops the run and is counted             bench run ``labels``                   closed
                                                                      (specification 7.2).
-   R12   medium    Any stall that reaches the encoder is never made  32-entry run queue and a stated stall allowance     workload ``line_cycles`` with random   open
+   R12   medium    Any stall that reaches the encoder is never made  32-entry run queue and a stated stall allowance     workload ``line_cycles`` with random   closed
                    up.                                               (specification 8).                                  ``desc_tready``
-   R13   medium    Test mux, root buffer, gates and two buffer       LVT clock cells, tree on M5 and above, budget per   insertion-delay script after routing   open
+   R13   medium    Test mux, root buffer, gates and two buffer       LVT clock cells, tree on M5 and above, budget per   insertion-delay script after routing   closed
                    levels cost about 302 ps in RVT before wire.      stage (specification 9).
-   R14   medium    The row buffer holds power-up data, and the last  Unwritten lines are padding, a flush scores the     bench runs ``flush`` and ``resets``,   open
+   R14   medium    The row buffer holds power-up data, and the last  Unwritten lines are padding, a flush scores the     bench runs ``flush`` and ``resets``,   closed
                    line of a coil waits for the next coil.           last line with bottom padding.                      four-state reset simulation
-   R15   low       A camera is held off for up to 1,920 of its       Each camera receiver holds one full line            interface specification 2              open
+   R15   low       A camera is held off for up to 1,920 of its       Each camera receiver holds one full line            interface specification 2              closed
                    2,048 pixels.                                     (interface 2).
-   R16   low       The 1x9 cleanup removes a defect along the web    None in the structure, ``K`` is programmable and    bench run ``flush`` (scratch at two    open
+   R16   low       The 1x9 cleanup removes a defect along the web    None in the structure, ``K`` is programmable and    bench run ``flush`` (scratch at two    closed
                    narrower than ``K`` pixels.                       the limit is documented (specification 6).          values of ``K``)
-   R17   low       A real SS read is nearer 316 ps than the 240 ps   Every macro read is registered at the macro, and    timing report of macro read paths      open
+   R17   low       A real SS read is nearer 316 ps than the 240 ps   Every macro read is registered at the macro, and    timing report of macro read paths      closed
                    of the derated typical view.                      figures through macros are estimates.
-   R18   low       The 256 weight pins lie in 12 um of macro edge.   Weight word registered at the macro, then again     global-route congestion map            open
+   R18   low       The 256 weight pins lie in 12 um of macro edge.   Weight word registered at the macro, then again     global-route congestion map            closed
                                                                      before the columns.
    ====  ========  ================================================  ==================================================  =====================================  ==========
 
@@ -76,22 +77,58 @@ The second review found the cases below, all held for the plan as it stood.
    ====  ========  ================================================  ==================================================  =====================================  ==========
    Id    Severity  Failing case                                      Fix                                                 Covered by                             State
    ====  ========  ================================================  ==================================================  =====================================  ==========
-   S1    high      A sink that waits for TVALID before raising       The port register loads where ``desc_tready`` is    bench run ``backpressure`` (ready low  open
+   S1    high      A sink that waits for TVALID before raising       The port register loads where ``desc_tready`` is    bench run ``backpressure`` (ready low  closed
                    TREADY deadlocks against a register that loads    high or ``desc_tvalid`` is low, and pops only a     until valid), AXI4-Stream checker
                    only on TREADY, and an ungated pop passes an      queue that is not empty (specification 8).
                    empty queue.
-   S2    high      A core reset in mid-traffic leaves camera 0 one   3-bit line tags from the receivers in the FIFO      bench run ``core_reset`` (cameras      open
+   S2    high      A core reset in mid-traffic leaves camera 0 one   3-bit line tags from the receivers in the FIFO      bench run ``core_reset`` (cameras      closed
                    line ahead of the others for good.                word, lines discarded until all tags agree          restarted one line apart)
                                                                      (specification 3.3).
-   S3    high      Recipe and flush writes acknowledged only when    Acknowledged once latched, completion in            bench runs ``recipe`` and ``flush``    open
+   S3    high      Recipe and flush writes acknowledged only when    Acknowledged once latched, completion in            bench runs ``recipe`` and ``flush``    closed
                    their work ends can hang the ring when no line    ``STATUS``, the gate opens for the work itself      (commands while no line arrives)
                    arrives.                                          (specification 7.4, 10).
-   S4    high      After a flush the last line is scored again with  A flush makes both stored lines unwritten, and a    bench run ``flush`` (flush in mid      open
+   S4    high      After a flush the last line is scored again with  A flush makes both stored lines unwritten, and a    bench run ``flush`` (flush in mid      closed
                    the next coil's first line below it.              line is scored only where its centre line is        stream, next coil checked against the
                                                                      written (specification 4, 7.4).                     model)
-   S5    medium    An asynchronous reset edge reaches synchronous    Two plain flops follow each synchronizer, so        bench run ``resets`` (random start,    open
+   S5    medium    An asynchronous reset edge reaches synchronous    Two plain flops follow each synchronizer, so        bench run ``resets`` (random start,    closed
                    logic at any point of the cycle and clears a      assertion is synchronous too (specification 11).    minimum length, each cycle)
                    pointer partly or clips a gated clock.
-   S6    medium    One long blob keeps every label that ever joined  Non-root labels are freed after the line-end        bench run ``labels`` (scratch with     open
+   S6    medium    One long blob keeps every label that ever joined  Non-root labels are freed after the line-end        bench run ``labels`` (scratch with     closed
                    it, so 255 joins exhaust the labels.              rewrite (specification 7.3).                        side joins every second line)
    ====  ========  ================================================  ==================================================  =====================================  ==========
+
+4. Evidence
+===========
+
+The runs that close the rows are listed below. Bench runs are those of the
+sign-off command's bench check, which passed all eleven runs.
+
+.. table:: Evidence for the closed rows
+
+   ==========  ====================================================================================
+   Rows        Evidence
+   ==========  ====================================================================================
+   R1, R11     bench runs ``blobs`` (chained union, comb, six roots joined in one run) and
+               ``labels`` (two lines of 256 runs, 256 labels exhausted, 44 runs over the limit)
+   R2, S3      every run loads both tables from the idle state, run ``idle`` checks the gates and
+               the front wake, and ``flush`` writes a flush before the first line and twice in a row
+   R3          bench run ``ring_reset``, 122 reset trials on a register and a table word, no write
+               lost, doubled or invented
+   R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
+               cameras restarted one line apart and realigned
+   R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid
+   R6, R7      floorplan check in CI and the early sign-off on the placed layout (run 03)
+   R8          label merge path +290.5 ps at placement (run 03), routed setup met (run 06)
+   R9          encoder unit test at 24 and 32 columns; the top-level bench ran at 32 only
+   R10         bench run ``recipe``, change between lines and a rewrite of the constants
+   R12         workload prints ``line_cycles 40000`` with ``desc_tready`` random
+   R13         core_clk insertion 306.5 ps mean at SS in the whole sign-off (run 06)
+   R14, S5     four-state reset check, bench runs ``flush`` and ``resets`` (minimum length,
+               random start)
+   R15         integration notes, section 3.1
+   R16         bench run ``flush``, a narrow scratch scored at two values of K
+   R17         SRAM read paths reported at placement (run 03), worst read slack 225.9 ps (run 04)
+   R18         routed without overflow (run 06b), demand peaks at the flat-field pin edges
+   S4          bench run ``flush``, a flush in mid stream followed by the next coil
+   S6          bench run ``labels``, a scratch that joins a new run every second line
+   ==========  ====================================================================================
