@@ -174,12 +174,17 @@ place_sram $weight $weight_left $core_bottom N
 set blob_left [expr {$weight_left + [sram_width $weight] + $channel}]
 place_sram $blob $blob_left $core_bottom FN
 
-# The parent table sits on the first run buffer so that both face the blob
-# table across the merge logic.
-set column_left [expr {$blob_left + [sram_width $blob] + $merge_channel}]
-set run_height  [sram_height [lindex $runs 0]]
+# The parent table stands above the first run buffer, so that both face the
+# blob table across the merge logic. Both have pins up to their corners, so
+# they are kept a channel apart, rounded up to whole M4 tracks to keep the
+# parent's pins on the track grid.
+set column_left    [expr {$blob_left + [sram_width $blob] + $merge_channel}]
+set run_height     [sram_height [lindex $runs 0]]
+set column_channel [expr {$floorplan(m4_pitch) * ceil($channel / $floorplan(m4_pitch) - 1e-6)}]
+set parent_bottom  [expr {$core_bottom + $run_height + $column_channel}]
+set parent_top     [expr {$parent_bottom + [sram_height $parent]}]
 place_sram [lindex $runs 0] $column_left $core_bottom N
-place_sram $parent $column_left [expr {$core_bottom + $run_height}] N
+place_sram $parent $column_left $parent_bottom N
 place_sram [lindex $runs 1] [expr {$column_left + $run_width}] $core_bottom FN
 
 # ----------------------------------------------------------------------------
@@ -197,6 +202,9 @@ set bank_left   [expr {max($bank_first, $core_left + ($core_width - $bank_row) /
 set bank_bottom [expr {$core_top - $bank_height}]
 if {$bank_left + $bank_row > $core_right} {
     error "floorplan: the bank row needs $bank_row um east of $bank_first um"
+}
+if {$bank_bottom - $parent_top < $channel} {
+    error "floorplan: the parent table reaches $parent_top um, under the bank row at $bank_bottom um"
 }
 
 set x $bank_left

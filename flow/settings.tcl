@@ -35,6 +35,7 @@ set floorplan(row_height)        0.270
 set floorplan(core_margin)       2.160
 set floorplan(channel)           14.04
 set floorplan(port_channel)      14.04
+set floorplan(m4_pitch)          0.048
 set floorplan(row_halo)          0.540
 set floorplan(tap_cell)          TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)      25
