@@ -32,6 +32,25 @@ add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch
 add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch) -offset [expr {$grid(m8_pitch) / 4}]
 add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -pitch $grid(m9_pitch) -offset [expr {$grid(m9_pitch) / 4}]
 
+# The core M7 pitch puts only a VDD strap over the FIFO column, so one VSS
+# strap is added over the column, clear of the VDD strap.
+set top_block [ord::get_db_block]
+set dbu       [$top_block getDbUnitsPerMicron]
+set fifo_left {}
+foreach inst [$top_block getInsts] {
+    if {[regexp {^u_cam_fifo_\d[./]u_ram[./]u_macro$} [$inst getName]]} {
+        lappend fifo_left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    }
+}
+if {[llength $fifo_left] != 4 || [tcl::mathfunc::min {*}$fifo_left] != [tcl::mathfunc::max {*}$fifo_left]} {
+    error "grid: four camera FIFO macros in one column expected, found at x $fifo_left"
+}
+
+set core_left  [expr {double([[$top_block getCoreArea] xMin]) / $dbu}]
+set vss_offset [expr {[lindex $fifo_left 0] + $grid(fifo_m7_offset) - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -nets VSS -number_of_straps 1 \
+    -offset $vss_offset
+
 # The default V6 and V8 arrays break the cut spacing rules, so both get a
 # wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,12 +66,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid(m8_m9_cut_pitch)
 
 # Every SRAM has its supply on horizontal M4 bars, which M5 straps across the
 # whole macro pick up.
-define_pdn_grid -name srams -macro -cells {^fake} -grid_over_boundary
+define_pdn_grid -name srams -macro -cells {^fakeram} -grid_over_boundary
 
 add_pdn_stripe -grid srams -layer M5 -width $grid(m5_width) -pitch $grid(macro_m5_pitch) -offset [expr {$grid(macro_m5_pitch) / 4}]
 
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# FIFO grid
+# ----------------------------------------------------------------------------
+
+# The camera FIFO macros draw a large current through a narrow outline, so
+# they get three M5 straps of each net and M6 straps every 2.4 um, which take
+# it from the M7 straps over the column.
+define_pdn_grid -name fifos -macro -cells {^fakeregfile} -grid_over_boundary
+
+add_pdn_stripe -grid fifos -layer M5 -width $grid(m5_width) -pitch $grid(fifo_m5_pitch) -offset [expr {$grid(fifo_m5_pitch) / 4}]
+add_pdn_stripe -grid fifos -layer M6 -width $grid(m6_width) -pitch $grid(fifo_m6_pitch) -offset [expr {$grid(fifo_m6_pitch) / 4}]
+
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch)
 
 pdngen
 

@@ -66,6 +66,9 @@ set grid(m8_pitch)               25.000
 set grid(m9_width)               1.600
 set grid(m9_pitch)               25.000
 set grid(macro_m5_pitch)         4.000
+set grid(fifo_m5_pitch)          2.000
+set grid(fifo_m6_pitch)          2.400
+set grid(fifo_m7_offset)         3.800
 set grid(m6_m7_cut_pitch)        0.078
 set grid(m8_m9_cut_pitch)        0.114
 set grid(m8_resistance)          8.4e-3
