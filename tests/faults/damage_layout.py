@@ -28,7 +28,13 @@ def slvt_logic(text):
     return re.sub(r"^(\s*- \S+ )(?!SDF|DFF|ICG|TAP|FILL|DECAP)(\w+)_ASAP7_75t_R ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
 
 
-FAULTS = {"short_core": short_core, "large_hold_buffers": large_hold_buffers, "slvt_logic": slvt_logic}
+def all_slvt(text):
+    """Move every standard cell to SLVT, which multiplies the leakage."""
+    return re.sub(r"^(\s*- \S+ )(?!TAP|FILL|DECAP)(\w+)_ASAP7_75t_(R|L) ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
+
+
+FAULTS = {"short_core": short_core, "large_hold_buffers": large_hold_buffers, "slvt_logic": slvt_logic,
+          "all_slvt": all_slvt}
 
 if len(sys.argv) < 3 or sys.argv[1] not in FAULTS:
     sys.exit(f"usage: damage_layout.py {'|'.join(FAULTS)} DEF...")
