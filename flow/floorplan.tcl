@@ -22,8 +22,8 @@ proc master_area {master} {
 }
 
 # Flops are counted at the size of their scan twins, which replace them before
-# placement, and the allowance covers taps, end caps, the scan enable tree and
-# the buffers of placement.
+# placement, and the allowance covers taps, end caps, the scan enable tree,
+# the clock tree and the buffers of placement and repair.
 set cell_area 0.0
 set scan_area 0.0
 set sram_area 0.0
@@ -178,7 +178,9 @@ place_sram $blob $blob_left $core_bottom FN
 # blob table across the merge logic. Both have pins up to their corners, so
 # they are kept a channel apart, rounded up to whole M4 tracks to keep the
 # parent's pins on the track grid.
-set column_left    [expr {$blob_left + [sram_width $blob] + $merge_channel}]
+# The column's left edge is snapped before the widths are added, so the two
+# run buffers stay back to back instead of a rounding step apart.
+set column_left    [expr {round(($blob_left + [sram_width $blob] + $merge_channel) * 1000) / 1000.0}]
 set run_height     [sram_height [lindex $runs 0]]
 set column_channel [expr {$floorplan(m4_pitch) * ceil($channel / $floorplan(m4_pitch) - 1e-6)}]
 set parent_bottom  [expr {$core_bottom + $run_height + $column_channel}]

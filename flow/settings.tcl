@@ -26,8 +26,11 @@ set libraries(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The allowance covers what the layout adds to the synthesized cells. At 7%
+# the routed block of run 07 filled 55.1% of its core, so it now includes the
+# clock tree and the repair buffers as well.
 set floorplan(utilization)       0.54
-set floorplan(cell_allowance)    0.07
+set floorplan(cell_allowance)    0.14
 set floorplan(aspect)            1.5
 set floorplan(site)              asap7sc7p5t
 set floorplan(site_width)        0.054
