@@ -290,6 +290,18 @@ def pass_through():
     return recipe
 
 
+def box_filter():
+    """Score near the mean of the window, with every shift above 7 and every
+    hidden value used."""
+    recipe = Recipe(s1=10, s2=10, s3=10)
+    recipe.w1 = [[113] * 9 for _ in range(8)]
+    recipe.w2 = [[127] * 8 for _ in range(8)]
+    recipe.w3[1] = [127] * 8
+    recipe.b1 = [k - 4 for k in range(8)]
+    recipe.b2 = [4 - k for k in range(8)]
+    return recipe
+
+
 def shift_for(values, span):
     spread = np.percentile(np.abs(values - np.median(values)), 95)
     shift = 0
@@ -499,6 +511,13 @@ def blobs(case):
     draw_run(rows[4], 6280, 6300)
     draw_run(rows[5], 6000, 6300)
 
+    # A blob split at the height limit in line 5, whose emptied record a
+    # union in line 6 merges into the blob to its left
+    for y in range(6):
+        draw_run(rows[y], 7930, 7945)
+    draw_run(rows[5], 7880, 7895)
+    draw_run(rows[6], 7880, 7945)
+
     # Spots in the first line alone, so that its packet holds ten descriptors
     for x in range(7000, 7900, 100):
         draw_run(rows[0], x, x + 12)
@@ -680,7 +699,7 @@ def framing(case):
             case.add_fault(line, camera, kind, beat)
 
     case.recipe = 1
-    case.recipes[case.recipe] = pass_through()
+    case.recipes[case.recipe] = box_filter()
     case.registers = [(THRESHOLD, 128), (CLEANUP_K, 1), (HEIGHT_LIMIT, 0)]
     return case
 
