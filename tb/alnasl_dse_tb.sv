@@ -2030,6 +2030,15 @@ module alnasl_dse_tb;
   // Run: core_reset
   // ==========================================================================
 
+  function automatic int last_packet_beats();
+    int beats;
+    beats = 0;
+    for (int i = expect_total - 2; i >= 0 && !expect_words[i][128]; i--) begin
+      beats = beats + 1;
+    end
+    return beats + 1;
+  endfunction
+
   task automatic run_core_reset();
     realtime limit;
     int      held_after;
@@ -2118,8 +2127,17 @@ module alnasl_dse_tb;
     if (held_after >= 2) begin
       note($sformatf("abort beat %h, %0d descriptors discarded", capture_beats[1][127:0], capture_beats[1][119:112]));
     end
-    if (flush_queued && held_after >= 2 && capture_beats[1][119:112] == 8'd0) begin
-      fail("core_reset: the abort beat counts no discarded descriptor, but the last flush descriptor was queued");
+    // The flush packet waits whole in the FIFO behind its first beat, and
+    // the cameras are held before a later line could close a blob.
+    if (flush_queued && held_after >= 2 && capture_beats[1][119:112] != 8'(last_packet_beats() - 1)) begin
+      fail($sformatf("core_reset: the abort beat counts %0d discarded descriptors, but %0d flush beats were queued",
+                     capture_beats[1][119:112], last_packet_beats() - 1));
+    end
+
+    // One core reset can discard no more than the FIFO and the merger hold.
+    if (held_after >= 2 && capture_beats[1][119:112] > 8'(FIFO_ENTRIES + 1)) begin
+      fail($sformatf("core_reset: the abort beat counts %0d discarded descriptors, more than the FIFO and merger hold",
+                     capture_beats[1][119:112]));
     end
 
     // Case with cameras out of step. The tables keep their contents
