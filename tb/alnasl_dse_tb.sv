@@ -2040,9 +2040,10 @@ module alnasl_dse_tb;
   endfunction
 
   task automatic run_core_reset();
-    realtime limit;
-    int      held_after;
-    bit      flush_queued;
+    logic [31:0] data;
+    realtime     limit;
+    int          held_after;
+    bit          flush_queued;
     load_case("short", 1'b1);
     ready_mode     = READY_UNTIL_OPEN;
     open_beat_held = 1'b0;
@@ -2093,10 +2094,24 @@ module alnasl_dse_tb;
     note($sformatf("core reset with beat %h/%0d shown, camera lines %0d %0d %0d %0d",
                    shown_data, shown_last, sol_count[0], sol_count[1], sol_count[2], sol_count[3]));
 
+    // RING_STATUS is answered by the node while the core is in reset, and
+    // a register access is refused at once.
     @(negedge core_clk);
     camera_abort = 1'b1;
     assert_resets(4'b0001);
-    #(100.0);
+    fork
+      begin
+        #(100.0);
+      end
+      begin
+        repeat (RESET_EDGES + 1) @(negedge ring_clk);
+        expect_read(REG_RING_STATUS, data, "RING_STATUS during the core reset");
+        if (!data[RING_STATUS_IN_RESET]) begin
+          fail($sformatf("RING_STATUS %h during the core reset does not show the core half in reset", data));
+        end
+        expect_error(KIND_READ, REG_ID, 32'd0, "ID read during the core reset");
+      end
+    join
     release_resets(4'b0001);
     while (traffic_running) begin
       @(negedge px_clk);
