@@ -1,0 +1,73 @@
+.. ==========================================================================
+.. 08_core_size.rst   Core sized for the routed cells
+.. ==========================================================================
+
+===================================
+Run 08: Core Sized for Routed Cells
+===================================
+
+1. Purpose
+==========
+
+Run 07 met every layout check that it ran, but the routed block filled
+55.1% of its core against the specification's 54%. The floorplan sized the
+core from the synthesized cells with an allowance of 7%, which covered the
+taps and the placement buffers of run 01 but not the clock tree and the
+hold repair that the routed block carries. This run raised the allowance
+and rebuilt the layout from the synthesis netlist of 5675851, with the flow
+of commit 26d1152.
+
+2. Cause and fix
+================
+
+The first rebuild at an allowance of 14% gave a core of 259.20 x 172.80 um
+and 53.8%, but the router left four spacing markers on M1 to M4 between the
+two run buffers. The buffers stand back to back, and each position was
+rounded to the nanometre on its own, so they came to lie 1 nm apart. The
+column edge is now rounded before the macro widths are added, and the
+second rebuild routed with no marker.
+
+3. Results
+==========
+
+The layout checks of the sign-off command ran on the second rebuild
+(build/signoff_round3) and all passed. The figures before and after are
+given below.
+
+.. table:: Runs 07 and 08
+
+   ==============================  ==============  ==============
+   Figure                          Run 07          Run 08
+   ==============================  ==============  ==============
+   core                            255.96 x        259.20 x
+                                   170.64 um       172.80 um
+   utilization (sign-off)          55.08%          53.76%
+   worst setup, func, SS           +63.7 ps        +67.7 ps
+   worst hold, any mode, FF        +11.6 ps        +3.8 ps
+   mean core_clk arrival, SS       288.0 ps        284.9 ps
+   clock skew                      48.4 ps         46.2 ps
+   static drop, worst rail         2.75%           2.68%
+   router violations               0               0
+   power on the workload           57.8 mW         57.9 mW
+   ==============================  ==============  ==============
+
+The run ended as follows.
+
+::
+
+   SIGNOFF PARTIAL alnasl_dse (not signed off): 19 passed; not applicable:
+   antenna; not run: lock, design, bench, coverage, mutants, gatesim, size,
+   rtl, frozen, rebuilt, levels, goals, faults, record
+
+Slack, electrical, clocks, routing, drc, lvs, ir, power, grid, placement,
+macros, equiv, structure, crossings, sdc, constrained, exceptions, corners
+and parasitics passed. The project's checks gave 53.76% utilization in a
+1.500 outline, an SLVT share of 3.13% and a hold-buffer share of 4.44% at
+SS and FF on run 07's layout, and an idle power of 16.1% of full load on
+this one, which misses the 15% target.
+
+4. Not run
+==========
+
+Gate simulation, the rtl comparison and the function checks were not run on
+this layout. The last whole sign-off is run 06.
