@@ -61,10 +61,11 @@ The run ended as follows.
 
 Slack, electrical, clocks, routing, drc, lvs, ir, power, grid, placement,
 macros, equiv, structure, crossings, sdc, constrained, exceptions, corners
-and parasitics passed. The project's checks gave 53.76% utilization in a
-1.500 outline, an SLVT share of 3.13% and a hold-buffer share of 4.44% at
-SS and FF on run 07's layout, and an idle power of 16.1% of full load on
-this one, which misses the 15% target.
+and parasitics passed. The project's checks on this layout gave 53.76% utilization in a 1.500
+outline, an SLVT share of 2.60%, a hold-buffer share of 4.90% at SS and FF,
+a core_clk insertion of 318.8 ps with 39.8 ps of skew and no scheduled
+offset, and an idle power of 16.1% of full load, which misses the 15%
+target.
 
 4. Not run
 ==========
