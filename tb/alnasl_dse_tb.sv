@@ -28,12 +28,6 @@ module alnasl_dse_tb;
   localparam int MAX_SKIPPED      = 16;
 
   localparam int RING_TIMEOUT     = 200;
-  localparam int RING_STREAM_PACKETS = 6;
-
-  // Table words read back, and words rewritten lane by lane
-  localparam int TABLE_WORDS [3]  = '{0, 101, 238};
-  localparam int STAGED_WEIGHT_WORD = 20;
-  localparam int STAGED_FFC_WORD    = 77;
   localparam int QUIET_CYCLES     = 2000;
   localparam int RESET_EDGES      = 3;
   localparam int MAX_ERRORS_SHOWN = 20;
@@ -61,6 +55,14 @@ module alnasl_dse_tb;
   // Descriptor FIFO depth, and the wait in fab_clk cycles that fills it
   localparam int FIFO_ENTRIES     = 8;
   localparam int FIFO_FILL_CYCLES = 2000;
+
+  // Ring packets sent back to back during an access
+  localparam int RING_STREAM_PACKETS = 6;
+
+  // Table words read back, and words rewritten lane by lane
+  localparam int TABLE_WORDS [3]    = '{0, 101, 238};
+  localparam int STAGED_WEIGHT_WORD = 20;
+  localparam int STAGED_FFC_WORD    = 77;
 
   // Wait limits in ns
   localparam realtime WAIT_LIMIT   = 400.0e3;
@@ -1010,7 +1012,7 @@ module alnasl_dse_tb;
   int           setup_failures  = 0;
   int           final_failures  = 0;
   int           event_errors    = 0;
-  int           discard_extra   = 0;
+  int           discard_extra     = 0;
   int           fab_discard_extra = 0;
 
   task automatic run_setup(input bit registers_only);
@@ -1310,7 +1312,7 @@ module alnasl_dse_tb;
       random_state = next_random(random_state);
     end
 
-    // A request that arrives while one is held is dropped
+    // Request during an access
     packets = new [1];
     packets[0] = ring_packet(NODE_ADDRESS, KIND_READ, 6'h21, REG_ID, 32'd0);
     ring_drive(packets, 8, first_cycle, last_cycle);
@@ -1348,7 +1350,7 @@ module alnasl_dse_tb;
     end
     discards = discards + RING_STREAM_PACKETS;
 
-    // A gap inside a request drops it
+    // Request with a gap
     packets = new [1];
     packets[0] = ring_packet(NODE_ADDRESS, KIND_WRITE, 6'h24, REG_HEIGHT_LIMIT, 32'h0000_0066);
     ring_drive(packets, 5, first_cycle, last_cycle);
@@ -1359,7 +1361,7 @@ module alnasl_dse_tb;
     discards = discards + 1;
     expect_discards(discards, "RING_STATUS after dropped packets");
 
-    // Neither dropped write took effect, and RING_STATUS ignores writes.
+    // Dropped writes and a write to RING_STATUS
     expect_read(REG_HEIGHT_LIMIT, data, "HEIGHT_LIMIT after dropped writes");
     if (data !== 32'd0) begin
       fail($sformatf("HEIGHT_LIMIT is %h after two dropped writes", data));
@@ -1423,7 +1425,7 @@ module alnasl_dse_tb;
     expect_write(REG_LINE_LENGTH, 32'd0, "write to LINE_LENGTH");
     expect_value(REG_LINE_LENGTH, 32'd8000, "LINE_LENGTH after a write");
 
-    // Tables and seams while ENABLE is high, and REFUSED write one to clear
+    // Refused accesses and REFUSED
     expect_error(KIND_WRITE, FFC_TABLE + 16'h209C, 32'd0, "FFC write while enabled");
     expect_refused(1'b1, "STATUS after a refused FFC write");
     expect_write(REG_STATUS, ~(32'd1 << STATUS_REFUSED), "STATUS write without the REFUSED bit");
@@ -1450,9 +1452,10 @@ module alnasl_dse_tb;
   // Table reads and front gate wake-up
   // ==========================================================================
 
+  // Unknown where the address was not written, so that no read matches it
   function automatic logic [31:0] setup_value_of(logic [15:0] address);
     logic [31:0] value;
-    value = 32'hDEAD_0000;
+    value = 'x;
     for (int i = 0; i < setup_total; i++) begin
       if (setup_words[i][47:32] == address) begin
         value = setup_words[i][31:0];
@@ -1467,7 +1470,7 @@ module alnasl_dse_tb;
         return final_words[i][31:0];
       end
     end
-    return 32'hDEAD_0000;
+    return 'x;
   endfunction
 
   task automatic wait_not_draining(input string what);
@@ -1500,7 +1503,7 @@ module alnasl_dse_tb;
     logic [15:0] address;
     logic [31:0] lanes [8];
 
-    // Reads of words from the setup
+    // Words from the setup
     for (int camera = 0; camera < 4; camera++) begin
       foreach (TABLE_WORDS[i]) begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -1516,12 +1519,13 @@ module alnasl_dse_tb;
       end
     end
 
-    // An unaligned table access is answered with an error.
+    // Whether an unaligned table access sets REFUSED is left open, so the
+    // bit is cleared unread.
     expect_error(KIND_READ, FFC_TABLE + 16'h0102, 32'd0, "unaligned FFC read");
     expect_error(KIND_WRITE, WEIGHT_TABLE + 16'h0041, 32'd0, "unaligned weight write");
     expect_write(REG_STATUS, 32'd1 << STATUS_REFUSED, "STATUS write to clear REFUSED");
 
-    // A word takes its lanes at the write of the top lane.
+    // Lane writes of one word
     for (int lane = 0; lane < 8; lane++) begin
       lanes[lane] = next_random(random_state + 32'(lane));
     end
