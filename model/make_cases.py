@@ -99,7 +99,8 @@ class Case:
         once, and MISSING_EOL all beats without eol and then beat junk beats."""
         self.framing[(line, camera)] = (kind, beat)
         if kind != MISSING_EOL:
-            self.lines[line][camera][PIXELS_PER_BEAT * (beat + 1):] = [0] * (CAMERA_PIXELS - PIXELS_PER_BEAT * (beat + 1))
+            sent = PIXELS_PER_BEAT * (beat + 1)
+            self.lines[line][camera][sent:] = [0] * (CAMERA_PIXELS - sent)
 
 
 def table_writes(base, word_span, lanes, words):
