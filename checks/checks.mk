@@ -27,7 +27,7 @@ check_run = $(1) > $(3) 2>&1; status=$$?; grep "^$(2):" $(3) || tail -n 20 $(3);
             grep -q "^$(2): PASS" $(3) && test $$status -eq 0
 
 .PHONY: checks check-scan check-reset-x check-utilization check-clock-tree
-.PHONY: check-hold-buffers check-slvt check-idle-power
+.PHONY: check-hold-buffers check-slvt check-idle-power idle-power-runs
 
 checks: check-scan check-reset-x check-utilization check-clock-tree check-hold-buffers check-slvt check-idle-power
 
@@ -78,12 +78,17 @@ check-clock-tree:
 
 POWER_DIR := $(CHECK_DIR)/power
 
+# Two runs of this check in one build folder would clobber each other's
+# files, so each holds a lock on the folder.
+check-idle-power: $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	flock $(POWER_DIR).lock $(MAKE) --no-print-directory idle-power-runs
+
 # The netlist, DEF and parasitics are copied first, so that a layout written
 # during the long runs cannot mix with the one simulated. The idle and
 # workload runs then go side by side, each recording the window that a run
 # of the bench on the RTL has found.
-check-idle-power: $(CELL_MODELS)
-	@mkdir -p $(POWER_DIR)
+idle-power-runs:
 	rm -f $(POWER_DIR)/*.window $(POWER_DIR)/*.saif $(POWER_DIR)/layout.*
 	cp $(CHECK_NETLIST) $(POWER_DIR)/layout.v
 	cp $(POWER_DEF) $(POWER_DIR)/layout.def
