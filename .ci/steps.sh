@@ -42,6 +42,10 @@ step floorplan_check   make floorplan_check
 step floorplan_faults  make floorplan_check_fails
 step equivalence       make equiv_placed
 
+# The project's own checks that need no routed layout
+step reset_x           make check-reset-x
+step scan_shift        make check-scan
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
