@@ -132,9 +132,9 @@ floorplan_check_fails:
 signoff_bench:
 	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench --out build/signoff_bench
 
-# Function checks of the sign-off command, mutants included
+# Function checks of the sign-off command, coverage and mutants included
 signoff_function:
-	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench,mutants --out build/signoff_function
+	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # The integration run: every step runs, and the summary counts them.
 ci:

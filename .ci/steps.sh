@@ -27,7 +27,7 @@ step() {
   fi
 }
 
-# Function: lock, design, bench and mutants by the sign-off command
+# Function: lock, design, bench, coverage and mutants by the sign-off command
 step signoff_function make signoff_function
 
 # Reference model

@@ -119,7 +119,9 @@ are given in the following table.
    =====  =============================================================
 
 A packet whose node address is not 0x01, and every response packet, is
-passed from ``ring_in`` to ``ring_out`` with one cycle of delay. A read or
+passed from ``ring_in`` to ``ring_out``, with one cycle of delay. A response
+packet that carries node address 0x01 takes two cycles, because the node
+learns from byte 1 that it is not a request to take off the ring. A read or
 write packet addressed to the node is taken off the ring and answered by one
 response packet with the same node address, tag and register address, and
 with the read data (or, for a write, the written data) in bytes 4 to 7. An
@@ -247,7 +249,8 @@ union of their effects.
                  counted in ``FAB_DISCARDS``. The first packet afterwards may lack its start.
    ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
                  received is lost. An access in flight is made at most once and its response
-                 is lost. ``ring_out_valid`` is low during the reset. The node leaves reset
+                 is lost. ``ring_out_valid`` is low from the third ``ring_clk`` edge after the
+                 assertion until the reset ends. The node leaves reset
                  four ``ring_clk`` cycles after ``ring_rst_n`` rises and frames packets only
                  from its first idle input cycle on, so a packet that began earlier is
                  dropped whole, with no response and no fragment on ``ring_out``.
