@@ -42,6 +42,12 @@ for both values. Values above 32 would need more than one 256-bit weight word
 a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
 7 and the throughput target is missed, so 32 is the design value.
 
+The first synthesis of the whole RTL gave 34,820 standard cells with leaf
+clock gates (run 03) and the current one 44,633 without them, against the
+planned 50,000. Fewer columns would save area but miss the throughput, and
+more than 32 are not supported, so the cell count gives no reason to move
+``MAC_COLUMNS`` from 32.
+
 2. Units and data flow
 ======================
 
