@@ -67,8 +67,12 @@ a core_clk insertion of 318.8 ps with 39.8 ps of skew and no scheduled
 offset, and an idle power of 16.1% of full load, which misses the 15%
 target.
 
-4. Not run
-==========
+4. Later checks
+===============
 
-Gate simulation, the rtl comparison and the function checks were not run on
-this layout. The last whole sign-off is run 06.
+The rtl check then ran alone on this layout (build/signoff_rtl) and passed,
+matching the final netlist to the RTL with scan_en held at 0. Gate
+simulation then ran alone (build/signoff_gatesim, 1,162 s) and passed every
+bench run on the synthesized and the final netlist from three random starts
+and from all ones. The faults, goals and record checks were not run on this
+layout, and the last whole sign-off is run 06.
