@@ -767,3 +767,71 @@ Where the flush scores no line, the flush end comes alone.
 ``STATUS.RECIPE_PENDING`` is ``cfg_recipe != recipe_active`` or a constants
 copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
 ``front_active``, ``encode_busy`` or ``blob_busy``.
+
+16. Floorplan
+=============
+
+16.1 Core size
+--------------
+
+The core is a 3:2 rectangle at 54% utilization, counted as standard cells,
+taps and macros over the core area. The floorplan stage derives it from the
+synthesized netlist as shown below, with the figures of run 08.
+
+.. table:: Core size derivation
+
+   ===========================================  ==============
+   Item                                         Value
+   ===========================================  ==============
+   synthesized standard cells                   6,599.7 um2
+   growth of flops into scan flops              about 820 um2
+   allowance for taps, trees and repair         14%
+   macros                                       15,706.2 um2
+   core area at 54%                             about 44,800 um2
+   rows (multiple of eight, 0.27 um each)       640
+   core                                         259.20 x 172.80 um
+   routed utilization                           53.76%
+   ===========================================  ==============
+
+Rows come in multiples of eight so that both core edges lie on the M4 track
+grid and macro pins flush with them land on tracks.
+
+16.2 Zones
+----------
+
+The zones follow the data flow from west to east. The four FIFO macros stand
+in a column near the west edge opposite their cameras. The four flat-field
+tables take the south-west corner as two facing pairs, and the eight row
+banks form one row of four facing pairs along the north edge, offset in x
+from the flat-field group. The weight macro stands on the south edge with
+its pins toward the MAC channel, and ``core_clk`` enters under that channel.
+The blob table and the parent table face each other across the merge logic
+at the south-east, with the run buffers back to back under the parent table
+and a 14.06 um channel between the parent table and the first run buffer,
+since both have pins up to their corners. The descriptor logic sits at the
+east edge and the ring node near the middle of the north edge. No macro
+group is taller than two thirds of the core, and macros stand flush with the
+core edge or leave channels of at least 14.04 um.
+
+16.3 Power grid
+---------------
+
+The grid is listed below. M8 and M9 carry only the mesh, and signals use M1
+to M7.
+
+.. table:: Power grid
+
+   ==========  ===========  ===========  ==========================================
+   Layer       Width        Pitch        Role
+   ==========  ===========  ===========  ==========================================
+   M1, M2      0.018 um     row          cell rails
+   M5          0.120 um     10.8 um      straps, 4.0 um over macros, 2.0 um over
+                                         the FIFO macros
+   M6          0.288 um     10.8 um      straps, 2.4 um over the FIFO macros
+   M7          0.544 um     21.6 um      straps, one more VSS strap over the FIFOs
+   M8          1.600 um     25.0 um      mesh
+   M9          1.600 um     25.0 um      mesh, fed at the bumps
+   ==========  ===========  ===========  ==========================================
+
+The supply bumps stand 50 um apart on each rail, and the IR analysis takes
+each bump as a 16 um pad of nine source points on its M9 strap.
