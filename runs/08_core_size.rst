@@ -74,5 +74,7 @@ The rtl check then ran alone on this layout (build/signoff_rtl) and passed,
 matching the final netlist to the RTL with scan_en held at 0. Gate
 simulation then ran alone (build/signoff_gatesim, 1,162 s) and passed every
 bench run on the synthesized and the final netlist from three random starts
-and from all ones. The faults, goals and record checks were not run on this
-layout, and the last whole sign-off is run 06.
+and from all ones. The faults check (build/signoff_faults, 451 s) caught
+six of its seven planted faults and left the idle-power fault open, since
+the clean layout misses that target as well. The goals and record checks
+were not run on this layout, and the last whole sign-off is run 06.

@@ -49,9 +49,10 @@ Open:
 
 - No whole sign-off has run on the current layout. The only whole run
   (run 06, on an older netlist) ended in SIGNOFF FAIL. On run 08 every
-  check of the sign-off command has run in parts except faults, goals and
-  record: the faults check has not run since all seven of its faults
-  became judgeable, and no whole run has been recorded in runs/signoff.csv.
+  check of the sign-off command has run in parts except goals and record,
+  and no whole run has been recorded in runs/signoff.csv. The faults check
+  catches six of its seven planted faults, and the idle-power fault stays
+  open while the clean layout misses that target too.
 - Idle power is 16.1% of full load against the 15% target. It was 13.4%
   with the leaf clock gates of synthesis, which were dropped because the
   equivalence checker could not prove a netlist that has them. The
