@@ -202,6 +202,7 @@ module alnasl_dse #(
     .clk                      (core_root_clk),
     .rst                      (core_rst),
     .crossing_rst             (core_ring_rst),
+    .scan_en                  (scan_en),
     .request_toggle           (request_toggle),
     .request_write            (request_write),
     .request_address          (request_address),
@@ -641,6 +642,7 @@ module alnasl_dse #(
   desc_out u_desc_out (
     .clk                (core_root_clk),
     .rst                (core_fab_rst),
+    .scan_en            (scan_en),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),

@@ -6,6 +6,7 @@ module reg_bank (
   input  logic         clk,
   input  logic         rst,
   input  logic         crossing_rst,
+  input  logic         scan_en,
 
   input  logic         request_toggle,
   input  logic         request_write,
@@ -305,16 +306,35 @@ module reg_bank (
 
   // One staging register serves both tables. The top lane is written into
   // it as well, so the whole word goes to the table from one register.
+  // Each lane has its own clock gate, opened only by a write to that lane,
+  // since the 256 staging flops would otherwise toggle their clocks idle.
+  logic       table_access;
+  logic [7:0] lane_write;
+  logic [7:0] lane_clk;
+
+  assign table_access = executing && (hit_ffc || hit_weight) && !refuse;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_write[lane] = table_access && request_write && (table_lane == lane);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_write[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[lane])
+    );
+
+    logic [31:0] lane_value;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      lane_value <= request_data;
+    end
+
+    assign table_word[32 * lane +: 32] = lane_value;
+  end
+
   always_ff @(posedge clk) begin
-    if (executing && (hit_ffc || hit_weight) && !refuse) begin
-      // A lane decoder with constant slices: a part-select write at a
-      // variable offset becomes a negative shift in the flattened RTL, and
-      // the flattened model built by Verilator evaluates it wrongly.
-      for (int lane = 0; lane < 8; lane++) begin
-        if (request_write && table_lane == lane) begin
-          table_word[32 * lane +: 32] <= request_data;
-        end
-      end
+    if (table_access) begin
       table_address <= hit_ffc ? request_address[13:4] : {4'd0, request_address[10:5]};
       table_write   <= request_write;
     end
