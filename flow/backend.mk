@@ -15,7 +15,7 @@ CONGESTION_IMAGE := doc/images/alnasl_dse_congestion.png
 
 .PHONY: cts route_global route_detail finish gds backend routed_picture
 .PHONY: views view_lef view_liberty view_netlist view_spef view_sdc
-.PHONY: signoff signoff_timing
+.PHONY: signoff signoff_record signoff_timing
 
 backend: $(FINAL_GDS)
 
@@ -97,7 +97,7 @@ build/views/alnasl_dse.sdc: $(FUNC_SDC) build/cts/schedule.sdc
 	cat $(FUNC_SDC) build/cts/schedule.sdc > $@
 
 view_lef: build/views/alnasl_dse.lef
-view_liberty: build/views/alnasl_dse_slow.lib build/views/alnasl_dse_fast.lib
+view_liberty: build/views/alnasl_dse_slow.lib build/views/alnasl_dse_typical.lib build/views/alnasl_dse_fast.lib
 view_netlist: build/views/alnasl_dse.v
 view_spef: build/views/alnasl_dse.spef
 
@@ -121,10 +121,15 @@ build/views/alnasl_dse.spef: build/final/final.spef
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run takes up to 40 minutes and most of the memory, so only one
-# runs at a time.
-signoff: $(FINAL_GDS) $(FINAL_DEF)
+# The whole run takes about 90 minutes and most of the memory, so only one
+# runs at a time. The views are built first, since the rebuilt check
+# compares them with the committed ones. signoff_record renews
+# runs/signoff.csv from a whole run.
+signoff: $(FINAL_GDS) $(FINAL_DEF) views
 	$(SIGNOFF) run signoff/alnasl_dse.toml --out build/signoff_full
+
+signoff_record: $(FINAL_GDS) $(FINAL_DEF) views
+	$(SIGNOFF) run signoff/alnasl_dse.toml --record --out build/signoff_full
 
 signoff_timing: $(FINAL_DEF)
 	$(SIGNOFF) run signoff/alnasl_dse.toml --only slack,electrical --out build/signoff_timing

@@ -23,7 +23,7 @@ if {$view eq "lef"} {
 # Each corner is written in a session of its own, because with both loaded
 # the fast view takes the slow corner's clock to output.
 set corner      $::env(VIEW_CORNER)
-set corner_tags [dict get {slow SS fast FF} $corner]
+set corner_tags [dict get {slow SS typical TT fast FF} $corner]
 source flow/corners.tcl
 
 read_db build/final/final.odb
