@@ -42,11 +42,12 @@ for both values. Values above 32 would need more than one 256-bit weight word
 a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
 7 and the throughput target is missed, so 32 is the design value.
 
-The first synthesis of the whole RTL gave 34,820 standard cells with leaf
-clock gates (run 03) and the current one 44,633 without them, against the
-planned 50,000. Fewer columns would save area but miss the throughput, and
-more than 32 are not supported, so the cell count gives no reason to move
-``MAC_COLUMNS`` from 32.
+The first synthesis of the whole RTL gave 34,820 standard cells with the
+leaf clock gates of synthesis (run 03), and the current one 42,701 with the
+17 leaf gates of the RTL alone (run 09), against the planned 50,000. Fewer
+columns would save area but miss the throughput, and more than 32 are not
+supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
+32.
 
 2. Units and data flow
 ======================
@@ -495,11 +496,15 @@ crosses. Each clock root has a test clock mux that selects ``scan_clk`` when
 
 The ``core_clk`` tree runs from the south port through the test mux and a
 root buffer to three root clock gates near the die centre (front, encode and
-blob) and one ungated branch. Synthesis adds no leaf clock gates, because the equivalence check of this
-flow could not relate the registers behind them to the RTL. The root gates
-do the idle gating. The clock
-cells are LVT and the tree is routed on M5 and above to meet the insertion
-limit of 350 ps.
+blob) and one ungated branch. Synthesis adds no leaf clock gates, because
+the equivalence check of this flow could not relate the registers behind
+them to the RTL. The root gates do the idle gating of the pipeline. On the
+ungated branches, the RTL places a leaf gate on each of the eight entries of
+the descriptor FIFO and on each of the eight 32-bit lanes of the table
+staging register, and on the fab_clk side one on the descriptor data
+register. Each opens only for a write to its registers. The clock cells are
+LVT and the tree is routed on M5 and above to meet the insertion limit of
+350 ps.
 
 .. table:: Insertion budget of core_clk at SS
 
