@@ -101,6 +101,28 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Hand-off views and outline
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/alnasl_dse*.lib"
+built     = "build/views/alnasl_dse*.lib"
+
+[[rebuilt]]
+committed = "views/alnasl_dse.lef"
+built     = "build/views/alnasl_dse.lef"
+
+[[rebuilt]]
+committed = "views/alnasl_dse.sdc"
+built     = "build/views/alnasl_dse.sdc"
+
+# The outline at RTL freeze: a 3:2 core at 54% utilization of the frozen
+# standard-cell and macro area, with its margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 46675
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 
