@@ -644,7 +644,9 @@ change, so its gate never closes on a pending pulse.
 A gate opens one cycle after its enable rises, so a receiver on a gated
 branch misses the edge at which its enable was still low. Each stream between
 two gated branches therefore transfers only where the receiver's gate enable
-is high, and the top masks the stream's ready with that enable.
+is high, and the top masks both the stream's ready and its valid with that
+enable. The transfer thus never relies on a stopped clock, and a root gate
+held open changes no function.
 
 Commands cross into gated units as toggles. ``reg_bank`` flips a request
 toggle, the unit keeps a copy of the last toggle value that it has acted on,

@@ -426,6 +426,7 @@ module alnasl_dse #(
   logic [7:0]   corrected_value;
   logic         pixel_ready;
   logic         row_pixel_ready;
+  logic         row_pixel_valid;
   logic [7:0]   pixel_value;
   logic         pixel_first;
   logic         pixel_flush;
@@ -505,6 +506,7 @@ module alnasl_dse #(
 
   logic         run_ready;
   logic         merger_run_ready;
+  logic         merger_run_valid;
   logic [1:0]   run_kind;
   logic [12:0]  run_first;
   logic [12:0]  run_last;
@@ -514,16 +516,20 @@ module alnasl_dse #(
   // A stream between two gated branches transfers only on an edge that
   // reaches the receiver. The ready is masked with the receiver's gate
   // enable, which decides whether the next edge reaches it, because a
-  // receiver woken by the new entry sees its first edge a cycle late.
-  assign pixel_ready = row_pixel_ready & encode_enable;
-  assign run_ready   = merger_run_ready & blob_enable;
+  // receiver woken by the new entry sees its first edge a cycle late. The
+  // valid is masked with the same enable, so that a receiver whose gate is
+  // held open takes no entry that the sender still holds.
+  assign pixel_ready      = row_pixel_ready & encode_enable;
+  assign run_ready        = merger_run_ready & blob_enable;
+  assign row_pixel_valid  = pixel_valid & encode_enable;
+  assign merger_run_valid = run_valid & blob_enable;
 
   row_buffer u_row_buffer (
     .clk             (encode_clk),
     .rst             (core_rst),
     .cfg_line_length (cfg_line_length),
     .restart_toggle  (restart_toggle),
-    .pixel_valid     (pixel_valid),
+    .pixel_valid     (row_pixel_valid),
     .pixel_ready     (row_pixel_ready),
     .pixel_value     (pixel_value),
     .pixel_first     (pixel_first),
@@ -616,7 +622,7 @@ module alnasl_dse #(
     .rst                    (core_rst),
     .cfg_height_limit       (cfg_height_limit),
     .restart_toggle         (restart_toggle),
-    .run_valid              (run_valid),
+    .run_valid              (merger_run_valid),
     .run_ready              (merger_run_ready),
     .run_kind               (run_kind),
     .run_first              (run_first),
