@@ -189,6 +189,7 @@ module alnasl_dse_tb;
   string        test_name        = "";
   string        case_name        = "";
   int           seed             = 1;
+  int           gates_open       = 0;
   int           errors           = 0;
   int           reset_violations = 0;
   logic         finished         = 1'b0;
@@ -1583,7 +1584,9 @@ module alnasl_dse_tb;
     end
 
     note($sformatf("FFC read with the front gate closed %0d ring cycles, open %0d", closed_cycles, open_cycles));
-    if (ring_half * 2.0 == 2.0 * core_half && closed_cycles != open_cycles + 1) begin
+    if (gates_open != 0) begin
+      note("the wake-up cycle of the FFC read is not judged with the gates held open");
+    end else if (ring_half * 2.0 == 2.0 * core_half && closed_cycles != open_cycles + 1) begin
       fail($sformatf("an FFC read took %0d ring cycles with the front gate closed and %0d with it open",
                      closed_cycles, open_cycles));
     end
@@ -2398,6 +2401,14 @@ module alnasl_dse_tb;
       end
     end
     ring_half = real'(ring_period_ps) / 2000.0;
+
+    // +gates_open=1 raises scan_en with test_mode low, which holds the three
+    // root clock gates open at their test enable while the gate enables
+    // still mask the stream handshakes and drive STATUS.
+    if ($value$plusargs("gates_open=%d", gates_open) && gates_open != 0) begin
+      scan_en = 1'b1;
+      note("root clock gates held open by scan_en");
+    end
 
     // Random clock phases
     if (test_name == "resets") begin
