@@ -70,10 +70,10 @@
       "+test=workload",
       "+test=idle +ring_period_ps=1000",
       "+test=seams +ring_period_ps=1000",
-      "+test=blobs +ring_period_ps=1000 +gates_open=1",
+      "+test=blobs +ring_period_ps=1000",
       "+test=labels +ring_period_ps=1000",
       "+test=recipe +ring_period_ps=1000",
-      "+test=flush +ring_period_ps=1000 +gates_open=1",
+      "+test=flush +ring_period_ps=1000",
       "+test=framing +ring_period_ps=1000",
       "+test=backpressure +seed=3 +ring_period_ps=1000",
       "+test=ring_reset +seed=5 +ring_period_ps=1000",

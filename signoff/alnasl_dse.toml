@@ -101,6 +101,19 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Bench with the clock gates held open
+# ----------------------------------------------------------------------------
+
+# +gates_open=1 raises scan_en with test_mode low, which holds every clock
+# gate open, so these runs show that gating changes no function. Only the
+# RTL takes them: in a netlist after scan, scan_en also selects the chains.
+[[extra_bench]]
+top       = "alnasl_dse_tb"
+files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=blobs +ring_period_ps=1000 +gates_open=1", "+test=flush +ring_period_ps=1000 +gates_open=1"]
+
+# ----------------------------------------------------------------------------
 # Hand-off views and outline
 # ----------------------------------------------------------------------------
 
@@ -149,7 +162,7 @@ reason = "ring requests and acknowledges cross as toggles, one change per handsh
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_desc_out.entries"]
+from   = ["u_desc_out.g_entry[*].entry_value"]
 reason = "a descriptor word is written before the write pointer that covers it passes its synchronizer"
 
 [[crossing]]

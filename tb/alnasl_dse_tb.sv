@@ -2402,9 +2402,9 @@ module alnasl_dse_tb;
     end
     ring_half = real'(ring_period_ps) / 2000.0;
 
-    // +gates_open=1 raises scan_en with test_mode low, which holds the three
-    // root clock gates open at their test enable while the gate enables
-    // still mask the stream handshakes and drive STATUS.
+    // +gates_open=1 raises scan_en with test_mode low, which holds every
+    // clock gate open at its test enable while the root gate enables still
+    // mask the stream handshakes and drive STATUS. Only the RTL takes it.
     if ($value$plusargs("gates_open=%d", gates_open) && gates_open != 0) begin
       scan_en = 1'b1;
       note("root clock gates held open by scan_en");
