@@ -61,7 +61,8 @@ module desc_out (
   assign next_level = core_level + {3'd0, write_now};
 
   // Each entry has its own clock gate, opened only by a write to it. The
-  // 1,032 storage flops otherwise take a third of the idle power.
+  // 1,032 storage flops otherwise take a third of the idle power. The write
+  // enable stays on the flops too, so a gate held open changes nothing.
   logic [7:0] entry_write;
   logic [7:0] entry_clk;
 
@@ -78,7 +79,9 @@ module desc_out (
     logic [128:0] entry_value;
 
     always_ff @(posedge entry_clk[entry]) begin
-      entry_value <= {desc_last, desc_data};
+      if (entry_write[entry]) begin
+        entry_value <= {desc_last, desc_data};
+      end
     end
 
     assign entries[entry] = entry_value;
@@ -231,7 +234,9 @@ module desc_out (
   );
 
   always_ff @(posedge data_clk) begin
-    desc_tdata <= next_beat[127:0];
+    if (data_load) begin
+      desc_tdata <= next_beat[127:0];
+    end
   end
 
 endmodule

@@ -308,6 +308,8 @@ module reg_bank (
   // it as well, so the whole word goes to the table from one register.
   // Each lane has its own clock gate, opened only by a write to that lane,
   // since the 256 staging flops would otherwise toggle their clocks idle.
+  // The write enable stays on the flops too, so a gate held open changes
+  // nothing.
   logic       table_access;
   logic [7:0] lane_write;
   logic [7:0] lane_clk;
@@ -327,7 +329,9 @@ module reg_bank (
     logic [31:0] lane_value;
 
     always_ff @(posedge lane_clk[lane]) begin
-      lane_value <= request_data;
+      if (lane_write[lane]) begin
+        lane_value <= request_data;
+      end
     end
 
     assign table_word[32 * lane +: 32] = lane_value;
