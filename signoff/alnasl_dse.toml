@@ -246,8 +246,8 @@ command = "make check-slvt"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
-# A root gate held open would serve better here, but the pipeline then stops
-# in the workload run, so the leakage of an all-SLVT layout stands in.
+# The leakage of an all-SLVT layout raises idle power, but since the leaf
+# clock gates it stays under the limit, so this fault stays open.
 [[fault]]
 name    = "all_cells_slvt"
 build   = "python3 tests/faults/damage_layout.py all_slvt build/final/final.def build/place/placed.def"
@@ -255,3 +255,12 @@ command = "make check-idle-power"
 says    = "of full load, over 15%"
 needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef", "build/place/placed.v",
            "build/place/placed.def"]
+
+# Root clock gates whose enables are tied high in the final netlist leave
+# every pipeline branch clocked while idle.
+[[fault]]
+name    = "root_gates_open"
+build   = "python3 tests/faults/damage_layout.py root_gates_open build/final/final.v"
+command = "make check-idle-power"
+says    = "of full load, over 15%"
+needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef"]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage_layout.py   Deliberate test bugs in a layout's DEF
+# damage_layout.py   Deliberate test bugs in a layout's DEF or netlist
 # ============================================================================
 
 import os
@@ -33,11 +33,17 @@ def all_slvt(text):
     return re.sub(r"^(\s*- \S+ )(?!TAP|FILL|DECAP)(\w+)_ASAP7_75t_(R|L) ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
 
 
+def root_gates_open(text):
+    """Tie the enable of each root clock gate high in the netlist, so that
+    no branch is ever gated."""
+    return re.sub(r"(\\u_clock_reset\.u_gate_\w+\.u_cell\s+\(\.ENA\()[^)]*\)", r"\g<1>1'b1)", text)
+
+
 FAULTS = {"short_core": short_core, "large_hold_buffers": large_hold_buffers, "slvt_logic": slvt_logic,
-          "all_slvt": all_slvt}
+          "all_slvt": all_slvt, "root_gates_open": root_gates_open}
 
 if len(sys.argv) < 3 or sys.argv[1] not in FAULTS:
-    sys.exit(f"usage: damage_layout.py {'|'.join(FAULTS)} DEF...")
+    sys.exit(f"usage: damage_layout.py {'|'.join(FAULTS)} FILE...")
 for path in sys.argv[2:]:
     if not os.path.exists(path):
         continue
