@@ -87,3 +87,32 @@ are the specification's and are not derived from a characterized view.
 The block is fed from VDD and VSS bumps 50 um apart on each rail, taken as
 source points on the M9 straps. The static drop limit is 3% of the supply
 for each rail within the block.
+
+6. Hand-off views
+=================
+
+``make views`` writes the views listed below from the routed layout, and the
+sign-off command checks that the committed copies in views/ equal the ones
+that it rebuilds.
+
+.. table:: Hand-off views
+
+   ==============================  ==============================================
+   View                            Source
+   ==============================  ==============================================
+   GDS                             build/final/final.gds, with the kit's cells
+   LEF abstract                    views/alnasl_dse.lef
+   Liberty at SS, TT and FF        views/alnasl_dse_slow.lib, _typical, _fast
+   netlist                         build/views/alnasl_dse.v (not committed)
+   parasitics                      build/views/alnasl_dse.spef (not committed)
+   constraints with the schedule   views/alnasl_dse.sdc
+   ==============================  ==============================================
+
+Each Liberty view is written in a tool session that loads only its own
+corner, since a session with several corners gives the fast view the slow
+corner's clock-to-output delays and so hides hold misses at the chip level.
+The views are written from the functional constraints without the driving
+cell, because a driving cell on the clock ports would count into every arc.
+The Liberty views cover the four functional clocks. Scan shift is not
+modelled in them.
+

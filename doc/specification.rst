@@ -43,11 +43,33 @@ a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
 7 and the throughput target is missed, so 32 is the design value.
 
 The first synthesis of the whole RTL gave 34,820 standard cells with the
-leaf clock gates of synthesis (run 03), and the current one 42,701 with the
-17 leaf gates of the RTL alone (run 09), against the planned 50,000. Fewer
-columns would save area but miss the throughput, and more than 32 are not
-supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
+leaf clock gates of synthesis (run 03), and the frozen RTL gives 44,796 with
+the 17 leaf gates of the RTL alone (run 09), against the planned 50,000.
+Fewer columns would save area but miss the throughput, and more than 32 are
+not supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
 32.
+
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit e82d9cf. Any later change to rtl/ needs a reason
+from a report, a review or a failing test, which its run record gives. The
+frozen RTL's synthesis measures as listed below (run 09).
+
+.. table:: Area at RTL freeze
+
+   ==========================================  ====================
+   Item                                        Value
+   ==========================================  ====================
+   standard cells after synthesis              44,796, 6,614.8 um2
+   SRAM macros                                 21, 15,706.2 um2
+   core, 3:2 at 54% utilization                259.20 x 172.80 um
+   die with its margins                        263.52 x 177.12 um
+   die area                                    46,674.7 um2
+   ==========================================  ====================
+
+The sign-off configuration bounds the die area at 46,675 um2 as a goal, so
+the outline of the freeze cannot grow unnoticed.
 
 2. Units and data flow
 ======================
@@ -502,9 +524,10 @@ them to the RTL. The root gates do the idle gating of the pipeline. On the
 ungated branches, the RTL places a leaf gate on each of the eight entries of
 the descriptor FIFO and on each of the eight 32-bit lanes of the table
 staging register, and on the fab_clk side one on the descriptor data
-register. Each opens only for a write to its registers. The clock cells are
-LVT and the tree is routed on M5 and above to meet the insertion limit of
-350 ps.
+register. Each opens only for a write to its registers, which keep their
+write enable as well, so that a gate held open changes no function. The
+clock cells are LVT and the tree is routed on M5 and above to meet the
+insertion limit of 350 ps.
 
 .. table:: Insertion budget of core_clk at SS
 
@@ -783,21 +806,21 @@ copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
 
 The core is a 3:2 rectangle at 54% utilization, counted as standard cells,
 taps and macros over the core area. The floorplan stage derives it from the
-synthesized netlist as shown below, with the figures of run 08.
+synthesized netlist as shown below, with the figures of run 09.
 
 .. table:: Core size derivation
 
    ===========================================  ==============
    Item                                         Value
    ===========================================  ==============
-   synthesized standard cells                   6,599.7 um2
+   synthesized standard cells                   6,614.8 um2
    growth of flops into scan flops              about 820 um2
    allowance for taps, trees and repair         14%
    macros                                       15,706.2 um2
    core area at 54%                             about 44,800 um2
    rows (multiple of eight, 0.27 um each)       640
    core                                         259.20 x 172.80 um
-   routed utilization                           53.76%
+   routed utilization                           53.81%
    ===========================================  ==============
 
 Rows come in multiples of eight so that both core edges lie on the M4 track
