@@ -11,16 +11,23 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes are in [doc/integration.rst](doc/integration.rst).
 
-![Routed block, run 08](doc/images/alnasl_dse_routed.png)
+![Routed block, run 09](doc/images/alnasl_dse_routed.png)
 
 ## Status
 
-The block is **not signed off**. The figures below come from the runs that
-each row names, made at commit 5cf8ad9 or, for runs 04 and 08, at the
-commits their records give (RTL unchanged since 45e8940, synthesis of
-5675851, flow of 26d1152). CI passed on commit 5cf8ad9 with 11 of 11
-steps. Run records are in runs/, and every open item stands in
-[signoff/pending](signoff/pending).
+The block is **not signed off**. The figures below come from run 09, the
+whole sign-off (`make signoff_record`) on the layout of the frozen RTL
+(e82d9cf), built at commit 5bb2583, unless a row names another run. Run
+records are in runs/, the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv), and every open item stands in
+[signoff/pending](signoff/pending). CI passing on a clean clone is noted at the
+end of this section.
+
+The RTL is frozen at commit e82d9cf. Its synthesis gives 44,796 standard
+cells of 6,614.8 um2 and 21 SRAM macros of 15,706.2 um2, and the die of
+263.52 x 177.12 um (46,674.7 um2) is bounded by a goal of the sign-off
+configuration. Later RTL changes need a reason from a report, a review or a
+failing test ([doc/specification.rst](doc/specification.rst), section 1.1).
 
 Closed:
 
@@ -28,51 +35,50 @@ Closed:
   review record, in which every finding of both plan reviews has its fix and
   its covering run ([doc/design_review.rst](doc/design_review.rst)).
 - The bit-exact reference model and the eight bench cases that it generates.
-- The full RTL at `MAC_COLUMNS` = 32, the twelve bench runs (lock, design and
-  bench pass in the sign-off command), and the mutant check in CI.
-- Synthesis, and the proof by the equivalence checker that the placed
-  netlist equals the RTL, in CI.
+- The full RTL at `MAC_COLUMNS` = 32 with the twelve bench runs, and an
+  extra bench of the RTL alone in which every clock gate is held open, so
+  that gating is seen to change no function.
 - Coverage in CI: 99.9% of lines and 99.2% of branches, with no exclusion.
   The mutant check catches 29 of 30 drawn mutants and 20 of 20 in control
   logic.
-- The layout to GDS (run 08): slack, electrical, clocks, routing, DRC, LVS,
-  static IR drop, power, grid, placement, macros, crossings, structure and
-  constraints all pass in the sign-off command's layout checks, and its rtl
-  check matches the final netlist to the RTL.
-- Gate simulation of the synthesized and final netlists of run 08: all
-  twelve runs pass from three random starts and from all ones.
-- The project's own checks on run 08: scan shift through all 16 chains,
-  four-state reset, utilization, insertion delay and skew, hold-buffer share
-  and SLVT share pass.
+- Synthesis, and the proof by the equivalence checker that the placed
+  netlist equals the RTL, in CI.
+- Run 09, the whole sign-off in both modes at every corner: 29 checks pass,
+  among them bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+  slack, clocks, electrical, drc, lvs, ir, power, rebuilt and goals.
+- The project's own checks on run 09: scan shift through all 16 chains,
+  four-state reset, utilization, insertion delay and skew, hold-buffer
+  share, SLVT share and idle power (6.5% of full load) pass.
+- The hand-off views (LEF, Liberty at SS, TT and FF, each from a session of
+  its own, and the SDC with the schedule) are committed in views/ and held
+  to the layout by the rebuilt check. Netlist and SPEF are rebuilt by
+  `make views` and are not committed for their size.
 
 Open:
 
-- No whole sign-off has run on the current layout. The only whole run
-  (run 06, on an older netlist) ended in SIGNOFF FAIL. On run 08 every
-  check of the sign-off command has run in parts except goals and record,
-  and no whole run has been recorded in runs/signoff.csv. The faults check
-  catches six of its seven planted faults, and the idle-power fault stays
-  open while the clean layout misses that target too.
-- Idle power is 16.1% of full load against the 15% target. It was 13.4%
-  with the leaf clock gates of synthesis, which were dropped because the
-  equivalence checker could not prove a netlist that has them. The
-  registers on the ungated branch of core_clk are the likely cause, which is
-  not yet measured.
-- A probe of the idle-power check found that holding one root clock gate
-  open stalls the workload on the RTL (a camera held off for 25,000
-  px_clk cycles). Gating should never change function, so this is listed
-  as a design fault that is not yet analysed.
-- RTL freeze has not been declared, because the idle power miss and the
-  probe above call for RTL changes.
-- One mutant of a later draw (seed 2) survives in the idle hold and one in
-  the test clock mux, and the union buffer's full flag inverted survives in
-  the default draw because it only changes timing.
-- The hand-off views (LEF, Liberty per corner, SPEF, SDC) are built by
-  `make views`, but none is committed or held to the layout by the
-  sign-off command's rebuilt check.
+- Run 09 ended in SIGNOFF FAIL, with the record check failing only because
+  its pending row had nothing left to cover once the run wrote
+  runs/signoff.csv. The row is removed, and no whole run has been made with
+  the current pending list, so an OPEN verdict is expected but not seen.
+- The faults check catches seven of its eight planted faults. The all-SLVT
+  layout, which stays in as a planted fault, raises idle power only to 9.4%
+  of full load, under the 15% limit, so the idle-power check passes it.
+  Root clock gates tied open in the netlist raise it to 83.7% and are
+  caught.
+- One drawn mutant survives: the parent write buffer's full flag inverted,
+  which only moves parent-table writes earlier and changes no port. A
+  checker that tracked the buffer from inside the bench was tried and
+  could not serve, since the mutant bench builds a flattened RTL in which
+  that flag has no name; the sign-off command also refuses a bench that
+  reaches inside the design. A draw with seed 2 on the older RTL of run 08
+  left survivors in the idle hold and the test clock mux, which were not
+  drawn again on the frozen RTL. No bench run toggles `scan_clk`.
 - No skew schedule is in force: no SRAM read path binds (worst read slack
   225.9 ps, run 04), so the schedule file states that no offset was needed,
   and the code that applies an offset has never run.
+- Synthesis adds no leaf clock gates, because the equivalence checker could
+  not prove a netlist with them. The 17 leaf gates of the RTL on the
+  ungated branches bring idle power within the target.
 
 ## Targets and results
 
@@ -81,20 +87,21 @@ below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 40,000 core cycles a line | 40,000 (`FIGURE line_cycles`) | sign-off bench, workload run, CI of 5cf8ad9 |
-| Setup at SS, 5% OCV | slack at least 0 | +67.7 ps (func), shift met | run 08, sign-off slack |
-| Hold at SS and FF | slack at least 0 | +3.8 ps (worst, shift FF) | run 08, sign-off slack |
-| core_clk insertion at SS | at most 350 ps | 318.8 ps (latest flop 343.9 ps), 284.9 ps mean | run 08, `make check-clock-tree` and sign-off clocks |
-| Skew among unscheduled flops | at most 80 ps | 46.2 ps | run 08, sign-off clocks |
+| Throughput | at most 40,000 core cycles a line | 40,000 (`FIGURE line_cycles`) | run 09, sign-off bench |
+| Setup at SS, 5% OCV | slack at least 0 | +111.0 ps (func), +3.8 ns (shift) | run 09, sign-off slack |
+| Hold at SS, TT and FF | slack at least 0 | +5.8 ps (worst, FF) | run 09, sign-off slack |
+| core_clk insertion at SS | at most 350 ps | 313.9 ps (latest flop 337.9 ps), 280.4 ps mean | run 09, `make check-clock-tree` |
+| Skew among unscheduled flops | at most 80 ps | 36.3 ps (sign-off), 34.0 ps (own check) | run 09, sign-off clocks |
 | Scheduled offsets | within 60 ps, met within 15 ps | none planned | run 04 |
-| Hold buffers | under 10% of cell area | 4.90% at SS and FF | run 08, `make check-hold-buffers` |
-| Idle power | at most 15% of full load | **16.1%** | `make check-idle-power`, run 08 |
-| SLVT share | at most 25% of cells | 2.60% | run 08, `make check-slvt` |
-| Utilization, outline | 54%, 3:2 | 53.76%, 259.20 x 172.80 um | run 08, `make check-utilization` |
-| Routing layers | signals M1 to M7, M8 and M9 power | held | run 08, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.68% | run 08, sign-off ir |
-| Cells | planned 50,000, ceiling 100,000 | 44,633 after synthesis | CI synthesis of 5cf8ad9 |
-| DRC, LVS | no marker beyond a stock block's | pass | run 08, sign-off drc and lvs |
+| Hold buffers | under 10% of cell area | 4.66% at SS and FF | run 09, `make check-hold-buffers` |
+| Idle power | at most 15% of full load | 6.5% (1.25 of 19.28 mW) | run 09, `make check-idle-power` |
+| SLVT share | at most 25% of cells | 2.68% | run 09, `make check-slvt` |
+| Utilization, outline | 54%, 3:2 | 53.81%, 259.20 x 172.80 um | run 09, `make check-utilization` |
+| Routing layers | signals M1 to M7, M8 and M9 power | held | run 09, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.63% | run 09, sign-off ir |
+| Power on the workload | none set | 55.5 mW | run 09, sign-off power |
+| Cells | planned 50,000, ceiling 100,000 | 44,796 after synthesis | run 09, sign-off size |
+| DRC, LVS | no marker beyond a stock block's | pass | run 09, sign-off drc and lvs |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so figures
 through the SRAMs are estimates.
@@ -110,7 +117,9 @@ mutants), the reference model's unit checks, synthesis, the layout through
 placement with its constraint, macro and supply checks, the early sign-off on
 the placed DEF, the floorplan and scan check with its fault case, and the
 equivalence of the placed netlist with the RTL. `make signoff` rebuilds the
-block to GDS and runs the whole sign-off. `python3 model/make_cases.py`
+block to GDS, builds the hand-off views and runs the whole sign-off (68
+minutes on 15 cores in run 09), and `make signoff_record` also renews
+runs/signoff.csv. `python3 model/make_cases.py`
 regenerates the bench cases in tests/cases/ from the reference model.
 
 The project needs the installed `signoff` command, which is its sign-off,
