@@ -85,7 +85,9 @@ crossings, slack, clocks, drc, lvs, ir, power, rebuilt and goals. The
 record check failed only because its pending row had nothing left to
 cover, since this run wrote runs/signoff.csv. That row is now removed, and
 no whole run has been made since, so the verdict of a whole run with the
-current pending list has not been seen. The faults check caught seven of
+current pending list has not been seen. A partial run of slack and record
+then passed record, with 4 of 4 items within their bounds of
+runs/signoff.csv (build/signoff_record_check). The faults check caught seven of
 its eight planted faults. The all-SLVT layout, which stays in as a planted
 fault, raised idle power only to 9.4% on the layout of b299186 and is not
 caught; root gates tied open raised it to 83.7% in a separate run of the

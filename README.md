@@ -60,6 +60,8 @@ Open:
   its pending row had nothing left to cover once the run wrote
   runs/signoff.csv. The row is removed, and no whole run has been made with
   the current pending list, so an OPEN verdict is expected but not seen.
+  A partial run of slack and record since then passed record (4 of 4
+  items against runs/signoff.csv).
 - The faults check catches seven of its eight planted faults. The all-SLVT
   layout, which stays in as a planted fault, raises idle power only to 9.4%
   of full load, under the 15% limit, so the idle-power check passes it.
