@@ -82,6 +82,9 @@ Open:
   not prove a netlist with them. The 17 leaf gates of the RTL on the
   ungated branches bring idle power within the target.
 
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
+65b997c with 11 of 11 steps in 7.5 minutes.
+
 ## Targets and results
 
 The targets of the specification are listed against the measured results
