@@ -49,7 +49,7 @@ Fewer columns would save area but miss the throughput, and more than 32 are
 not supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
 32.
 
-1.1 RTL freeze
+1.2 RTL freeze
 --------------
 
 The RTL is frozen at commit e82d9cf. Any later change to rtl/ needs a reason
@@ -68,7 +68,7 @@ frozen RTL's synthesis measures as listed below (run 09).
    die area                                    46,674.7 um2
    ==========================================  ====================
 
-The sign-off configuration bounds the die area at 46,675 um2 as a goal, so
+The locked sign-off limits bound the die area at 46,675 um2 as a goal, so
 the outline of the freeze cannot grow unnoticed.
 
 2. Units and data flow

@@ -83,3 +83,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 40000
+
+# Outline at RTL freeze: a 3:2 core at 54% utilization of the frozen cells and
+# macros, with its core-to-die margin (263.52 x 177.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 46675

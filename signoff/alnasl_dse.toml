@@ -114,7 +114,7 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=blobs +ring_period_ps=1000 +gates_open=1", "+test=flush +ring_period_ps=1000 +gates_open=1"]
 
 # ----------------------------------------------------------------------------
-# Hand-off views and outline
+# Hand-off views
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
@@ -128,12 +128,6 @@ built     = "build/views/alnasl_dse.lef"
 [[rebuilt]]
 committed = "views/alnasl_dse.sdc"
 built     = "build/views/alnasl_dse.sdc"
-
-# The outline at RTL freeze: a 3:2 core at 54% utilization of the frozen
-# standard-cell and macro area, with its margins.
-[[goal]]
-figure = "die_area_um2"
-max    = 46675
 
 # ----------------------------------------------------------------------------
 # Inserted logic

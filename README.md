@@ -25,9 +25,9 @@ end of this section.
 
 The RTL is frozen at commit e82d9cf. Its synthesis gives 44,796 standard
 cells of 6,614.8 um2 and 21 SRAM macros of 15,706.2 um2, and the die of
-263.52 x 177.12 um (46,674.7 um2) is bounded by a goal of the sign-off
-configuration. Later RTL changes need a reason from a report, a review or a
-failing test ([doc/specification.rst](doc/specification.rst), section 1.1).
+263.52 x 177.12 um (46,674.7 um2) is bounded by a goal of the locked
+sign-off limits. Later RTL changes need a reason from a report, a review or
+a failing test (specification, section 1.2 RTL freeze).
 
 Closed:
 
