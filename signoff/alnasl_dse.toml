@@ -240,15 +240,24 @@ command = "make check-slvt"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
-# The leakage of an all-SLVT layout raises idle power, but since the leaf
-# clock gates it stays under the limit, so this fault stays open.
+# An all-SLVT layout breaks the SLVT share of the cells. Its leakage raises
+# idle power too, but not past that check's limit, so the idle-power check
+# takes the root gates tied open as its failing input.
 [[fault]]
 name    = "all_cells_slvt"
-build   = "python3 tests/faults/damage_layout.py all_slvt build/final/final.def build/place/placed.def"
-command = "make check-idle-power"
-says    = "of full load, over 15%"
-needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef", "build/place/placed.v",
-           "build/place/placed.def"]
+build   = "python3 tests/faults/damage_layout.py all_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
+command = "make check-slvt"
+says    = "of the cells, over 25%"
+needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
+
+# Flops and clock cells in SLVT stay just under the share, so only the rule
+# that keeps them LVT or RVT finds them.
+[[fault]]
+name    = "clock_cells_slvt"
+build   = "python3 tests/faults/damage_layout.py clock_cells_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
+command = "make check-slvt"
+says    = "flops or clock cells in SLVT"
+needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
 # Root clock gates whose enables are tied high in the final netlist leave
 # every pipeline branch clocked while idle.

@@ -33,6 +33,13 @@ def all_slvt(text):
     return re.sub(r"^(\s*- \S+ )(?!TAP|FILL|DECAP)(\w+)_ASAP7_75t_(R|L) ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
 
 
+def clock_cells_slvt(text):
+    """Move the flops, clock gates and clock-tree buffers to SLVT and leave
+    the logic as it is."""
+    storage = re.sub(r"^(\s*- \S+ )((?:SDF|DFF|ICG)\w*)_ASAP7_75t_(R|L) ", r"\1\2_ASAP7_75t_SL ", text, flags=re.M)
+    return re.sub(r"^(\s*- clkbuf_\S+ )(\w+)_ASAP7_75t_(R|L) ", r"\1\2_ASAP7_75t_SL ", storage, flags=re.M)
+
+
 def root_gates_open(text):
     """Tie the enable of each root clock gate high in the netlist, so that
     no branch is ever gated."""
@@ -40,7 +47,7 @@ def root_gates_open(text):
 
 
 FAULTS = {"short_core": short_core, "large_hold_buffers": large_hold_buffers, "slvt_logic": slvt_logic,
-          "all_slvt": all_slvt, "root_gates_open": root_gates_open}
+          "all_slvt": all_slvt, "clock_cells_slvt": clock_cells_slvt, "root_gates_open": root_gates_open}
 
 if len(sys.argv) < 3 or sys.argv[1] not in FAULTS:
     sys.exit(f"usage: damage_layout.py {'|'.join(FAULTS)} FILE...")
