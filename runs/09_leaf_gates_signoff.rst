@@ -56,7 +56,7 @@ build/signoff_full.
    ==============================  ==============  ==============
    standard cells after synthesis  44,633          44,796
    idle power of full load         16.1%           6.5%
-worst setup, func, SS            +67.7 ps        +111.0 ps
+   worst setup, func, SS           +67.7 ps        +111.0 ps
    worst hold, any mode, FF        +3.8 ps         +5.8 ps
    mean core_clk arrival, SS       284.9 ps        282.5 ps
    clock latency (sign-off)        318.8 ps        324.3 ps
