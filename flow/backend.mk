@@ -15,7 +15,7 @@ CONGESTION_IMAGE := doc/images/alnasl_dse_congestion.png
 
 .PHONY: cts route_global route_detail finish gds backend routed_picture
 .PHONY: views view_lef view_liberty view_netlist view_spef view_sdc
-.PHONY: signoff signoff_record signoff_timing
+.PHONY: signoff signoff_record signoff_timing timing_evidence
 
 backend: $(FINAL_GDS)
 
@@ -137,3 +137,28 @@ signoff_record: $(FINAL_GDS) $(FINAL_DEF) views
 
 signoff_timing: $(FINAL_DEF)
 	$(SIGNOFF) run signoff/alnasl_dse.toml --only slack,electrical --out build/signoff_timing
+
+# ----------------------------------------------------------------------------
+# Timing evidence
+# ----------------------------------------------------------------------------
+
+# Worst paths, named paths, clock arrivals and port arcs of the routed layout
+# on the parasitics of the last whole sign-off, one session for each mode and
+# corner. The tables set them beside the sign-off's own reports and the
+# committed views. Nothing is rebuilt first, so the target reads the layout
+# and sign-off that build/ holds.
+EVIDENCE_DEF     ?= $(FINAL_DEF)
+EVIDENCE_SIGNOFF ?= build/signoff_full
+EVIDENCE_DIR     ?= build/reports/timing_evidence
+
+evidence_session = EVIDENCE_MODE=$(1) EVIDENCE_CORNER=$(2) EVIDENCE_DEF=$(EVIDENCE_DEF) \
+                   EVIDENCE_SPEF=$(EVIDENCE_SIGNOFF)/parasitics/$(2).spef \
+                   EVIDENCE_SESSIONS=$(EVIDENCE_DIR)/sessions $(ROUTER) flow/timing_evidence.tcl
+
+timing_evidence:
+	@mkdir -p $(EVIDENCE_DIR)/sessions
+	$(call run,$(call evidence_session,func,SS),$(EVIDENCE_DIR)/sessions/func_SS.log)
+	$(call run,$(call evidence_session,func,FF),$(EVIDENCE_DIR)/sessions/func_FF.log)
+	$(call run,$(call evidence_session,shift,SS),$(EVIDENCE_DIR)/sessions/shift_SS.log)
+	$(call run,$(call evidence_session,shift,FF),$(EVIDENCE_DIR)/sessions/shift_FF.log)
+	python3 flow/timing_evidence.py $(EVIDENCE_DIR)/sessions $(EVIDENCE_SIGNOFF)/timing views $(FUNC_SDC) $(EVIDENCE_DIR)
