@@ -428,57 +428,67 @@ def uncertainty(points):
     return abs(found[0]) if found else 0.0
 
 
+def port_timing(path, port, check):
+    """The flat number of a port's path and the view's table and slews for it."""
+    clock = path["group"]
+    if port in INPUTS:
+        data = find_point(path["arrival"], f"{port} (in)")
+        capture = find_point(path["required"], f"{clock} (in)")
+        if check == "setup":
+            flat = capture["time"] - (data["time"] + path["slack"])
+        else:
+            flat = (data["time"] - path["slack"]) - capture["time"]
+        table_name = "rise_constraint" if data["edge"] == "^" else "fall_constraint"
+        arguments = {"related_pin_transition": capture["slew"], "constrained_pin_transition": data["slew"]}
+        return flat, (f"{check}_rising", clock, False), table_name, arguments, data["edge"]
+    launch = find_point(path["arrival"], f"{clock} (in)")
+    data = find_point(path["arrival"], f"{port} (out)")
+    table_name = "cell_rise" if data["edge"] == "^" else "cell_fall"
+    arguments = {"input_net_transition": launch["slew"]}
+    return data["time"] - launch["time"], ("rising_edge", clock, check == "hold"), table_name, arguments, data["edge"]
+
+
 def view_check(sessions, views, load, out):
     out.append("The flat numbers come from the worst path of the own session through the port, with the SDC's "
-               "driving cell, load and uncertainty. An input's setup is the capturing clock's time at its port less "
-               "the latest time that the data may reach the data port, and its hold is the earliest such time less "
-               "the clock's time at its port. An output's clock to output is the data time at the port less the "
-               "launching clock's time at its port, late on the setup path and early on the hold path. The view's "
-               "number is the committed view's table for the same arc and edge, interpolated at the clock and data "
-               "slews of that path and at the SDC's load. The last column is the clock uncertainty of the flat check, "
-               "which enters the flat constraint arcs but no clock to output.")
+               "driving cell, load and uncertainty, once with the SDC's derates and once without them. An input's "
+               "setup is the capturing clock's time at its port less the latest time that the data may reach the "
+               "data port, and its hold is the earliest such time less the clock's time at its port. An output's "
+               "clock to output is the data time at the port less the launching clock's time at its port, late on "
+               "the setup path and early on the hold path. The view's number is the committed view's table for the "
+               "same arc and edge, interpolated at the clock and data slews of the derated path and at the SDC's "
+               "load. The uncertainty column is that of the flat check, which enters the flat constraint arcs but "
+               "no clock to output.")
     out.append("")
     rows = []
     for corner, view_name in (("SS", "alnasl_dse_slow.lib"), ("FF", "alnasl_dse_fast.lib")):
         view = read_view(views / view_name)
         for port in INPUTS + OUTPUTS:
             name = re.sub(r"[][]", "_", port)
+            arcs = view_arcs(view, port)
             for check in ("setup", "hold"):
-                paths = session_report(sessions, "func", corner, f"port_{name}_{check}")
-                if len(paths) != 1:
-                    raise ReportError(f"{port} has {len(paths)} {check} paths at {corner}")
-                path = paths[0]
-                clock = path["group"]
-                arcs = view_arcs(view, port)
-                if port in INPUTS:
-                    data = find_point(path["arrival"], f"{port} (in)")
-                    capture = find_point(path["required"], f"{clock} (in)")
-                    if check == "setup":
-                        flat = capture["time"] - (data["time"] + path["slack"])
-                        kind = "setup_rising"
-                    else:
-                        flat = (data["time"] - path["slack"]) - capture["time"]
-                        kind = "hold_rising"
-                    table_name = "rise_constraint" if data["edge"] == "^" else "fall_constraint"
-                    arguments = {"related_pin_transition": capture["slew"],
-                                 "constrained_pin_transition": data["slew"]}
-                    tables = arcs.get((kind, clock, False))
-                    measure = f"{kind.split('_')[0]} at the port"
-                else:
-                    launch = find_point(path["arrival"], f"{clock} (in)")
-                    data = find_point(path["arrival"], f"{port} (out)")
-                    flat = data["time"] - launch["time"]
-                    table_name = "cell_rise" if data["edge"] == "^" else "cell_fall"
-                    arguments = {"input_net_transition": launch["slew"], "total_output_net_capacitance": load}
-                    tables = arcs.get(("rising_edge", clock, check == "hold"))
-                    measure = f"clock to output, {'early' if check == 'hold' else 'late'}"
+                flats = []
+                for suffix in ("", "_underated"):
+                    paths = session_report(sessions, "func", corner, f"port_{name}_{check}{suffix}")
+                    if len(paths) != 1:
+                        raise ReportError(f"{port} has {len(paths)} {check}{suffix} paths at {corner}")
+                    flats.append(port_timing(paths[0], port, check))
+                flat, arc, table_name, arguments, edge = flats[0]
+                arguments["total_output_net_capacitance"] = load
+                tables = arcs.get(arc)
                 if tables is None or table_name not in tables:
                     raise ReportError(f"the {corner} view has no {table_name} arc of {port} for {check}")
                 modelled = lookup(tables[table_name], arguments)
-                rows.append([port, clock, corner, measure, data["edge"], f"{modelled:.1f}", f"{flat:.1f}",
-                             signed(modelled - flat), f"{uncertainty(path['required']):.1f}"])
+                if port in INPUTS:
+                    measure = f"{check} at the port"
+                else:
+                    measure = f"clock to output, {'early' if check == 'hold' else 'late'}"
+                paths = session_report(sessions, "func", corner, f"port_{name}_{check}")
+                rows.append([port, arc[1], corner, measure, edge, f"{modelled:.1f}", f"{flat:.1f}",
+                             signed(modelled - flat), f"{flats[1][0]:.1f}", signed(modelled - flats[1][0]),
+                             f"{uncertainty(paths[0]['required']):.1f}"])
     table("Arcs of the committed views against the flat session at the same port (ps).",
-          ["port", "clock", "corner", "arc", "edge", "view", "flat", "view - flat", "flat uncertainty"], rows, out)
+          ["port", "clock", "corner", "arc", "edge", "view", "flat", "view - flat", "flat, no derates",
+           "view - that", "uncertainty"], rows, out)
 
 
 # ----------------------------------------------------------------------------

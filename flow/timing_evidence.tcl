@@ -76,16 +76,18 @@ dict for {risk selection} $risks {
 # Port timing against the views
 # ----------------------------------------------------------------------------
 
-foreach port {cam0_data[0] desc_tready ring_in_data[0]} {
-    set name [regsub -all {[][]} $port _]
-    report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded -fields $fields -digits 1 > ${prefix}_port_${name}_setup.rpt
-    report_checks -from [get_ports $port] -path_delay min -format full_clock_expanded -fields $fields -digits 1 > ${prefix}_port_${name}_hold.rpt
+proc report_ports {suffix} {
+    foreach {port side} {cam0_data[0] -from desc_tready -from ring_in_data[0] -from
+                         cam0_ready -to desc_tdata[0] -to ring_out_data[0] -to} {
+        set name [regsub -all {[][]} $port _]
+        foreach {delay check} {max setup min hold} {
+            report_checks $side [get_ports $port] -path_delay $delay -format full_clock_expanded \
+                -fields $::fields -digits 1 > ${::prefix}_port_${name}_$check$suffix.rpt
+        }
+    }
 }
-foreach port {cam0_ready desc_tdata[0] ring_out_data[0]} {
-    set name [regsub -all {[][]} $port _]
-    report_checks -to [get_ports $port] -path_delay max -format full_clock_expanded -fields $fields -digits 1 > ${prefix}_port_${name}_setup.rpt
-    report_checks -to [get_ports $port] -path_delay min -format full_clock_expanded -fields $fields -digits 1 > ${prefix}_port_${name}_hold.rpt
-}
+
+report_ports ""
 
 # ----------------------------------------------------------------------------
 # Clock sinks by branch
@@ -158,3 +160,12 @@ foreach clock {core_clk px_clk fab_clk ring_clk} {
     follow [[$block findBTerm $clock] getNet] $clock ungated
 }
 close $sinks
+
+# ----------------------------------------------------------------------------
+# Port timing without derates
+# ----------------------------------------------------------------------------
+
+# The ports are timed once more without the SDC's derates, which tells which
+# arcs of the views carry them. This comes last because it changes the timing.
+unset_timing_derate
+report_ports _underated
