@@ -294,7 +294,7 @@ def worst_endpoints(sessions, signoff, out):
             rows.append([corner, check, theirs["start"], endpoint_pin(theirs), f"{theirs['slack']:.1f}",
                          f"{own['slack']:.1f}", dominant_stage(theirs, False)])
     table("Worst endpoints of mode shift, sign-off and own session (ps).",
-          ["corner", "check", "startpoint", "endpoint", "sign-off", "own", "dominant stage"], rows, out)
+          ["corner", "check", "startpoint", "endpoint", "sign-off", "own worst", "dominant stage"], rows, out)
 
 
 # ----------------------------------------------------------------------------
