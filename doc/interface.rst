@@ -157,34 +157,34 @@ read 0 and ignore writes. Counters saturate and are cleared by
 
 .. table:: Register map
 
-   =======  ===============  ======  ==========================================================
-   Offset   Name             Access  Fields
-   =======  ===============  ======  ==========================================================
-   0x0000   ID               RO      0x44534531
-   0x0004   CONTROL          RW      0 ENABLE, 3:1 RECIPE
-   0x0008   COMMAND          WO      0 FLUSH, 1 CLEAR_COUNTERS (write 1)
-   0x000C   STATUS           RO/W1C  0 FLUSH_BUSY, 1 RECIPE_PENDING, 2 REFUSED (W1C),
-                                     3 DRAINING, 4 FRONT_OPEN, 5 ENCODE_OPEN, 6 BLOB_OPEN
-   0x0010   SEAM0            RW      7:0 overlap of seam 0, reset 64
-   0x0014   SEAM1            RW      7:0 overlap of seam 1, reset 64
-   0x0018   SEAM2            RW      7:0 overlap of seam 2, reset 64
-   0x001C   THRESHOLD        RW      12:0 score threshold, signed, reset 0
-   0x0020   CLEANUP_K        RW      3:0 K, reset 1
-   0x0024   HEIGHT_LIMIT     RW      15:0 lines, 0 is no limit, reset 0
-   0x0028   LINE_LENGTH      RO      12:0 stitched line length L
-   0x002C   LINE_COUNT       RO      15:0 scored lines since reset or enable
-   0x0030   RUN_OVERFLOW     RO      15:0 runs dropped beyond 256 a line
-   0x0034   LABELS_EXHAUSTED RO      15:0 runs dropped for want of a label
-   0x0038   SPLITS           RO      15:0 descriptors emitted with the split flag
-   0x003C   BLOBS_DISCARDED  RO      15:0 open blobs emptied at a pipeline enable
-   0x0040   LINES_DISCARDED  RO      15:0 camera lines discarded by line alignment
-   0x0044   FRAMING_ERRORS   RO      8 bits a camera, camera N in bits 8N+7:8N
-   0x0048   FAB_DISCARDS     RO      15:0 descriptors discarded by a fab reset
-   0x4000   FFC table        RW      camera N at 0x4000 + 0x1000 N, word w at + 16 w,
-                                     lane j (bits 32j+31:32j) at + 4 j
-   0x8000   weight table     RW      word w at 0x8000 + 32 w, lane j at + 4 j
-   0xFFFC   RING_STATUS      RO      7:0 discarded packets, 8 core half in reset
-   =======  ===============  ======  ==========================================================
+   =======  ================  ======  ==========================================================
+   Offset   Name              Access  Fields
+   =======  ================  ======  ==========================================================
+   0x0000   ID                RO      0x44534531
+   0x0004   CONTROL           RW      0 ENABLE, 3:1 RECIPE
+   0x0008   COMMAND           WO      0 FLUSH, 1 CLEAR_COUNTERS (write 1)
+   0x000C   STATUS            RO/W1C  0 FLUSH_BUSY, 1 RECIPE_PENDING, 2 REFUSED (W1C),
+                                      3 DRAINING, 4 FRONT_OPEN, 5 ENCODE_OPEN, 6 BLOB_OPEN
+   0x0010   SEAM0             RW      7:0 overlap of seam 0, reset 64
+   0x0014   SEAM1             RW      7:0 overlap of seam 1, reset 64
+   0x0018   SEAM2             RW      7:0 overlap of seam 2, reset 64
+   0x001C   THRESHOLD         RW      12:0 score threshold, signed, reset 0
+   0x0020   CLEANUP_K         RW      3:0 K, reset 1
+   0x0024   HEIGHT_LIMIT      RW      15:0 lines, 0 is no limit, reset 0
+   0x0028   LINE_LENGTH       RO      12:0 stitched line length L
+   0x002C   LINE_COUNT        RO      15:0 scored lines since reset or enable
+   0x0030   RUN_OVERFLOW      RO      15:0 runs dropped beyond 256 a line
+   0x0034   LABELS_EXHAUSTED  RO      15:0 runs dropped for want of a label
+   0x0038   SPLITS            RO      15:0 descriptors emitted with the split flag
+   0x003C   BLOBS_DISCARDED   RO      15:0 open blobs emptied at a pipeline enable
+   0x0040   LINES_DISCARDED   RO      15:0 camera lines discarded by line alignment
+   0x0044   FRAMING_ERRORS    RO      8 bits a camera, camera N in bits 8N+7:8N
+   0x0048   FAB_DISCARDS      RO      15:0 descriptors discarded by a fab reset
+   0x4000   FFC table         RW      camera N at 0x4000 + 0x1000 N, word w at + 16 w,
+                                      lane j (bits 32j+31:32j) at + 4 j
+   0x8000   weight table      RW      word w at 0x8000 + 32 w, lane j at + 4 j
+   0xFFFC   RING_STATUS       RO      7:0 discarded packets, 8 core half in reset
+   =======  ================  ======  ==========================================================
 
 A ``SEAMn`` value is used as ``max(8, value & 0xFE)``, and the register reads
 back as written. ``LINE_LENGTH`` follows section 3.5 of the specification.
