@@ -255,3 +255,84 @@ union of their effects.
                  from its first idle input cycle on, so a packet that began earlier is
                  dropped whole, with no response and no fragment on ``ring_out``.
    ============  ==================================================================================
+
+8. Test mode
+============
+
+8.1 Modes
+---------
+
+``test_mode`` selects the clock at every clock root. While it is high, the
+test clock muxes give ``scan_clk`` to the core, camera, fabric and ring
+domains, and the functional clock ports have no effect. ``scan_en`` drives
+the test enable of every clock gate. The four combinations are listed
+below.
+
+.. table:: Modes of test_mode and scan_en
+
+   =========  =======  ===========  ======================  ===========  ==============================
+   test_mode  scan_en  Mode         Clock of every domain   Clock gates  Reset ports
+   =========  =======  ===========  ======================  ===========  ==============================
+   0          0        functional   its own clock port      idle gating  through the synchronizers
+   1          0        capture      scan_clk                idle gating  bypassed, sampled at scan_clk
+   1          1        shift        scan_clk                all open     bypassed, sampled at scan_clk
+   0          1        not for use  its own clock port      all open     through the synchronizers
+   =========  =======  ===========  ======================  ===========  ==============================
+
+In capture the block keeps its function, with all four domains on
+``scan_clk``. Every port of section 1 is then timed to the rising edge of
+``scan_clk`` in place of its own clock, and the crossings work unchanged
+between domains that share a clock. A line takes about as many core cycles
+as in functional operation, so at the 10 ns ``scan_clk`` it takes ten times
+as long, and a camera can be held off by ``camN_ready`` for about eight
+times as many of its own cycles.
+
+In the RTL ``scan_in`` is not used and ``scan_out`` is tied low. After
+stitching, ``scan_in`` feeds the 16 chains in shift, and ``scan_out`` shows
+the last flop of each chain while ``test_mode`` is high and is low while
+``test_mode`` is low. In capture ``scan_out`` therefore changes with the
+function and must not be compared. With ``test_mode`` low, a high
+``scan_en`` holds every clock gate open in the RTL, but after stitching it
+also selects the chains, so it is used only in simulation of the RTL.
+
+8.2 Resets in test mode
+-----------------------
+
+With ``test_mode`` high the asynchronous stages of each reset synchronizer
+are bypassed. The reset port (for a crossing, the AND of its two ports)
+goes straight to the two plain flops, which sample it at each rising edge
+of ``scan_clk``. The reset ports are then synchronous inputs on
+``scan_clk`` and must change away from its rising edge. A domain is in
+reset from the second rising edge after its port falls until the second
+rising edge after the port rises. Outputs therefore respond to an assertion
+from the third edge, as in functional operation, while release comes two
+edges earlier. For example, the ring node leaves reset two ``scan_clk``
+cycles after ``ring_rst_n`` rises. Each reset must be held low for at least
+five ``scan_clk`` cycles (50 ns), and its effects on traffic in flight are
+those of section 7.
+
+8.3 Entering and leaving test mode
+----------------------------------
+
+The test clock muxes are not glitch-free, so a clock root can see a short
+pulse where ``test_mode`` changes. ``test_mode`` must therefore change only
+in the following sequence:
+
+1. Hold ``scan_en`` low and assert all four resets for at least 50 ns with
+   the clocks of the current mode running.
+2. Change ``test_mode`` with the resets still low.
+3. Run the clocks of the new mode for at least five cycles of the slowest
+   of them, with the resets still low.
+4. Release the resets, and write the tables and registers again before any
+   line is sent, because table contents are not defined after a change of
+   ``test_mode``.
+
+While a reset port is low, its synchronizer gives reset whichever input
+``test_mode`` selects, so no domain leaves reset during the change.
+
+The testbench run ``test_mode`` holds ``test_mode`` high and ``scan_en``
+low from time 0, with the functional clock ports held low. It runs the
+``short`` case on a 10 ns ``scan_clk``, with a ring write and read back, the
+full table setup, three camera lines and a flush, and compares the
+descriptors with the reference model. Shift is not simulated on the RTL,
+and no run changes ``test_mode`` while clocks run.
