@@ -69,10 +69,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle +ring_period_ps=1000",
-      "+test=seams +ring_period_ps=1000",
+      "+test=seams,recipe +ring_period_ps=1000",
       "+test=blobs +ring_period_ps=1000",
       "+test=labels +ring_period_ps=1000",
-      "+test=recipe +ring_period_ps=1000",
       "+test=flush +ring_period_ps=1000",
       "+test=framing +ring_period_ps=1000",
       "+test=backpressure +seed=3 +ring_period_ps=1000",

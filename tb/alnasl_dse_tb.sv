@@ -2351,6 +2351,27 @@ module alnasl_dse_tb;
 
   int           ring_period_ps = 10000;
 
+  // +test=a,b runs the cases a and b in turn, each from a full reset
+  task automatic run_case_list(input string names);
+    string name;
+    int    start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        name  = names.substr(start, i - 1);
+        start = i + 1;
+        if (name != "" && file_exists({"tests/cases/", name, "/setup.hex"})) begin
+          run_case(name, READY_RANDOM);
+          note($sformatf("case %s: %0d of %0d descriptor beats compared, %0d mismatches",
+                         name, compare_index, expect_total, beat_mismatches));
+        end else begin
+          fail($sformatf("unknown test %s", name));
+          return;
+        end
+      end
+    end
+  endtask
+
   function automatic void finish_run();
     int total;
     if (finished) begin
@@ -2444,11 +2465,7 @@ module alnasl_dse_tb;
         fail("no +test=NAME given");
       end
       default: begin
-        if (file_exists({"tests/cases/", test_name, "/setup.hex"})) begin
-          run_case(test_name, READY_RANDOM);
-        end else begin
-          fail($sformatf("unknown test %s", test_name));
-        end
+        run_case_list(test_name);
       end
     endcase
     finish_run();
