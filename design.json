@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=backpressure +seed=3 +ring_period_ps=1000",
       "+test=ring_reset +seed=5 +ring_period_ps=1000",
       "+test=core_reset +seed=7 +ring_period_ps=1000",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,11 @@ module alnasl_dse_tb;
   logic         ring_clk   = 1'b0;
   logic         scan_clk   = 1'b0;
 
+  logic         core_clk_port = 1'b0;
+  logic         px_clk_port   = 1'b0;
+  logic         fab_clk_port  = 1'b0;
+  logic         ring_clk_port = 1'b0;
+
   logic         core_rst_n = 1'b0;
   logic         px_rst_n   = 1'b0;
   logic         fab_rst_n  = 1'b0;
@@ -122,16 +127,45 @@ module alnasl_dse_tb;
   realtime      px_phase    = 0.3;
   realtime      fab_phase   = 0.17;
   realtime      ring_phase  = 0.71;
+  realtime      scan_half   = 5.0;
+  realtime      scan_phase  = 0.4;
   logic         clocks_on   = 1'b0;
 
+  // The bench times each domain from its own clock. With test_mode high the
+  // functional ports are held low and every domain clock of the bench is a
+  // copy of scan_clk, which the test clock muxes give every clock root.
   initial begin
     wait (clocks_on);
-    fork
-      begin #(core_phase); forever #(core_half) core_clk = ~core_clk; end
-      begin #(px_phase);   forever #(px_half)   px_clk   = ~px_clk;   end
-      begin #(fab_phase);  forever #(fab_half)  fab_clk  = ~fab_clk;  end
-      begin #(ring_phase); forever #(ring_half) ring_clk = ~ring_clk; end
-    join
+    if (test_mode) begin
+      #(scan_phase);
+      forever begin
+        #(scan_half);
+        scan_clk = ~scan_clk;
+        core_clk = scan_clk;
+        px_clk   = scan_clk;
+        fab_clk  = scan_clk;
+        ring_clk = scan_clk;
+      end
+    end else begin
+      fork
+        begin
+          #(core_phase);
+          forever begin #(core_half); core_clk = ~core_clk; core_clk_port = core_clk; end
+        end
+        begin
+          #(px_phase);
+          forever begin #(px_half);   px_clk   = ~px_clk;   px_clk_port   = px_clk;   end
+        end
+        begin
+          #(fab_phase);
+          forever begin #(fab_half);  fab_clk  = ~fab_clk;  fab_clk_port  = fab_clk;  end
+        end
+        begin
+          #(ring_phase);
+          forever begin #(ring_half); ring_clk = ~ring_clk; ring_clk_port = ring_clk; end
+        end
+      join
+    end
   end
 
   // ==========================================================================
@@ -159,21 +193,21 @@ module alnasl_dse_tb;
     .cam3_sol       (cam_sol[3]),
     .cam3_eol       (cam_eol[3]),
     .cam3_ready     (cam_ready[3]),
-    .px_clk         (px_clk),
+    .px_clk         (px_clk_port),
     .px_rst_n       (px_rst_n),
     .desc_tdata     (desc_tdata),
     .desc_tvalid    (desc_tvalid),
     .desc_tlast     (desc_tlast),
     .desc_tready    (desc_tready),
-    .fab_clk        (fab_clk),
+    .fab_clk        (fab_clk_port),
     .fab_rst_n      (fab_rst_n),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_port),
     .ring_rst_n     (ring_rst_n),
-    .core_clk       (core_clk),
+    .core_clk       (core_clk_port),
     .core_rst_n     (core_rst_n),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -361,6 +395,7 @@ module alnasl_dse_tb;
   int           beats_taken [4]    = '{0, 0, 0, 0};
   int           camera0_sols       = 0;
   int           longest_camera_wait = 0;
+  int           camera_timeout     = CAMERA_TIMEOUT;
   logic         time_first_beats [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int           first_beat_waits [4] = '{0, 0, 0, 0};
   realtime      camera0_sol_time [1024];
@@ -425,8 +460,8 @@ module alnasl_dse_tb;
           first_beat_waits[camera] = first_beat_waits[camera] + 1;
         end
         longest_camera_wait = (waiting > longest_camera_wait) ? waiting : longest_camera_wait;
-        if (waiting == CAMERA_TIMEOUT) begin
-          fail($sformatf("cam%0d_ready stayed low for %0d px_clk cycles", camera, CAMERA_TIMEOUT));
+        if (waiting == camera_timeout) begin
+          fail($sformatf("cam%0d_ready stayed low for %0d px_clk cycles", camera, camera_timeout));
           finish_run();
         end
       end else begin
@@ -919,9 +954,13 @@ module alnasl_dse_tb;
           fail($sformatf("cam%0d_ready is high while px_rst_n or core_rst_n is asserted", camera));
         end
       end
-      if (scan_out !== 16'd0) begin
+      // After stitching, scan_out shows the chain ends while test_mode is high.
+      if (!test_mode && scan_out !== 16'd0) begin
         reset_violations = reset_violations + 1;
         fail($sformatf("scan_out is %h with test_mode low", scan_out));
+      end else if ($isunknown(scan_out)) begin
+        reset_violations = reset_violations + 1;
+        fail($sformatf("scan_out is %h with test_mode high", scan_out));
       end
     end
   end
@@ -1015,6 +1054,7 @@ module alnasl_dse_tb;
   int           event_errors    = 0;
   int           discard_extra     = 0;
   int           fab_discard_extra = 0;
+  realtime      wait_limit        = WAIT_LIMIT;
 
   task automatic run_setup(input bit registers_only);
     access_outcome_t outcome;
@@ -1038,7 +1078,7 @@ module alnasl_dse_tb;
     access_outcome_t outcome;
     logic [31:0]     data;
     realtime         limit;
-    limit = $realtime + WAIT_LIMIT;
+    limit = $realtime + wait_limit;
     forever begin
       ring_read(REG_LINE_COUNT, outcome, data);
       if (outcome == ACCESS_LOST) begin
@@ -1099,7 +1139,7 @@ module alnasl_dse_tb;
     logic [31:0]     data;
     realtime         limit;
     done  = 1'b0;
-    limit = $realtime + WAIT_LIMIT;
+    limit = $realtime + wait_limit;
     forever begin
       ring_read(REG_STATUS, outcome, data);
       if (outcome == ACCESS_OK && !data[STATUS_FLUSH_BUSY]) begin
@@ -1121,7 +1161,7 @@ module alnasl_dse_tb;
     expect_write(REG_COMMAND, COMMAND_FLUSH, "flush after the last line");
     wait_flush_done(done);
 
-    limit = $realtime + WAIT_LIMIT;
+    limit = $realtime + wait_limit;
     quiet = QUIET_CYCLES * 2.0 * fab_half;
     #(quiet);
     while (($realtime - last_valid_time < quiet || desc_tvalid === 1'b1) && $realtime < limit) begin
@@ -1881,6 +1921,27 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
+  // Run: test_mode
+  // ==========================================================================
+
+  // test_mode is high and scan_en low from time 0, so the whole case runs in
+  // capture on scan_clk with the reset synchronizers bypassed.
+  task automatic run_test_mode();
+    load_case("short", 1'b1);
+    ready_mode = READY_RANDOM;
+    @(negedge core_clk);
+    reset_all(100.0);
+
+    // Ring access
+    expect_value(REG_ID, ID_VALUE, "ID in test mode");
+    expect_write(REG_HEIGHT_LIMIT, 32'h0000_1234, "HEIGHT_LIMIT in test mode");
+    expect_value(REG_HEIGHT_LIMIT, 32'h0000_1234, "HEIGHT_LIMIT in test mode");
+
+    run_setup(1'b0);
+    run_case_body();
+  endtask
+
+  // ==========================================================================
   // Run: ring_reset
   // ==========================================================================
 
@@ -2423,6 +2484,26 @@ module alnasl_dse_tb;
     end
     ring_half = real'(ring_period_ps) / 2000.0;
 
+    // Every domain on scan_clk
+    if (test_name == "test_mode") begin
+      test_mode  = 1'b1;
+      core_half  = scan_half;
+      px_half    = scan_half;
+      fab_half   = scan_half;
+      ring_half  = scan_half;
+      core_phase = scan_phase;
+      px_phase   = scan_phase;
+      fab_phase  = scan_phase;
+      ring_phase = scan_phase;
+
+      // The core runs ten times slower on scan_clk and the cameras barely
+      // slower, so a line and a flush take ten times as long, and a camera
+      // held off while the others are read waits about eight times as many
+      // of its own cycles.
+      camera_timeout = 10 * CAMERA_TIMEOUT;
+      wait_limit     = 10 * WAIT_LIMIT;
+    end
+
     // +gates_open=1 raises scan_en with test_mode low, which holds every
     // clock gate open at its test enable while the root gate enables still
     // mask the stream handshakes and drive STATUS. Only the RTL takes it.
@@ -2461,6 +2542,7 @@ module alnasl_dse_tb;
       "ring_reset":   run_ring_reset();
       "core_reset":   run_core_reset();
       "resets":       run_resets();
+      "test_mode":    run_test_mode();
       "": begin
         fail("no +test=NAME given");
       end
