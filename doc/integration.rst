@@ -23,8 +23,9 @@ used.
 350 ps of insertion delay inside the block at the SS corner, which the
 block's own tree must meet. ``px_clk``, ``fab_clk`` and ``ring_clk`` are
 asynchronous to ``core_clk`` and to each other, and every crossing is
-synchronized inside the block. ``scan_clk`` is used only in shift mode with
-``test_mode`` high.
+synchronized inside the block. ``scan_clk`` clocks every domain while
+``test_mode`` is high, in shift and in capture (interface specification,
+section 8).
 
 3. Interfaces
 =============

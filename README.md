@@ -74,7 +74,8 @@ Open:
   that flag has no name; the sign-off command also refuses a bench that
   reaches inside the design. A draw with seed 2 on the older RTL of run 08
   left survivors in the idle hold and the test clock mux, which were not
-  drawn again on the frozen RTL. No bench run toggles `scan_clk`.
+  drawn again on the frozen RTL. The bench runs capture on `scan_clk`
+  (run `test_mode`), but shift is not simulated on the RTL.
 - No skew schedule is in force: no SRAM read path binds (worst read slack
   225.9 ps, run 04), so the schedule file states that no offset was needed,
   and the code that applies an offset has never run.
