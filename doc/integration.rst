@@ -6,42 +6,191 @@
 Alnasl-DSE Integration Notes
 =================================
 
-1. Placement in the chip
-========================
+``alnasl_dse`` is one flat hard block in ASAP7 with a 1.0 GHz core clock. It
+takes four camera streams, writes defect descriptors to an AXI4-Stream port
+and is programmed through the register ring. The figures below are from the
+layout and sign-off run that the README names, unless a table says
+otherwise.
 
-``alnasl_dse`` is one flat hard block with signal pins on M4 and M5 along its
-edges and its power mesh on M8 and M9. The cameras enter on the west edge
-with camera 0 southmost, the descriptor stream leaves on the east edge, the
-register ring sits near the middle of the north edge, and ``core_clk``,
-``core_rst_n`` and the test ports are on the south edge. Nothing above M9 is
-used.
+1. Outline and pins
+===================
+
+The outline and the layers that the block uses are listed below.
+
+.. table:: Outline
+
+   ==============================  ===========================================
+   Item                            Value
+   ==============================  ===========================================
+   die                             263.52 x 177.12 um (46,674.7 um2)
+   core                            259.20 x 172.80 um, 2.16 um inside the die
+   signal routing                  M1 to M7
+   power mesh                      M8 and M9
+   obstruction                     the whole outline on M1 to M9
+   ==============================  ===========================================
+
+The LEF abstract blocks every layer over the whole outline, so the chip
+routes no wire across the block and reaches the pins at the edge only. Each
+signal pin is a minimum-width stub at the die edge. The pins are grouped by
+interface as listed below, with positions along the edge measured from the
+south-west corner.
+
+.. table:: Pins by edge and layer
+
+   ==================================  ======  =====  ==============================
+   Pins                                Edge    Layer  Position
+   ==================================  ======  =====  ==============================
+   camera 0, 37 pins                   west    M4     y = 109.5 to 122.9 um
+   camera 1, 37 pins                   west    M4     y = 126.3 to 139.7 um
+   ``px_clk``, ``px_rst_n``            west    M4     y = 141.2 to 141.6 um
+   camera 2, 37 pins                   west    M4     y = 143.1 to 156.5 um
+   camera 3, 37 pins                   west    M4     y = 159.9 to 173.3 um
+   ``desc_tdata``, 128 pins            east    M4     y = 63.2 to 113.9 um
+   descriptor control, 5 pins          east    M4     y = 87.8 to 89.3 um
+   register ring, 20 pins              north   M5     x = 148.9 to 156.2 um
+   ``scan_out``, 16 pins               south   M5     x = 105.9 to 111.7 um
+   test control, 5 pins                south   M5     x = 112.5 to 114.4 um
+   ``scan_in``, 16 pins                south   M5     x = 115.2 to 120.9 um
+   ``VDD``                             top     M9     10 straps of 1.6 um, 25 um
+                                                      apart from x = 20.9 um
+   ``VSS``                             top     M9     10 straps of 1.6 um, 25 um
+                                                      apart from x = 33.4 um
+   ==================================  ======  =====  ==============================
+
+A camera's pins are its 32 data bits, valid, sol, eol and ready. The
+descriptor control pins are ``desc_tvalid``, ``desc_tready``,
+``desc_tlast``, ``fab_clk`` and ``fab_rst_n``, and the ring's are its 8-bit
+input and output with their valid bits, ``ring_clk`` and ``ring_rst_n``.
+The test control pins are ``scan_clk``, ``test_mode``, ``scan_en``,
+``core_clk`` and ``core_rst_n``.
 
 2. Clocks
 =========
 
-``core_clk`` comes from the chip PLL at 1.0 GHz. The chip clock tree budgets
-350 ps of insertion delay inside the block at the SS corner, which the
-block's own tree must meet. ``px_clk``, ``fab_clk`` and ``ring_clk`` are
-asynchronous to ``core_clk`` and to each other, and every crossing is
-synchronized inside the block. ``scan_clk`` clocks every domain while
-``test_mode`` is high, in shift and in capture (interface specification,
-section 8).
+The clocks enter as listed below. Each has a test clock mux at its root that
+selects ``scan_clk`` while ``test_mode`` is high. The four functional clocks
+are asynchronous to each other, and every crossing is synchronized inside the
+block.
+
+.. table:: Clocks
+
+   ============  ==========  ======  ========================================
+   Clock         Period      Port    Sinks
+   ============  ==========  ======  ========================================
+   ``core_clk``  1.000 ns    south   almost all flops, 21 macro clock pins
+   ``px_clk``    8.000 ns    west    camera receivers, FIFO write sides
+   ``fab_clk``   1.250 ns    east    descriptor FIFO read side, port register
+   ``ring_clk``  10.000 ns   north   ring node
+   ``scan_clk``  10.000 ns   south   every flop while ``test_mode`` is high
+   ============  ==========  ======  ========================================
+
+The chip clock tree budgets 350 ps of ``core_clk`` insertion delay inside the
+block at the SS corner. The insertion delays achieved from each port are
+listed below, as the minimum, mean and maximum arrival at the registers.
+
+.. table:: Insertion delay from each clock port (ps)
+
+   ============  ===========  =====================  ===========  =====================
+   Clock         Sinks        SS min / mean / max    SS latest    FF min / mean / max
+   ============  ===========  =====================  ===========  =====================
+   ``core_clk``  10,693 regs  269.6 / 281.8 / 305.6  330.7        163.5 / 169.8 / 187.1
+   ``core_clk``  21 macros    286.4 / 302.7 / 318.0  342.2        171.6 / 182.3 / 192.2
+   ``px_clk``    308 regs     129.1 / 131.9 / 133.9  145.1        74.0 / 76.5 / 78.1
+   ``px_clk``    4 macros     138.9 / 141.2 / 143.0  153.7        77.2 / 79.7 / 81.5
+   ``fab_clk``   165 regs     139.1 / 142.6 / 146.0  157.6        77.7 / 80.7 / 87.7
+   ``ring_clk``  105 regs     164.4 / 167.0 / 167.7  180.0        99.1 / 101.7 / 102.3
+   ============  ===========  =====================  ===========  =====================
+
+The arrivals are taken midway between the early and late times, so the 5%
+derates cancel, and the latest column is the latest late arrival of any
+sink. ``make timing_evidence`` writes these figures from the routed layout
+and the parasitics of the last whole sign-off (run 09).
+
+2.1 Schedule
+------------
+
+No clock offset is planned, because no macro read path binds. The achieved
+arrival at each SRAM clock pin is listed below against the mean arrival of
+the flops on its branch.
+
+.. table:: SRAM clock pins against the flops on their branch (ps)
+
+   ===========================  ======  ==========  ==========  ==========  ==========
+   Macros                       Branch  SS pin      SS offset   FF pin      FF offset
+   ===========================  ======  ==========  ==========  ==========  ==========
+   blob, parent, runs 0 and 1   blob    286 to 289  +8 to +11   172 to 175  +2 to +4
+   weight table                 encode  293.2       +11.8       174.6       +6.0
+   row buffer banks 0 to 7      encode  301 to 310  +19 to +29  180 to 189  +11 to +21
+   camera FIFOs, read side      front   314 to 318  +26 to +31  187 to 192  +14 to +19
+   flat-field tables 0 to 3     front   292 to 306  +4 to +18   172 to 185  -2 to +11
+   camera FIFOs, write side     px_clk  139 to 143  +7 to +11   77 to 82    +1 to +5
+   ===========================  ======  ==========  ==========  ==========  ==========
+
+The flops' mean arrival is 278.2 ps on the blob branch, 281.5 ps on the
+encode branch and 287.3 ps on the front branch at SS (170.2, 168.6 and
+173.1 ps at FF), and 131.9 ps (76.5 ps) for ``px_clk``. Each macro clock
+pin has a buffer of its own, fed from the net above the nearest leaf buffer
+of its branch, and all but one arrive after their flops. That helps the macro read paths and costs
+hold at the macro inputs. The slacks of the named paths of the
+specification, listed below, left enough margin that no offset was planned.
+
+.. table:: Named paths, mode func (ps)
+
+   =================================  =========  ========  =========  ========
+   Path                               SS setup   SS hold   FF setup   FF hold
+   =================================  =========  ========  =========  ========
+   parent table read to blob table    374.8      267.3     523.1      208.4
+   parent table read to any register  215.1      267.3     475.6      208.4
+   weight word to the MAC columns     154.9      88.6      550.9      37.1
+   row buffer bank read               406.0      243.6     572.9      214.5
+   window registers to MAC columns    521.3      93.0      758.7      35.6
+   =================================  =========  ========  =========  ========
+
+The label merge path ends at the blob table's enable, because the blob
+table's address comes from the lookup label register. The worst hold of the
+whole block at FF (5.8 ps) ends at a row buffer bank's write data, whose
+macro clock pin arrives 20.6 ps after its flops.
+
+Hold buffers take 4.66% of the standard-cell area (run 09). The hold repair runs
+at SS and FF together, so the one figure covers both corners.
 
 3. Interfaces
 =============
 
-3.1 Cameras
+3.1 Port budgets
+----------------
+
+The port budgets are counted from the mean clock arrival at the registers of
+each interface, which the sign-off command checks in both modes. Every input
+is driven by a ``BUFx4`` in the analysis, and every output has a 10 fF load.
+
+.. table:: Port budgets
+
+   ===========================  ======  ============  ==========  ==========
+   Ports                        Mode    Clock         Input max   Output max
+   ===========================  ======  ============  ==========  ==========
+   cameras                      func    ``px_clk``    3.6 ns      3.6 ns
+   descriptor stream            func    ``fab_clk``   0.625 ns    0.625 ns
+   register ring                func    ``ring_clk``  4.0 ns      4.0 ns
+   resets                       func    none          1.0 ns      none
+   every port                   shift   ``scan_clk``  5.0 ns      5.0 ns
+   ===========================  ======  ============  ==========  ==========
+
+Every minimum delay is 0 ns. A reset port must reach its synchronizers
+within 1.0 ns, counted without clock latency, and has no hold check. The test inputs (``test_mode``, ``scan_en`` and
+``scan_in``) are held at 0 in the functional mode, and ``test_mode`` and
+``scan_en`` at 1 in shift mode.
+
+3.2 Cameras
 -----------
 
-The specification gives the camera interface an input delay of 3.6 ns. The
-block assumes the same 3.6 ns outside the block for ``camN_ready``, because
-the camera receivers register it. The cameras are read one after another, so
-each camera can be held off for up to 1,920 of its 2,048 pixels. Every camera
-receiver must therefore buffer one full line. All four cameras must start
-their lines within one line time of each other, since the line tags that
-align them count modulo 8 and compare within a window of three lines.
+The cameras are read one after another, so each camera can be held off for
+up to 1,920 of its 2,048 pixels. Every camera receiver must therefore buffer
+one full line. All four cameras must start their lines within one line time
+of each other, since the line tags that align them count modulo 8 and
+compare within a window of three lines.
 
-3.2 Descriptor stream
+3.3 Descriptor stream
 ---------------------
 
 The port is AXI4-Stream with registered ``desc_tdata``, ``desc_tvalid`` and
@@ -50,7 +199,7 @@ the queue pop through buffers only, so the fabric switch across one channel
 must deliver it within the 625 ps input budget. A sink may wait for
 ``desc_tvalid`` before raising ``desc_tready``.
 
-3.3 Register ring
+3.4 Register ring
 -----------------
 
 The block is node 0x01 of the ring. The ring master must keep one request
@@ -59,15 +208,53 @@ outstanding at a time and leave at least one idle cycle between packets.
 4. Resets
 =========
 
-Each of the four resets must be held low for at least 50 ns with all clocks
-running. Resets may be asserted in any order and alone. After a core reset
-the pipeline is disabled, and software must set the seams, thresholds and
-``ENABLE`` again. Tables keep their contents through every reset, but their
-contents are undefined after power-up and must be loaded before ``ENABLE`` is
-set.
+Each of the four resets (``core_rst_n``, ``px_rst_n``, ``fab_rst_n`` and
+``ring_rst_n``) is active low and must be held low for at least 50 ns with
+all clocks running. Resets may be asserted in any order and alone, and the
+effect of each is given in the interface specification, section 7 Resets. At
+power-up all four are asserted together. After a core reset the pipeline is
+disabled, and software must set the seams, thresholds and ``ENABLE`` again.
+Tables keep their contents through every reset, but their contents are
+undefined after power-up and must be loaded before ``ENABLE`` is set.
 
-5. Power
+5. Test
+=======
+
+The block has full scan in 16 chains, none crossing a clock domain. The test
+ports are listed below.
+
+.. table:: Test ports
+
+   ==================  ==========================================================
+   Port                Use
+   ==================  ==========================================================
+   ``test_mode``       high in every test mode, so that each clock root takes
+                       ``scan_clk`` and the reset synchronizers are bypassed
+   ``scan_en``         high to shift, which also holds every clock gate open
+   ``scan_clk``        10 ns test clock, south edge
+   ``scan_in[15:0]``   chain inputs, one for each chain
+   ``scan_out[15:0]``  chain outputs, low while ``test_mode`` is low
+   ==================  ==========================================================
+
+The behaviour in test mode is given in the interface specification, section
+8 Test mode. The shift mode's constraints hold ``test_mode`` and
+``scan_en`` high, and its setup slack at SS is +3.815 ns (run 09).
+
+6. Power
 ========
+
+6.1 Supply and drop
+-------------------
+
+The block is fed from VDD and VSS bumps 50 um apart on each rail, the VSS
+bumps midway between those of VDD. The static IR analysis takes each bump as
+a 16 um pad of nine source points along the M9 strap under it. The limit is
+3% of the supply for each rail, counted from the bumps, and the block takes
+2.63% (18.4 mV) of it in run 09. The drop in the package and the chip's bump
+distribution comes on top and is not part of this figure.
+
+6.2 SRAM power
+--------------
 
 The SRAM power assumed in the static IR analysis is listed below. The figures
 are the specification's and are not derived from a characterized view.
@@ -85,11 +272,32 @@ are the specification's and are not derived from a characterized view.
    fakeregfile_32x46    4      0.5 mW
    ===================  =====  ==============
 
-The block is fed from VDD and VSS bumps 50 um apart on each rail, taken as
-source points on the M9 straps. The static drop limit is 3% of the supply
-for each rail within the block.
+6.3 Power estimates
+-------------------
 
-6. Hand-off views
+The power of the workload and idle runs is listed below, from the activity
+of the testbench runs on the routed layout at the TT corner. The SRAM figures
+are estimates, because the SRAM macros have typical models only.
+
+.. table:: Power at TT (run 09)
+
+   =============================  ============  ===========================
+   Figure                         Value         Source
+   =============================  ============  ===========================
+   workload, whole block          55.5 mW       sign-off power check
+   workload, SRAM macros          50.1 mW       sign-off power check
+   workload, standard cells       19.28 mW      own idle-power check
+   idle, standard cells           1.25 mW       own idle-power check
+   idle share of full load        6.5%          own idle-power check
+   =============================  ============  ===========================
+
+The sign-off power check averages the whole workload run of 1,267 us, table
+loading included, while the project's idle-power check takes the period of
+camera line 1, in which every unit of the pipeline has work, as full load.
+The idle window runs from the pipeline enable to the idle check of the idle
+run, with ``core_clk`` running and no camera data.
+
+7. Hand-off views
 =================
 
 ``make views`` writes the views listed below from the routed layout, and the
@@ -117,3 +325,53 @@ cell, because a driving cell on the clock ports would count into every arc.
 The Liberty views cover the four functional clocks. Scan shift is not
 modelled in them.
 
+7.1 Model check
+---------------
+
+The committed Liberty views were compared once with the flat timing of the
+routed block at one port of each interface, at SS and FF, by ``make
+timing_evidence`` on the layout of run 09. The flat figure is the
+timer's, with the block's SDC and the sign-off's parasitics, and the view's
+figure is its table interpolated at the same slews and at 10 fF. The
+comparison is listed below.
+
+.. table:: Views against the flat timing of the routed block (ps)
+
+   ======================  ======  ========================  =======  =======  ==========  ===========
+   Port                    Corner  Arc                       View     Flat     No derate   Uncertainty
+   ======================  ======  ========================  =======  =======  ==========  ===========
+   ``cam0_data[0]``        SS      setup at the port         131.2    371.7    354.1       240.0
+   ``cam0_data[0]``        SS      hold at the port          -45.9    -35.8    -51.6       10.0
+   ``desc_tready``         SS      setup at the port         176.7    214.2    194.4       37.5
+   ``desc_tready``         SS      hold at the port          40.3     49.7     36.0        10.0
+   ``ring_in_data[0]``     SS      setup at the port         623.5    913.0    870.0       300.0
+   ``ring_in_data[0]``     SS      hold at the port          -29.9    -18.5    -38.1       10.0
+   ``cam0_ready``          SS      clock to output, late     446.5    465.3    443.1       240.0
+   ``cam0_ready``          SS      clock to output, early    408.5    385.1    405.4       10.0
+   ``desc_tdata[0]``       SS      clock to output, late     349.8    366.1    348.7       37.5
+   ``desc_tdata[0]``       SS      clock to output, early    329.3    312.0    328.4       10.0
+   ``ring_out_data[0]``    SS      clock to output, late     337.5    351.0    334.4       300.0
+   ``ring_out_data[0]``    SS      clock to output, early    316.9    298.2    313.9       10.0
+   ``cam0_data[0]``        FF      setup at the port         48.4     288.4    279.9       240.0
+   ``cam0_data[0]``        FF      hold at the port          -4.7     5.0      -3.8        10.0
+   ``desc_tready``         FF      setup at the port         85.1     122.4    114.7       37.5
+   ``desc_tready``         FF      hold at the port          24.9     34.5     27.0        10.0
+   ``ring_in_data[0]``     FF      setup at the port         277.6    575.4    553.8       300.0
+   ``ring_in_data[0]``     FF      hold at the port          5.6      15.4     4.8         10.0
+   ``cam0_ready``          FF      clock to output, late     231.2    241.3    229.8       240.0
+   ``cam0_ready``          FF      clock to output, early    212.3    200.4    211.0       10.0
+   ``desc_tdata[0]``       FF      clock to output, late     177.9    186.3    177.4       37.5
+   ``desc_tdata[0]``       FF      clock to output, early    168.3    159.6    168.0       10.0
+   ``ring_out_data[0]``    FF      clock to output, late     183.0    191.1    182.0       300.0
+   ``ring_out_data[0]``    FF      clock to output, early    175.8    166.0    174.8       10.0
+   ======================  ======  ========================  =======  =======  ==========  ===========
+
+The setup and hold arcs of the inputs equal the flat figures less the
+clock uncertainty of the block's SDC within 1.5 ps, except the ring input's
+setup, which is 10.5 ps larger at SS and 2.2 ps at FF for a cause not yet
+found. The clock-to-output arcs carry no OCV derate. They match the flat
+timing without derates within 3.4 ps, so they are up to 18.8 ps shorter than
+the derated late figure and up to 23.4 ps longer than the derated early
+figure. The chip's timing must therefore apply its own clock uncertainty and
+its 5% derate to the block's arcs, as the block's SDC does to its own
+cells.
