@@ -31,7 +31,7 @@ The findings of the first review are listed below, most severe first.
                    a folded record leaves as a second blob.          their roots (specification 7.2, 7.3).
    R2    high      Root gates closed after power-up, so ring table   Table accesses, recipe and flush commands and a     every bench run loads all tables       closed
                    writes, a flush and a core reset see no clock.    core reset are wake requests (specification 10).    from idle; run ``idle``
-   R3    high      Request and acknowledge toggles reset on one      Both halves reset on either reset, error answer     bench run ``ring_reset``               closed
+   R3    high      Request and acknowledge toggles reset on one      Both halves reset on either reset, error answer     bench run ``reset_sweep``              closed
                    side only, so an access is lost, repeated or      until both are out of reset (interface 4.2, 7).
                    invented.
    R4    high      A core reset alone clears the port register with  Port register reset by ``fab_rst_n`` only, abort    bench run ``core_reset`` with the      closed
@@ -112,7 +112,7 @@ sign-off command's bench check, which passed all eleven runs.
                ``labels`` (two lines of 256 runs, 256 labels exhausted, 44 runs over the limit)
    R2, S3      every run loads both tables from the idle state, run ``idle`` checks the gates and
                the front wake, and ``flush`` writes a flush before the first line and twice in a row
-   R3          bench run ``ring_reset``, 122 reset trials on a register and a table word, no write
+   R3          bench run ``reset_sweep``, 122 reset trials on a register and a table word, no write
                lost, doubled or invented
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned

@@ -517,10 +517,12 @@ module alnasl_dse_tb;
     READY_LOW,
     READY_RANDOM,
     READY_UNTIL_OPEN,
-    READY_STRETCH
+    READY_STRETCH,
+    READY_ONE
   } ready_mode_t;
 
   ready_mode_t  ready_mode         = READY_LOW;
+  realtime      ready_taken_time   = 0.0;
   logic         sink_compare       = 1'b0;
   logic         sink_armed         = 1'b0;
   logic [31:0]  ready_random_state = 32'd7;
@@ -554,7 +556,7 @@ module alnasl_dse_tb;
   // Ready while no beat is shown. A high window ends once the port drains.
   function automatic logic idle_ready();
     case (ready_mode)
-      READY_LOW: begin
+      READY_LOW, READY_ONE: begin
         return 1'b0;
       end
       READY_RANDOM: begin
@@ -595,6 +597,11 @@ module alnasl_dse_tb;
         end else begin
           ready = 1'b1;
         end
+      end
+      READY_ONE: begin
+        ready      = 1'b1;
+        ready_mode = READY_LOW;
+        ready_taken_time = $realtime;
       end
       default: begin
         if (stretch_high) begin
@@ -1881,7 +1888,7 @@ module alnasl_dse_tb;
   endtask
 
   // ==========================================================================
-  // Run: ring_reset
+  // Run: reset_sweep
   // ==========================================================================
 
   int           trials          = 0;
@@ -2004,14 +2011,13 @@ module alnasl_dse_tb;
     trials = trials + 1;
   endtask
 
-  task automatic run_ring_reset();
+  // Ring write trials. A write to a register and to a table word is hit
+  // by a core or a ring reset in each ring cycle of the access.
+  task automatic ring_reset_trials();
     logic [15:0] targets [2];
     int          cycles;
     trial_outcomes = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
     targets        = '{REG_HEIGHT_LIMIT, PROBE_ADDRESS};
-    load_case("short", 1'b1);
-    ready_mode = READY_RANDOM;
-    reset_all(100.0);
     for (int target = 0; target < 2; target++) begin
       measure_access(targets[target], cycles);
       note($sformatf("a write to %h takes %0d ring cycles", targets[target], cycles));
@@ -2022,14 +2028,221 @@ module alnasl_dse_tb;
         reset_trial(1'b0, targets[target], offset);
       end
     end
-    note($sformatf("%0d trials", trials));
+    note($sformatf("%0d ring trials", trials));
     note($sformatf("writes hit by a core reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[0][ACCESS_OK], trial_outcomes[0][ACCESS_ERROR], trial_outcomes[0][ACCESS_LOST]));
     note($sformatf("writes hit by a ring reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[1][ACCESS_OK], trial_outcomes[1][ACCESS_ERROR], trial_outcomes[1][ACCESS_LOST]));
     note($sformatf("writes right after a reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[2][ACCESS_OK], trial_outcomes[2][ACCESS_ERROR], trial_outcomes[2][ACCESS_LOST]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Camera FIFO trials
+  // --------------------------------------------------------------------------
+
+  // The sol word of a line is written into the camera FIFO, and write_gray
+  // moves, at the px_clk edge after the handshake of its beat. The core side
+  // sees the pointer after its two synchronizer stages, registers the read
+  // request in the next cycle, and holds the word in its head register two
+  // cycles later. The read pointer then returns through two px_clk stages,
+  // and the free count reaches the ready flop at one px_clk edge more. That
+  // is 5 core cycles and 3 px_clk cycles, 29 ns, so a reset is started in
+  // each of the 32 core cycles from the sending edge. Only px_rst_n and
+  // core_rst_n reset this crossing, so fab and ring resets are not swept here.
+  localparam int CAMERA_WINDOW  = 32;
+
+  // From a release, the px side takes four px_clk edges to leave its reset
+  // and one more to raise camN_ready.
+  localparam int READY_RETURN   = 6;
+
+  int           camera_trials   = 0;
+
+  function automatic bit cameras_in_step();
+    return sol_count[0] == sol_count[1] && sol_count[0] == sol_count[2] && sol_count[0] == sol_count[3];
+  endfunction
+
+  task automatic wait_cameras_ready(input string what);
+    int waited;
+    waited = 0;
+    @(negedge px_clk);
+    while (!(cam_ready[0] === 1'b1 && cam_ready[1] === 1'b1 && cam_ready[2] === 1'b1 && cam_ready[3] === 1'b1)
+           && waited < READY_RETURN) begin
+      @(negedge px_clk);
+      waited = waited + 1;
+    end
+    if (waited >= READY_RETURN) begin
+      fail($sformatf("%s: camN_ready was not high on every camera %0d px_clk cycles after the release (%0d%0d%0d%0d)",
+                     what, READY_RETURN, cam_ready[0], cam_ready[1], cam_ready[2], cam_ready[3]));
+    end
+  endtask
+
+  task automatic send_camera_lines(input int line);
+    fork
+      send_whole_line(0, line, 1'b0);
+      send_whole_line(1, line, 1'b0);
+      send_whole_line(2, line, 1'b0);
+      send_whole_line(3, line, 1'b0);
+    join
+  endtask
+
+  // The pipeline is disabled, so the stitcher drains every FIFO at once and
+  // a whole line takes 512 px_clk cycles. The first line after the release
+  // must be taken whole, its first beats at the full rate.
+  task automatic camera_trial(input bit core, input int offset);
+    logic [3:0] mask;
+    int         line;
+    int         sols;
+    string      what;
+    mask = core ? 4'b0001 : 4'b0010;
+    line = camera_trials % line_total;
+    what = $sformatf("%s reset %0d core cycles after a camera FIFO write", core ? "core" : "px", offset);
+    if (!cameras_in_step()) begin
+      fail($sformatf("%s: the cameras are not in step before it (%0d %0d %0d %0d)",
+                     what, sol_count[0], sol_count[1], sol_count[2], sol_count[3]));
+    end
+    sols = sol_count[0];
+
+    // Line cut by the reset
+    fork
+      send_camera_lines(line);
+      begin
+        wait (sol_count[0] != sols);
+        #(3.0 * px_half);
+        @(negedge core_clk);
+        repeat (offset) @(negedge core_clk);
+        camera_abort = 1'b1;
+        assert_resets(mask);
+        #(50.0);
+        release_resets(mask);
+      end
+    join
+    camera_abort = 1'b0;
+
+    // First line after the release
+    wait_cameras_ready(what);
+    time_first_beats = '{1'b1, 1'b1, 1'b1, 1'b1};
+    send_camera_lines((line + 1) % line_total);
+    if (!cameras_in_step()) begin
+      fail($sformatf("%s: the cameras are out of step after the first line (%0d %0d %0d %0d)",
+                     what, sol_count[0], sol_count[1], sol_count[2], sol_count[3]));
+    end
+    camera_trials = camera_trials + 1;
+  endtask
+
+  task automatic camera_reset_trials();
+    for (int offset = 0; offset < CAMERA_WINDOW; offset++) begin
+      camera_trial(1'b0, offset);
+    end
+    for (int offset = 0; offset < CAMERA_WINDOW; offset++) begin
+      camera_trial(1'b1, offset);
+    end
+    wait_core_ready("after the camera trials");
+    note($sformatf("%0d camera FIFO trials", camera_trials));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Descriptor trials
+  // --------------------------------------------------------------------------
+
+  // With the port held and the descriptor FIFO full, a one-beat ready pulse
+  // takes the shown beat at a fab_clk edge and loads the FIFO head into the
+  // port register. The read pointer reaches the core side after two core_clk
+  // stages, desc_ready rises a cycle later, the merger writes the next
+  // descriptor in the cycle after, and its write pointer reaches the fab
+  // side after two fab_clk stages. That is 4 core cycles and 2 fab_clk
+  // cycles, 6.5 ns, so a reset is started in each of the 10 core cycles from
+  // the pulse edge. Only fab_rst_n and core_rst_n reset this crossing.
+  localparam int DESCRIPTOR_WINDOW = 10;
+  localparam int QUEUE_FILL_CYCLES = 200;
+
+  int           descriptor_trials = 0;
+
+  task automatic wait_shown_beat(input string what);
+    realtime limit;
+    limit = $realtime + WAIT_LIMIT;
+    while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if (desc_tvalid !== 1'b1) begin
+      fail($sformatf("%s: no descriptor was shown on the port", what));
+    end
+  endtask
+
+  // One beat taken, returning at the rising edge that takes it
+  task automatic take_one_beat();
+    ready_mode = READY_ONE;
+    wait (ready_mode != READY_ONE);
+    #(fab_half);
+  endtask
+
+  // A fab reset loses the beat on the port and discards the queued ones,
+  // which FAB_DISCARDS counts. The stream must resume at a later beat of the
+  // case, with exactly those beats missing.
+  task automatic descriptor_fab_trial(input int offset);
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    int          queued;
+    string       what;
+    what = $sformatf("fab reset %0d core cycles after a descriptor FIFO read", offset);
+
+    wait_shown_beat(what);
+    repeat (QUEUE_FILL_CYCLES) @(negedge fab_clk);
+    expect_read(REG_FAB_DISCARDS, counted_before, what);
+
+    // Pulse and reset
+    take_one_beat();
+    @(negedge core_clk);
+    repeat (offset) @(negedge core_clk);
+    protocol_armed = 1'b0;
+    assert_resets(4'b0100);
+    #(50.0);
+    release_resets(4'b0100);
+    protocol_armed = 1'b1;
+
+    // First descriptor after the release
+    beats_skipped  = -1;
+    resume_pending = 1'b1;
+    wait_shown_beat(what);
+    take_one_beat();
+    if (resume_pending || beats_skipped < 1) begin
+      fail($sformatf("%s: the first beat after it is not a later beat of the case", what));
+      return;
+    end
+    queued = beats_skipped - 1;
+    if (queued < FIFO_ENTRIES - 1) begin
+      fail($sformatf("%s: only %0d descriptors were queued", what, queued));
+    end
+    expect_read(REG_FAB_DISCARDS, counted_after, what);
+    if (counted_after - counted_before != 32'(queued)) begin
+      fail($sformatf("%s: FAB_DISCARDS rose by %0d, but %0d queued descriptors were lost",
+                     what, counted_after - counted_before, queued));
+    end
+    fab_discard_extra = fab_discard_extra + queued;
+    descriptor_trials = descriptor_trials + 1;
+  endtask
+
+  task automatic descriptor_fab_trials();
+    for (int offset = 0; offset < DESCRIPTOR_WINDOW; offset++) begin
+      descriptor_fab_trial(offset);
+    end
+    note($sformatf("%0d descriptor trials, %0d queued descriptors discarded", descriptor_trials, fab_discard_extra));
+    ready_mode = READY_RANDOM;
+  endtask
+
+  task automatic run_reset_sweep();
+    load_case("labels", 1'b1);
+    ready_mode = READY_HIGH;
+    reset_all(100.0);
+    ring_reset_trials();
+    camera_reset_trials();
+
+    // Case with the descriptor trials in its first packet
+    ready_mode = READY_LOW;
     run_setup(1'b0);
+    fork
+      descriptor_fab_trials();
+    join_none
     run_case_body();
   endtask
 
@@ -2437,7 +2650,7 @@ module alnasl_dse_tb;
       "labels":       run_labels();
       "blobs":        run_blobs();
       "backpressure": run_backpressure();
-      "ring_reset":   run_ring_reset();
+      "reset_sweep":  run_reset_sweep();
       "core_reset":   run_core_reset();
       "resets":       run_resets();
       "": begin
