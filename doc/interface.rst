@@ -246,7 +246,9 @@ union of their effects.
                  get error responses until the core half has left reset.
    fab_rst_n     The port register and descriptor FIFO are cleared, ``desc_tvalid`` falls. The
                  merger stalls until the FIFO has left reset. Queued descriptors are discarded and
-                 counted in ``FAB_DISCARDS``. The first packet afterwards may lack its start.
+                 counted in ``FAB_DISCARDS``, including one that the FIFO accepts in the cycle in
+                 which the reset reaches its core side. The beat in the port register is lost and
+                 not counted. The first packet afterwards may lack its start.
    ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
                  received is lost. An access in flight is made at most once and its response
                  is lost. ``ring_out_valid`` is low from the third ``ring_clk`` edge after the

@@ -104,11 +104,13 @@ module desc_out (
   end
 
   // These flops have no reset because they report the level that a reset
-  // discards, in the first cycle of that reset.
+  // discards, in the first cycle of that reset. The registered ready is
+  // still high in that cycle, so a descriptor written then is discarded
+  // too and is counted with the level.
   always_ff @(posedge clk) begin
     rst_delayed        <= rst;
     fab_discards_pulse <= rst && !rst_delayed;
-    fab_discards_count <= core_level;
+    fab_discards_count <= next_level;
   end
 
   synchronizer #(
