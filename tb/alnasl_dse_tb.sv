@@ -2624,7 +2624,7 @@ module alnasl_dse_tb;
     end
 
     // Random clock phases
-    if (test_name == "resets") begin
+    if (test_name == "resets" || test_name == "reset_sweep") begin
       core_phase = real'(random_below(1000)) / 1000.0;
       px_phase   = real'(random_below(8000)) / 1000.0;
       fab_phase  = real'(random_below(1250)) / 1000.0;
