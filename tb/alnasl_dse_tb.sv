@@ -1929,7 +1929,28 @@ module alnasl_dse_tb;
 
   // ==========================================================================
   // Run: test_mode
-  // ===================================================================  // ==========================================================================
+  // ==========================================================================
+
+  // test_mode is high and scan_en low from time 0, so the whole case runs in
+  // capture on scan_clk with the reset synchronizers bypassed.
+  task automatic run_test_mode();
+    load_case("short", 1'b1);
+    ready_mode = READY_RANDOM;
+    @(negedge core_clk);
+    reset_all(100.0);
+
+    // Ring access
+    expect_value(REG_ID, ID_VALUE, "ID in test mode");
+    expect_write(REG_HEIGHT_LIMIT, 32'h0000_1234, "HEIGHT_LIMIT in test mode");
+    expect_value(REG_HEIGHT_LIMIT, 32'h0000_1234, "HEIGHT_LIMIT in test mode");
+
+    run_setup(1'b0);
+    run_case_body();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_sweep
+  // ==========================================================================
 
   int           trials          = 0;
   int           trial_outcomes [3][3];
