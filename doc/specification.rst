@@ -52,16 +52,20 @@ not supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
 1.2 RTL freeze
 --------------
 
-The RTL is frozen at commit e82d9cf. Any later change to rtl/ needs a reason
-from a report, a review or a failing test, which its run record gives. The
-frozen RTL's synthesis measures as listed below (run 09).
+The RTL was first frozen at commit e82d9cf (run 09). The reset sweep of the
+testbench then found that a descriptor written in the first cycle of a fab
+reset was discarded without being counted in ``FAB_DISCARDS``, and the
+one-line fix in the descriptor output (f32297c) is the frozen RTL now. Any
+later change to rtl/ needs a reason from a report, a review or a failing
+test, which its run record gives. The frozen RTL's synthesis measures as
+listed below (run 10).
 
 .. table:: Area at RTL freeze
 
    ==========================================  ====================
    Item                                        Value
    ==========================================  ====================
-   standard cells after synthesis              44,796, 6,614.8 um2
+   standard cells after synthesis              44,773, 6,606.2 um2
    SRAM macros                                 21, 15,706.2 um2
    core, 3:2 at 54% utilization                259.20 x 172.80 um
    die with its margins                        263.52 x 177.12 um
