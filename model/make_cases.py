@@ -442,7 +442,7 @@ def seams(case):
 
 def blobs(case):
     length = 8000
-    rows = quiet_rows(case, 7, length)
+    rows = quiet_rows(case, 10, length)
 
     # Chained union in a U with two blobs nested between its legs
     draw_run(rows[0], 100, 300)
@@ -522,6 +522,18 @@ def blobs(case):
     # Spots in the first line alone, so that its packet holds ten descriptors
     for x in range(7000, 7900, 100):
         draw_run(rows[0], x, x + 12)
+
+    # Comb of 194 teeth under one bar, joined in line 8 by a run to the line
+    # end that first meets a blob of its own, so that every tooth after the
+    # first finds its root through the pending union. The spot to their left
+    # gives line 8 a packet, and the joined blob stays open to the flush.
+    draw_run(rows[6], 100, 3980)
+    draw_run(rows[7], 0, 20)
+    draw_run(rows[7], 40, 60)
+    for x in range(100, 3972, 20):
+        draw_run(rows[7], x, x + 8)
+    draw_run(rows[8], 40, length - 1)
+    draw_run(rows[9], 6000, 6100)
 
     # Line ends
     for y in (1, 2):
