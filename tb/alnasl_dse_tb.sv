@@ -1693,6 +1693,42 @@ module alnasl_dse_tb;
     ready_mode = READY_RANDOM;
   endtask
 
+  // Line 8 ends with a run over 194 comb teeth whose roots, after the first,
+  // pass through a union still in the merger's write buffer. The packet of
+  // line 8 follows the camera 0 start of the last line by 44,874 core cycles
+  // in the frozen RTL. Were each of those roots read from the parent table
+  // instead, it would cost one more cycle a tooth (193 in all), so the limit
+  // lies halfway.
+  localparam int COMB_PACKET_CYCLES = 44971;
+
+  int           comb_packet_cycles = 0;
+
+  task automatic time_comb_packet(input int first_sol);
+    realtime limit;
+    realtime start;
+    limit = $realtime + 2.0 * WAIT_LIMIT;
+    while (compare_index < expect_total - 2 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    while (desc_tvalid === 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    while (desc_tvalid !== 1'b1 && $realtime < limit) begin
+      @(negedge fab_clk);
+    end
+    if ($realtime >= limit || camera0_sols < first_sol + line_total) begin
+      fail("blobs: the packet of the comb line did not arrive");
+      return;
+    end
+    start              = camera0_sol_time[first_sol + line_total - 1];
+    comb_packet_cycles = int'(($realtime - start) / (2.0 * core_half));
+    note($sformatf("packet of the comb line %0d core cycles after the last line start", comb_packet_cycles));
+    if (comb_packet_cycles > COMB_PACKET_CYCLES) begin
+      fail($sformatf("blobs: the packet of the comb line came %0d core cycles after the last line start, over %0d",
+                     comb_packet_cycles, COMB_PACKET_CYCLES));
+    end
+  endtask
+
   task automatic run_blobs();
     load_case("blobs", 1'b1);
     ready_mode = READY_LOW;
@@ -1700,8 +1736,12 @@ module alnasl_dse_tb;
     run_setup(1'b0);
     fork
       hold_first_packet();
+      time_comb_packet(camera0_sols);
     join_none
     run_case_body();
+    if (comb_packet_cycles == 0) begin
+      fail("blobs: the packet of the comb line was not timed");
+    end
   endtask
 
   // ==========================================================================
