@@ -108,8 +108,9 @@ sign-off command's bench check, which passed all eleven runs.
    ==========  ====================================================================================
    Rows        Evidence
    ==========  ====================================================================================
-   R1, R11     bench runs ``blobs`` (chained union, comb, six roots joined in one run) and
-               ``labels`` (two lines of 256 runs, 256 labels exhausted, 44 runs over the limit)
+   R1, R11     bench runs ``blobs`` (chained union, comb, six roots joined in one run, a packet
+               timed after 194 roots found through a pending union) and ``labels`` (two lines
+               of 256 runs, 256 labels exhausted, 44 runs over the limit)
    R2, S3      every run loads both tables from the idle state, run ``idle`` checks the gates and
                the front wake, and ``flush`` writes a flush before the first line and twice in a row
    R3          bench run ``ring_reset``, 122 reset trials on a register and a table word, no write
@@ -132,3 +133,29 @@ sign-off command's bench check, which passed all eleven runs.
    S4          bench run ``flush``, a flush in mid stream followed by the next coil
    S6          bench run ``labels``, a scratch that joins a new run every second line
    ==========  ====================================================================================
+
+The mutant draws of the sign-off command on the frozen RTL catch 30 of 30
+drawn mutants and 20 of 20 in control logic by default, and 28 of 30 and 20
+of 20 with seed 2. The parent write buffer's full flag inverted
+(parent_write_buffer.sv line 67) survived the default draw until the blobs
+run timed its comb packet: every root then comes from the parent table, and
+the packet leaves 193 core cycles later. The two survivors of seed 2 are
+listed below with the reason that no run catches them.
+
+.. table:: Surviving mutants
+
+   ========================  ================================  ==================================================
+   Place                     Change                            Argument
+   ========================  ================================  ==================================================
+   idle_hold.sv line 24      front hold, bit 1 of the count    The count reaches 15 after 14 idle cycles, not 16,
+                             mux inverted                      so the front gate closes two cycles early, as a
+                                                               miter of the module shows. No bench run fails with
+                                                               it. A wake opens the gate one cycle before its unit
+                                                               acts (specification 10), so it is expected to show
+                                                               only as one ring cycle more on an access that wakes
+                                                               the gate in those two cycles, and in power.
+   clock_mux.sv line 14      core mux, functional select       The AO22 output becomes ``core_clk`` or ``scan_clk``
+                             stuck at 1                        in test mode and is unchanged in functional mode.
+                                                               A test-mode run catches it only where ``core_clk``
+                                                               is held high or toggles.
+   ========================  ================================  ==================================================

@@ -39,8 +39,8 @@ Closed:
   extra bench of the RTL alone in which every clock gate is held open, so
   that gating is seen to change no function.
 - Coverage in CI: 99.9% of lines and 99.2% of branches, with no exclusion.
-  The mutant check catches 29 of 30 drawn mutants and 20 of 20 in control
-  logic.
+  The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control
+  logic, and 28 of 30 and 20 of 20 with seed 2.
 - Synthesis, and the proof by the equivalence checker that the placed
   netlist equals the RTL, in CI.
 - Run 09, the whole sign-off in both modes at every corner: 29 checks pass,
@@ -67,14 +67,15 @@ Open:
   of full load, under the 15% limit, so the idle-power check passes it.
   Root clock gates tied open in the netlist raise it to 83.7% and are
   caught.
-- One drawn mutant survives: the parent write buffer's full flag inverted,
-  which only moves parent-table writes earlier and changes no port. A
-  checker that tracked the buffer from inside the bench was tried and
-  could not serve, since the mutant bench builds a flattened RTL in which
-  that flag has no name; the sign-off command also refuses a bench that
-  reaches inside the design. A draw with seed 2 on the older RTL of run 08
-  left survivors in the idle hold and the test clock mux, which were not
-  drawn again on the frozen RTL. No bench run toggles `scan_clk`.
+- Two mutants of the draw with seed 2 survive on the frozen RTL (the
+  default draw catches 30 of 30 and 20 of 20). The front idle hold with
+  bit 1 of its count inverted closes the front gate after 14 idle cycles in
+  place of 16, which shows at the ports only in the timing of a ring access
+  that wakes the gate and in power, and no run places an access in those
+  two cycles. The core test clock mux with its functional select stuck at 1
+  differs only in test mode with `core_clk` high, so a test-mode run that
+  holds the functional clocks low cannot catch it. Both are listed with
+  their arguments in the review record, section 4.
 - No skew schedule is in force: no SRAM read path binds (worst read slack
   225.9 ps, run 04), so the schedule file states that no offset was needed,
   and the code that applies an offset has never run.
