@@ -333,7 +333,7 @@ While a reset port is low, its synchronizer gives reset whichever input
 ``test_mode`` selects, so no domain leaves reset during the change.
 
 The testbench run ``test_mode`` holds ``test_mode`` high and ``scan_en``
-low from time 0, with the functional clock ports held low. It runs the
+low from time 0, with the functional clock ports held high. It runs the
 ``short`` case on a 10 ns ``scan_clk``, with a ring write and read back, the
 full table setup, three camera lines and a flush, and compares the
 descriptors with the reference model. Shift is not simulated on the RTL,

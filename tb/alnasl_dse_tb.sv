@@ -132,7 +132,7 @@ module alnasl_dse_tb;
   logic         clocks_on   = 1'b0;
 
   // The bench times each domain from its own clock. With test_mode high the
-  // functional ports are held low and every domain clock of the bench is a
+  // functional ports are held high and every domain clock of the bench is a
   // copy of scan_clk, which the test clock muxes give every clock root.
   initial begin
     wait (clocks_on);
@@ -2740,6 +2740,13 @@ module alnasl_dse_tb;
     // Every domain on scan_clk
     if (test_name == "test_mode") begin
       test_mode  = 1'b1;
+
+      // The functional clock ports are held high, not low, so that a clock
+      // mux that still passes its functional input stops the design.
+      core_clk_port = 1'b1;
+      px_clk_port   = 1'b1;
+      fab_clk_port  = 1'b1;
+      ring_clk_port = 1'b1;
       core_half  = scan_half;
       px_half    = scan_half;
       fab_half   = scan_half;
