@@ -15,7 +15,7 @@ CONGESTION_IMAGE := doc/images/alnasl_dse_congestion.png
 
 .PHONY: cts route_global route_detail finish gds backend routed_picture
 .PHONY: views view_lef view_liberty view_netlist view_spef view_sdc
-.PHONY: signoff signoff_record signoff_timing timing_evidence
+.PHONY: signoff signoff_record release signoff_timing timing_evidence
 
 backend: $(FINAL_GDS)
 
@@ -134,6 +134,11 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) views
 
 signoff_record: $(FINAL_GDS) $(FINAL_DEF) views
 	$(SIGNOFF) run signoff/alnasl_dse.toml --record --out build/signoff_full
+
+# The release bars, on a build that make signoff has passed: nothing may be
+# open, and only the design's own bench counts for coverage and mutants.
+release: $(FINAL_GDS) $(FINAL_DEF) views
+	$(SIGNOFF) run signoff/alnasl_dse.toml --release --out build/signoff_release
 
 signoff_timing: $(FINAL_DEF)
 	$(SIGNOFF) run signoff/alnasl_dse.toml --only slack,electrical --out build/signoff_timing
