@@ -36,7 +36,7 @@ The findings of the first review are listed below, most severe first.
                    invented.
    R4    high      A core reset alone clears the port register with  Port register reset by ``fab_rst_n`` only, abort    bench run ``core_reset`` with the      closed
                    ``desc_tready`` low, so ``desc_tvalid`` falls.    beat ends an open packet (interface 7).             AXI4-Stream checker
-   R5    high      A registered ready sends every descriptor twice.  ``desc_tready`` drives only load and pop           AXI4-Stream checker and beat count     closed
+   R5    high      A registered ready sends every descriptor twice.  ``desc_tready`` drives only load and pop            AXI4-Stream checker and beat count     closed
                                                                      (specification 8).                                  in every run
    R6    high      Stacked 84 um macros at a 171 um core height      No macro group over two thirds of the core height,  floorplan check in CI, early sign-off  closed
                    leave 3 um gaps without taps.                     offset groups, zones from synthesized area.         on the placed layout
@@ -101,7 +101,7 @@ The second review found the cases below, all held for the plan as it stood.
 ===========
 
 The runs that close the rows are listed below. Bench runs are those of the
-sign-off command's bench check, which passed all eleven runs.
+sign-off command's bench check, which passed all twelve runs.
 
 .. table:: Evidence for the closed rows
 
@@ -114,14 +114,15 @@ sign-off command's bench check, which passed all eleven runs.
    R2, S3      every run loads both tables from the idle state, run ``idle`` checks the gates and
                the front wake, and ``flush`` writes a flush before the first line and twice in a row
    R3          bench run ``reset_sweep``, 122 reset trials on a register and a table word, no write
-               lost, doubled or invented
+               lost, doubled or invented, and px, core and fab resets started in each cycle of a
+               camera FIFO and a descriptor transfer
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned
    R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid
    R6, R7      floorplan check in CI and the early sign-off on the placed layout (run 03)
    R8          label merge path +290.5 ps at placement (run 03), routed setup met (run 06)
    R9          encoder unit test at 24 and 32 columns; the top-level bench ran at 32 only
-   R10         bench run ``recipe``, change between lines and a rewrite of the constants
+   R10         bench run ``seams,recipe``, change between lines and a rewrite of the constants
    R12         workload prints ``line_cycles 40000`` with ``desc_tready`` random
    R13         core_clk insertion 306.5 ps mean at SS in the whole sign-off (run 06)
    R14, S5     four-state reset check, bench runs ``flush`` and ``resets`` (minimum length,
@@ -135,12 +136,16 @@ sign-off command's bench check, which passed all eleven runs.
    ==========  ====================================================================================
 
 The mutant draws of the sign-off command on the frozen RTL catch 30 of 30
-drawn mutants and 20 of 20 in control logic by default, and 28 of 30 and 20
-of 20 with seed 2. The parent write buffer's full flag inverted
+drawn mutants and 20 of 20 in control logic by default, and 29 of 30 and 20
+of 20 with seed 2 (build/so_mut_seed2_final, on the bench of commit
+5921c95). The parent write buffer's full flag inverted
 (parent_write_buffer.sv line 67) survived the default draw until the blobs
 run timed its comb packet: every root then comes from the parent table, and
-the packet leaves 193 core cycles later. The two survivors of seed 2 are
-listed below with the reason that no run catches them.
+the packet leaves 193 core cycles later. The core test clock mux with its
+functional select stuck at 1 (clock_mux.sv line 14) survived seed 2 until
+the test-mode run held the functional clock ports high, so that such a mux
+passes no ``scan_clk`` edge. The one survivor left is listed below with the
+reason that no run catches it.
 
 .. table:: Surviving mutants
 
@@ -151,11 +156,9 @@ listed below with the reason that no run catches them.
                              mux inverted                      so the front gate closes two cycles early, as a
                                                                miter of the module shows. No bench run fails with
                                                                it. A wake opens the gate one cycle before its unit
-                                                               acts (specification 10), so it is expected to show
-                                                               only as one ring cycle more on an access that wakes
-                                                               the gate in those two cycles, and in power.
-   clock_mux.sv line 14      core mux, functional select       The AO22 output becomes ``core_clk`` or ``scan_clk``
-                             stuck at 1                        in test mode and is unchanged in functional mode.
-                                                               A test-mode run catches it only where ``core_clk``
-                                                               is held high or toggles.
+                                                               acts (specification 10), so it can show only in
+                                                               the gate bit of ``STATUS`` read in those two
+                                                               cycles, in the timing of an access that wakes the
+                                                               gate there, and in power. No run places an access
+                                                               in that window.
    ========================  ================================  ==================================================
