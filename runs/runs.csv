@@ -12,3 +12,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 07,detailed route,RTL 45e8940,60.6,0.0,12.4,0,0,8352.8,55.1,07_layout_faults.rst
 08,detailed route,RTL 45e8940 flow 26d1152,67.7,0.0,3.8,0,0,8155.9,53.8,08_core_size.rst
 09,whole sign-off,RTL e82d9cf flow 5bb2583,111.0,0.0,5.8,0,0,8174.3,53.8,09_leaf_gates_signoff.rst
+10,whole sign-off,RTL f32297c flow 5921c95,101.6,0.0,3.6,0,0,8110.6,53.7,10_closure_signoff.rst

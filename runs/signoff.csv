@@ -1,15 +1,15 @@
 name,figure,value
 alnasl_dse,bench_line_cycles,40000
-alnasl_dse,cell_area_um2,8174.32
+alnasl_dse,cell_area_um2,8110.59
 alnasl_dse,core_area_um2,44789.8
 alnasl_dse,die_area_um2,46674.7
 alnasl_dse,excepted_endpoints,1586
 alnasl_dse,exceptions,19
-alnasl_dse,hold_slack_ns,0.005819
+alnasl_dse,hold_slack_ns,0.003582
 alnasl_dse,max_delays_ns,1
 alnasl_dse,period_ns,1
-alnasl_dse,power_mw,55.5427
-alnasl_dse,setup_slack_ns,0.111028
-alnasl_dse,synth_cells,44796
+alnasl_dse,power_mw,55.6547
+alnasl_dse,setup_slack_ns,0.101615
+alnasl_dse,synth_cells,44773
 alnasl_dse,timed_endpoints,49090
-alnasl_dse,wire_length_um,395881
+alnasl_dse,wire_length_um,403230
