@@ -93,18 +93,20 @@ listed below, as the minimum, mean and maximum arrival at the registers.
    ============  ===========  =====================  ===========  =====================
    Clock         Sinks        SS min / mean / max    SS latest    FF min / mean / max
    ============  ===========  =====================  ===========  =====================
-   ``core_clk``  10,693 regs  269.6 / 281.8 / 305.6  330.7        163.5 / 169.8 / 187.1
-   ``core_clk``  21 macros    286.4 / 302.7 / 318.0  342.2        171.6 / 182.3 / 192.2
-   ``px_clk``    308 regs     129.1 / 131.9 / 133.9  145.1        74.0 / 76.5 / 78.1
-   ``px_clk``    4 macros     138.9 / 141.2 / 143.0  153.7        77.2 / 79.7 / 81.5
-   ``fab_clk``   165 regs     139.1 / 142.6 / 146.0  157.6        77.7 / 80.7 / 87.7
-   ``ring_clk``  105 regs     164.4 / 167.0 / 167.7  180.0        99.1 / 101.7 / 102.3
+   ``core_clk``  10,693 regs  291.1 / 298.5 / 330.0  356.6        170.7 / 178.2 / 203.7
+   ``core_clk``  21 macros    300.0 / 328.4 / 342.6  368.9        174.8 / 199.1 / 212.4
+   ``px_clk``    308 regs     139.2 / 147.2 / 149.3  161.5        82.5 / 85.3 / 86.7
+   ``px_clk``    4 macros     159.7 / 161.1 / 162.1  173.6        90.5 / 91.4 / 92.1
+   ``fab_clk``   165 regs     144.9 / 147.2 / 147.7  161.1        82.0 / 83.1 / 86.2
+   ``ring_clk``  105 regs     156.5 / 159.2 / 160.4  172.3        93.3 / 95.9 / 97.2
    ============  ===========  =====================  ===========  =====================
 
 The arrivals are taken midway between the early and late times, so the 5%
 derates cancel, and the latest column is the latest late arrival of any
 sink. ``make timing_evidence`` writes these figures from the routed layout
-and the parasitics of the last whole sign-off (run 09).
+and the parasitics of the last whole sign-off (run 10). The 350 ps budget
+counts the nominal arrival, which reaches 342.6 ps at the latest macro
+clock pin, and the late arrival with the 5% derate reaches 368.9 ps.
 
 2.1 Schedule
 ------------
@@ -118,17 +120,17 @@ the flops on its branch.
    ===========================  ======  ==========  ==========  ==========  ==========
    Macros                       Branch  SS pin      SS offset   FF pin      FF offset
    ===========================  ======  ==========  ==========  ==========  ==========
-   blob, parent, runs 0 and 1   blob    286 to 289  +8 to +11   172 to 175  +2 to +4
-   weight table                 encode  293.2       +11.8       174.6       +6.0
-   row buffer banks 0 to 7      encode  301 to 310  +19 to +29  180 to 189  +11 to +21
-   camera FIFOs, read side      front   314 to 318  +26 to +31  187 to 192  +14 to +19
-   flat-field tables 0 to 3     front   292 to 306  +4 to +18   172 to 185  -2 to +11
-   camera FIFOs, write side     px_clk  139 to 143  +7 to +11   77 to 82    +1 to +5
+   blob, parent, runs 0 and 1   blob    311 to 318  +11 to +19  185 to 192  +4 to +11
+   weight table                 encode  300.0       +2.0        174.8       -1.6
+   row buffer banks 0 to 7      encode  335 to 343  +37 to +45  205 to 212  +28 to +36
+   camera FIFOs, read side      front   328 to 333  +27 to +32  197 to 202  +17 to +22
+   flat-field tables 0 to 3     front   317 to 334  +16 to +33  186 to 203  +5 to +23
+   camera FIFOs, write side     px_clk  160 to 162  +13 to +15  91 to 92    +5 to +7
    ===========================  ======  ==========  ==========  ==========  ==========
 
-The flops' mean arrival is 278.2 ps on the blob branch, 281.5 ps on the
-encode branch and 287.3 ps on the front branch at SS (170.2, 168.6 and
-173.1 ps at FF), and 131.9 ps (76.5 ps) for ``px_clk``. Each macro clock
+The flops' mean arrival is 299.5 ps on the blob branch, 298.0 ps on the
+encode branch and 301.1 ps on the front branch at SS (181.4, 176.5 and
+180.7 ps at FF), and 147.2 ps (85.3 ps) for ``px_clk``. Each macro clock
 pin has a buffer of its own, fed from the net above the nearest leaf buffer
 of its branch, and all but one arrive after their flops. That helps the macro read paths and costs
 hold at the macro inputs. The slacks of the named paths of the
@@ -139,19 +141,21 @@ specification, listed below, left enough margin that no offset was planned.
    =================================  =========  ========  =========  ========
    Path                               SS setup   SS hold   FF setup   FF hold
    =================================  =========  ========  =========  ========
-   parent table read to blob table    374.8      267.3     523.1      208.4
-   parent table read to any register  215.1      267.3     475.6      208.4
-   weight word to the MAC columns     154.9      88.6      550.9      37.1
-   row buffer bank read               406.0      243.6     572.9      214.5
-   window registers to MAC columns    521.3      93.0      758.7      35.6
+   parent table read to blob table    333.3      269.1     512.1      203.5
+   parent table read to any register  171.9      266.3     461.6      203.5
+   weight word to the MAC columns     160.8      112.1     553.6      44.0
+   row buffer bank read               389.6      266.0     553.5      231.3
+   window registers to MAC columns    388.0      130.1     704.0      51.6
    =================================  =========  ========  =========  ========
 
 The label merge path ends at the blob table's enable, because the blob
 table's address comes from the lookup label register. The worst hold of the
-whole block at FF (5.8 ps) ends at a row buffer bank's write data, whose
-macro clock pin arrives 20.6 ps after its flops.
+whole block at FF (3.6 ps) ends at a flat-field table's write data from the
+table staging lanes, whose macro clock pin arrives 21.8 ps after the flops
+of its branch. The chip's flat timing may read a few ps less hold inside the
+block than the block alone does, so this margin is thin.
 
-Hold buffers take 4.66% of the standard-cell area (run 09). The hold repair runs
+Hold buffers take 3.94% of the standard-cell area (run 10). The hold repair runs
 at SS and FF together, so the one figure covers both corners.
 
 3. Interfaces
@@ -238,7 +242,8 @@ ports are listed below.
 
 The behaviour in test mode is given in the interface specification, section
 8 Test mode. The shift mode's constraints hold ``test_mode`` and
-``scan_en`` high, and its setup slack at SS is +3.815 ns (run 09).
+``scan_en`` high, and its setup slack at SS is +3.836 ns and its hold
+slack at FF +3.6 ps (run 10).
 
 6. Power
 ========
@@ -250,7 +255,7 @@ The block is fed from VDD and VSS bumps 50 um apart on each rail, the VSS
 bumps midway between those of VDD. The static IR analysis takes each bump as
 a 16 um pad of nine source points along the M9 strap under it. The limit is
 3% of the supply for each rail, counted from the bumps, and the block takes
-2.63% (18.4 mV) of it in run 09. The drop in the package and the chip's bump
+2.63% (18.4 mV) of it in run 10. The drop in the package and the chip's bump
 distribution comes on top and is not part of this figure.
 
 6.2 SRAM power
@@ -279,16 +284,16 @@ The power of the workload and idle runs is listed below, from the activity
 of the testbench runs on the routed layout at the TT corner. The SRAM figures
 are estimates, because the SRAM macros have typical models only.
 
-.. table:: Power at TT (run 09)
+.. table:: Power at TT (run 10)
 
    =============================  ============  ===========================
    Figure                         Value         Source
    =============================  ============  ===========================
-   workload, whole block          55.5 mW       sign-off power check
+   workload, whole block          55.7 mW       sign-off power check
    workload, SRAM macros          50.1 mW       sign-off power check
-   workload, standard cells       19.28 mW      own idle-power check
-   idle, standard cells           1.25 mW       own idle-power check
-   idle share of full load        6.5%          own idle-power check
+   workload, standard cells       19.70 mW      own idle-power check
+   idle, standard cells           1.27 mW       own idle-power check
+   idle share of full load        6.4%          own idle-power check
    =============================  ============  ===========================
 
 The sign-off power check averages the whole workload run of 1,267 us, table
@@ -330,7 +335,7 @@ modelled in them.
 
 The committed Liberty views were compared once with the flat timing of the
 routed block at one port of each interface, at SS and FF, by ``make
-timing_evidence`` on the layout of run 09. The flat figure is the
+timing_evidence`` on the layout of run 10. The flat figure is the
 timer's, with the block's SDC and the sign-off's parasitics, and the view's
 figure is its table interpolated at the same slews and at 10 fF. The
 comparison is listed below.
@@ -340,38 +345,38 @@ comparison is listed below.
    ======================  ======  ========================  =======  =======  ==========  ===========
    Port                    Corner  Arc                       View     Flat     No derate   Uncertainty
    ======================  ======  ========================  =======  =======  ==========  ===========
-   ``cam0_data[0]``        SS      setup at the port         131.2    371.7    354.1       240.0
-   ``cam0_data[0]``        SS      hold at the port          -45.9    -35.8    -51.6       10.0
-   ``desc_tready``         SS      setup at the port         176.7    214.2    194.4       37.5
-   ``desc_tready``         SS      hold at the port          40.3     49.7     36.0        10.0
-   ``ring_in_data[0]``     SS      setup at the port         623.5    913.0    870.0       300.0
-   ``ring_in_data[0]``     SS      hold at the port          -29.9    -18.5    -38.1       10.0
-   ``cam0_ready``          SS      clock to output, late     446.5    465.3    443.1       240.0
-   ``cam0_ready``          SS      clock to output, early    408.5    385.1    405.4       10.0
-   ``desc_tdata[0]``       SS      clock to output, late     349.8    366.1    348.7       37.5
-   ``desc_tdata[0]``       SS      clock to output, early    329.3    312.0    328.4       10.0
-   ``ring_out_data[0]``    SS      clock to output, late     337.5    351.0    334.4       300.0
-   ``ring_out_data[0]``    SS      clock to output, early    316.9    298.2    313.9       10.0
-   ``cam0_data[0]``        FF      setup at the port         48.4     288.4    279.9       240.0
-   ``cam0_data[0]``        FF      hold at the port          -4.7     5.0      -3.8        10.0
-   ``desc_tready``         FF      setup at the port         85.1     122.4    114.7       37.5
-   ``desc_tready``         FF      hold at the port          24.9     34.5     27.0        10.0
-   ``ring_in_data[0]``     FF      setup at the port         277.6    575.4    553.8       300.0
-   ``ring_in_data[0]``     FF      hold at the port          5.6      15.4     4.8         10.0
-   ``cam0_ready``          FF      clock to output, late     231.2    241.3    229.8       240.0
-   ``cam0_ready``          FF      clock to output, early    212.3    200.4    211.0       10.0
-   ``desc_tdata[0]``       FF      clock to output, late     177.9    186.3    177.4       37.5
-   ``desc_tdata[0]``       FF      clock to output, early    168.3    159.6    168.0       10.0
-   ``ring_out_data[0]``    FF      clock to output, late     183.0    191.1    182.0       300.0
-   ``ring_out_data[0]``    FF      clock to output, early    175.8    166.0    174.8       10.0
+   ``cam0_data[0]``        SS      setup at the port         80.5     322.1    305.6       240.0
+   ``cam0_data[0]``        SS      hold at the port          5.0      14.0     -1.0        10.0
+   ``desc_tready``         SS      setup at the port         243.0    280.2    257.0       37.5
+   ``desc_tready``         SS      hold at the port          3.5      14.0     -1.6        10.0
+   ``ring_in_data[0]``     SS      setup at the port         585.5    875.1    834.9       300.0
+   ``ring_in_data[0]``     SS      hold at the port          18.2     30.6     14.6        10.0
+   ``cam0_ready``          SS      clock to output, late     501.0    520.7    495.9       240.0
+   ``cam0_ready``          SS      clock to output, early    460.7    432.7    455.5       10.0
+   ``desc_tdata[0]``       SS      clock to output, late     304.3    317.3    302.2       37.5
+   ``desc_tdata[0]``       SS      clock to output, early    277.7    262.2    276.0       10.0
+   ``ring_out_data[0]``    SS      clock to output, late     325.0    340.0    323.8       300.0
+   ``ring_out_data[0]``    SS      clock to output, early    304.7    289.0    304.2       10.0
+   ``cam0_data[0]``        FF      setup at the port         20.2     260.7    252.6       240.0
+   ``cam0_data[0]``        FF      hold at the port          21.9     31.0     22.6        10.0
+   ``desc_tready``         FF      setup at the port         118.3    155.4    143.2       37.5
+   ``desc_tready``         FF      hold at the port          10.3     20.6     12.4        10.0
+   ``ring_in_data[0]``     FF      setup at the port         271.2    567.8    546.6       300.0
+   ``ring_in_data[0]``     FF      hold at the port          26.1     37.1     28.1        10.0
+   ``cam0_ready``          FF      clock to output, late     257.8    268.5    255.6       240.0
+   ``cam0_ready``          FF      clock to output, early    238.1    224.4    236.2       10.0
+   ``desc_tdata[0]``       FF      clock to output, late     158.0    165.0    157.2       37.5
+   ``desc_tdata[0]``       FF      clock to output, early    147.9    139.8    147.1       10.0
+   ``ring_out_data[0]``    FF      clock to output, late     175.2    184.0    175.1       300.0
+   ``ring_out_data[0]``    FF      clock to output, early    168.0    159.6    168.1       10.0
    ======================  ======  ========================  =======  =======  ==========  ===========
 
 The setup and hold arcs of the inputs equal the flat figures less the
-clock uncertainty of the block's SDC within 1.5 ps, except the ring input's
-setup, which is 10.5 ps larger at SS and 2.2 ps at FF for a cause not yet
+clock uncertainty of the block's SDC within 2.5 ps, except the ring input's
+setup, which is 10.4 ps larger at SS and 3.4 ps at FF for a cause not yet
 found. The clock-to-output arcs carry no OCV derate. They match the flat
-timing without derates within 3.4 ps, so they are up to 18.8 ps shorter than
-the derated late figure and up to 23.4 ps longer than the derated early
+timing without derates within 5.2 ps, so they are up to 19.7 ps shorter than
+the derated late figure and up to 28.0 ps longer than the derated early
 figure. The chip's timing must therefore apply its own clock uncertainty and
 its 5% derate to the block's arcs, as the block's SDC does to its own
 cells.
