@@ -43,8 +43,8 @@ a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
 7 and the throughput target is missed, so 32 is the design value.
 
 The first synthesis of the whole RTL gave 34,820 standard cells with the
-leaf clock gates of synthesis (run 03), and the frozen RTL gives 44,796 with
-the 17 leaf gates of the RTL alone (run 09), against the planned 50,000.
+leaf clock gates of synthesis (run 03), and the frozen RTL gives 44,773 with
+the 17 leaf gates of the RTL alone (run 10), against the planned 50,000.
 Fewer columns would save area but miss the throughput, and more than 32 are
 not supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
 32.
@@ -551,6 +551,10 @@ Macros whose read paths bind are clocked up to 60 ps early. The label
 merge's path from the parent table to the blob-table address closes with the
 parent table early and the blob table at or after the flops. Each offset is
 written with its reason in the schedule file that the clock stage builds.
+In the released layout no read path binds (the label merge path has 333 ps
+of setup slack at SS in run 10), so the schedule file plans no offset, and
+every macro clock pin arrives at or after the flops of its branch except the
+weight table's at FF.
 
 10. Idle gating
 ===============
@@ -810,21 +814,21 @@ copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
 
 The core is a 3:2 rectangle at 54% utilization, counted as standard cells,
 taps and macros over the core area. The floorplan stage derives it from the
-synthesized netlist as shown below, with the figures of run 09.
+synthesized netlist as shown below, with the figures of run 10.
 
 .. table:: Core size derivation
 
    ===========================================  ==============
    Item                                         Value
    ===========================================  ==============
-   synthesized standard cells                   6,614.8 um2
+   synthesized standard cells                   6,606.2 um2
    growth of flops into scan flops              about 820 um2
    allowance for taps, trees and repair         14%
    macros                                       15,706.2 um2
    core area at 54%                             about 44,800 um2
    rows (multiple of eight, 0.27 um each)       640
    core                                         259.20 x 172.80 um
-   routed utilization                           53.81%
+   routed utilization                           53.66%
    ===========================================  ==============
 
 Rows come in multiples of eight so that both core edges lie on the M4 track

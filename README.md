@@ -11,44 +11,55 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes are in [doc/integration.rst](doc/integration.rst).
 
-![Routed block, run 09](doc/images/alnasl_dse_routed.png)
+![Routed block, run 10](doc/images/alnasl_dse_routed.png)
 
 ## Status
 
-The block is **not signed off**. The figures below come from run 09, the
-whole sign-off (`make signoff_record`) on the layout of the frozen RTL
-(e82d9cf), built at commit 5bb2583, unless a row names another run. Run
-records are in runs/, the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv), and every open item stands in
-[signoff/pending](signoff/pending). CI passing on a clean clone is noted at the
-end of this section.
+RELEASE_STATUS
 
-The RTL is frozen at commit e82d9cf. Its synthesis gives 44,796 standard
-cells of 6,614.8 um2 and 21 SRAM macros of 15,706.2 um2, and the die of
-263.52 x 177.12 um (46,674.7 um2) is bounded by a goal of the locked
-sign-off limits. Later RTL changes need a reason from a report, a review or
-a failing test (specification, section 1.2 RTL freeze).
+The block is **signed off**: run 10, a whole `make signoff_record` from a
+clean clone of commit 5921c95 with an empty build folder, ended in
+`SIGNOFF PASS alnasl_dse: 30 passed; not applicable: frozen, antenna,
+levels, record`. The figures below come from run 10 unless a row names
+another run. Run records are in runs/ ([runs/10_closure_signoff.rst](runs/10_closure_signoff.rst)),
+the sign-off figures in [runs/signoff.csv](runs/signoff.csv), and
+[signoff/pending](signoff/pending) is empty.
+
+The RTL is frozen at commit f32297c, the one-line fix of the descriptor
+discard count that the reset sweep found after the first freeze at e82d9cf.
+Its synthesis gives 44,773 standard cells of 6,606.2 um2 and 21 SRAM macros
+of 15,706.2 um2, and the die of 263.52 x 177.12 um (46,674.7 um2) is
+bounded by a goal of the locked sign-off limits. Later RTL changes need a
+reason from a report, a review or a failing test (specification, section
+1.2 RTL freeze).
 
 Closed:
 
-- The specification, interface specification, integration notes and the
-  review record, in which every finding of both plan reviews has its fix and
-  its covering run ([doc/design_review.rst](doc/design_review.rst)).
-- The bit-exact reference model and the eight bench cases that it generates.
-- The full RTL at `MAC_COLUMNS` = 32 with the twelve bench runs, and an
-  extra bench of the RTL alone in which every clock gate is held open, so
-  that gating is seen to change no function.
-- Coverage in CI: 99.9% of lines and 99.2% of branches, with no exclusion.
-  The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control
-  logic, and 28 of 30 and 20 of 20 with seed 2.
-- Synthesis, and the proof by the equivalence checker that the placed
-  netlist equals the RTL, in CI.
-- Run 09, the whole sign-off in both modes at every corner: 29 checks pass,
-  among them bench, coverage, mutants, gatesim, equiv, rtl, crossings,
-  slack, clocks, electrical, drc, lvs, ir, power, rebuilt and goals.
-- The project's own checks on run 09: scan shift through all 16 chains,
+- The specification, interface specification (with test mode in section
+  8), integration notes written as a datasheet, and the review record, in
+  which every finding of both plan reviews has its fix and its covering run
+  ([doc/design_review.rst](doc/design_review.rst)).
+- The bit-exact reference model and the bench cases that it generates.
+- The full RTL at `MAC_COLUMNS` = 32 with twelve bench runs, among them
+  `reset_sweep` (each reset alone at 50 ns, started in each cycle of a ring,
+  camera FIFO and descriptor transfer), `test_mode` (every domain on
+  `scan_clk`, a ring access and camera lines through to checked
+  descriptors) and an extra bench in which every clock gate is held open.
+- Coverage 99.9% of lines and 99.3% of branches, with no exclusion. The
+  mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic
+  (run 10), and 29 of 30 and 20 of 20 with seed 2 (build/so_mut_seed2_final,
+  bench of 5921c95).
+- The whole sign-off of run 10: bench, coverage, mutants, gatesim, equiv,
+  rtl, crossings, slack, clocks, electrical, drc, lvs, ir, power, rebuilt,
+  goals and faults (9 of 9 planted faults caught) among its 30 checks.
+- The project's own checks on run 10: scan shift through all 16 chains,
   four-state reset, utilization, insertion delay and skew, hold-buffer
-  share, SLVT share and idle power (6.5% of full load) pass.
+  share, SLVT share (which also keeps flops and clock cells out of SLVT) and
+  idle power (6.4% of full load) pass.
+- Timing evidence from the routed layout (`make timing_evidence`): the worst
+  endpoints, the specification's named paths, every SRAM clock pin against
+  its branch and each clock's insertion delay at SS and FF, in the run
+  record and the integration notes.
 - The hand-off views (LEF, Liberty at SS, TT and FF, each from a session of
   its own, and the SDC with the schedule) are committed in views/ and held
   to the layout by the rebuilt check. Netlist and SPEF are rebuilt by
@@ -56,35 +67,30 @@ Closed:
 
 Open:
 
-- Run 09 ended in SIGNOFF FAIL, with the record check failing only because
-  its pending row had nothing left to cover once the run wrote
-  runs/signoff.csv. The row is removed, and no whole run has been made with
-  the current pending list, so an OPEN verdict is expected but not seen.
-  A partial run of slack and record since then passed record (4 of 4
-  items against runs/signoff.csv).
-- The faults check catches seven of its eight planted faults. The all-SLVT
-  layout, which stays in as a planted fault, raises idle power only to 9.4%
-  of full load, under the 15% limit, so the idle-power check passes it.
-  Root clock gates tied open in the netlist raise it to 83.7% and are
-  caught.
-- Two mutants of the draw with seed 2 survive on the frozen RTL (the
-  default draw catches 30 of 30 and 20 of 20). The front idle hold with
-  bit 1 of its count inverted closes the front gate after 14 idle cycles in
-  place of 16, which shows at the ports only in the timing of a ring access
-  that wakes the gate and in power, and no run places an access in those
-  two cycles. The core test clock mux with its functional select stuck at 1
-  differs only in test mode with `core_clk` high, so a test-mode run that
-  holds the functional clocks low cannot catch it. Both are listed with
-  their arguments in the review record, section 4.
-- No skew schedule is in force: no SRAM read path binds (worst read slack
-  225.9 ps, run 04), so the schedule file states that no offset was needed,
-  and the code that applies an offset has never run.
+- One mutant of the seed-2 draw survives: the front idle hold with bit 1 of
+  its count inverted closes the front gate after 14 idle cycles in place of
+  16. It can show at the ports only in the gate bit of `STATUS` or the
+  timing of an access in those two cycles, where no run places one. The
+  review record, section 4, gives the argument.
+- Core resets are not swept across the descriptor transfer, the camera
+  trials start from FIFO pointer 0 only, shift is not simulated on the RTL,
+  and no run changes `test_mode` while clocks run.
+- The Liberty views' clock-to-output arcs carry no OCV derate, and the ring
+  input's setup arc is 10.4 ps larger at SS than the flat figure less the
+  uncertainty, for a cause not yet found (integration notes, section 7.1).
+- Margins are thin in two places: hold at FF is +3.6 ps, and the latest
+  `core_clk` macro clock pin arrives at 342.6 ps against the 350 ps
+  insertion budget (368.9 ps late, with the 5% derate).
+- No skew schedule is in force, because no named path needs one (at least
+  44 ps of slack), so the code that applies an offset has never run.
 - Synthesis adds no leaf clock gates, because the equivalence checker could
   not prove a netlist with them. The 17 leaf gates of the RTL on the
   ungated branches bring idle power within the target.
+- The bench's twelve runs take 72 s of Verilator time on a loaded machine,
+  over the 40 s that keeps gatesim and mutants quick.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-65b997c with 11 of 11 steps in 7.5 minutes.
+5d8d23a with 11 of 11 steps in 12.6 minutes on six cores.
 
 ## Targets and results
 
@@ -93,21 +99,22 @@ below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 40,000 core cycles a line | 40,000 (`FIGURE line_cycles`) | run 09, sign-off bench |
-| Setup at SS, 5% OCV | slack at least 0 | +111.0 ps (func), +3.8 ns (shift) | run 09, sign-off slack |
-| Hold at SS, TT and FF | slack at least 0 | +5.8 ps (worst, FF) | run 09, sign-off slack |
-| core_clk insertion at SS | at most 350 ps | 313.9 ps (latest flop 337.9 ps), 280.4 ps mean | run 09, `make check-clock-tree` |
-| Skew among unscheduled flops | at most 80 ps | 36.3 ps (sign-off), 34.0 ps (own check) | run 09, sign-off clocks |
-| Scheduled offsets | within 60 ps, met within 15 ps | none planned | run 04 |
-| Hold buffers | under 10% of cell area | 4.66% at SS and FF | run 09, `make check-hold-buffers` |
-| Idle power | at most 15% of full load | 6.5% (1.25 of 19.28 mW) | run 09, `make check-idle-power` |
-| SLVT share | at most 25% of cells | 2.68% | run 09, `make check-slvt` |
-| Utilization, outline | 54%, 3:2 | 53.81%, 259.20 x 172.80 um | run 09, `make check-utilization` |
-| Routing layers | signals M1 to M7, M8 and M9 power | held | run 09, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.63% | run 09, sign-off ir |
-| Power on the workload | none set | 55.5 mW | run 09, sign-off power |
-| Cells | planned 50,000, ceiling 100,000 | 44,796 after synthesis | run 09, sign-off size |
-| DRC, LVS | no marker beyond a stock block's | pass | run 09, sign-off drc and lvs |
+| Throughput | at most 40,000 core cycles a line | 40,000 (`FIGURE line_cycles`) | run 10, sign-off bench |
+| Setup at SS, 5% OCV | slack at least 0 | +101.6 ps (func), +3.836 ns (shift) | run 10, sign-off slack |
+| Hold at SS, TT and FF | slack at least 0 | +3.6 ps (worst, FF), +39.7 ps (SS) | run 10, sign-off slack |
+| core_clk insertion at SS | at most 350 ps | 339.8 ps (own check), 338.4 ps (sign-off latency), 295.7 ps mean | run 10, `make check-clock-tree` |
+| Skew among unscheduled flops | at most 80 ps | 46.5 ps (sign-off), 40.9 ps (own check) | run 10, sign-off clocks |
+| Scheduled offsets | within 60 ps, met within 15 ps | none planned, named paths at least 44 ps | run 10, `make timing_evidence` |
+| Hold buffers | under 10% of cell area | 3.94% at SS and FF | run 10, `make check-hold-buffers` |
+| Idle power | at most 15% of full load | 6.4% (1.27 of 19.70 mW) | run 10, `make check-idle-power` |
+| SLVT share | at most 25% of cells | 3.55%, no flop or clock cell | run 10, `make check-slvt` |
+| Utilization, outline | 54%, 3:2 | 53.66%, 259.20 x 172.80 um | run 10, `make check-utilization` |
+| Die area | at most 46,675 um2 | 46,674.7 um2 | run 10, sign-off goals |
+| Routing layers | signals M1 to M7, M8 and M9 power | held | run 10, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.63% | run 10, sign-off ir |
+| Power on the workload | none set | 55.7 mW | run 10, sign-off power |
+| Cells | planned 50,000, ceiling 100,000 | 44,773 after synthesis | run 10, sign-off size |
+| DRC, LVS | no marker beyond a stock block's | pass | run 10, sign-off drc and lvs |
 
 SRAM timing and power rest on the kit's typical-only SRAM views, so figures
 through the SRAMs are estimates.
@@ -123,9 +130,11 @@ mutants), the reference model's unit checks, synthesis, the layout through
 placement with its constraint, macro and supply checks, the early sign-off on
 the placed DEF, the floorplan and scan check with its fault case, and the
 equivalence of the placed netlist with the RTL. `make signoff` rebuilds the
-block to GDS, builds the hand-off views and runs the whole sign-off (68
-minutes on 15 cores in run 09), and `make signoff_record` also renews
-runs/signoff.csv. `python3 model/make_cases.py`
+block to GDS, builds the hand-off views and runs the whole sign-off (111
+minutes from an empty build on nine cores in run 10), `make signoff_record`
+also renews runs/signoff.csv, `make release` applies the release bars to
+that build, and `make timing_evidence` writes the path, clock and view
+tables from it. `python3 model/make_cases.py`
 regenerates the bench cases in tests/cases/ from the reference model.
 
 The project needs the installed `signoff` command, which is its sign-off,
