@@ -83,25 +83,25 @@ its own file under rtl/.
 
 .. table:: Units in data-flow order
 
-   ==============  ===========  ===============================================  =========================
-   Unit            Clock        Function                                         Macros
-   ==============  ===========  ===============================================  =========================
-   cam_rx (x4)     px_clk       port register, line framing, line tag            none
-   cam_fifo (x4)   px to core   two-clock FIFO with Gray pointers                fakeregfile_32x46 (x4)
-   ffc             core front   dark offset and gain tables, correction          fakeram_256x128 (x4)
-   stitcher        core front   line alignment, crop and blend, pixel queue      none
-   row_buffer      core encode  two stored lines, 3x3 window former              fakeram_256x64 (x8)
-   encoder         core encode  weight fetch, MAC columns, requantization        fakeram7_64x256
-   cleanup         core encode  threshold, k-of-9 filter, runs, run queue        none
-   blob_merger     core blob    label merge, blob records, close and emit        fakeram7_256x34 (x2),
-                                                                                 fakeram7_256x32,
-                                                                                 fakeram_256x128
-   desc_out        core to fab  eight-entry descriptor FIFO, port register       none
-   ring_node       ring_clk     ring packets, request and acknowledge crossing   none
-   reg_bank        core         registers, commands, table access                none
-   clock_reset     all          test clock muxes, root gates, reset synchronizers none
-   idle_control    core         root gate enables and wake requests              none
-   ==============  ===========  ===============================================  =========================
+   ==============  ===========  =================================================  =========================
+   Unit            Clock        Function                                           Macros
+   ==============  ===========  =================================================  =========================
+   cam_rx (x4)     px_clk       port register, line framing, line tag              none
+   cam_fifo (x4)   px to core   two-clock FIFO with Gray pointers                  fakeregfile_32x46 (x4)
+   ffc             core front   dark offset and gain tables, correction            fakeram_256x128 (x4)
+   stitcher        core front   line alignment, crop and blend, pixel queue        none
+   row_buffer      core encode  two stored lines, 3x3 window former                fakeram_256x64 (x8)
+   encoder         core encode  weight fetch, MAC columns, requantization          fakeram7_64x256
+   cleanup         core encode  threshold, k-of-9 filter, runs, run queue          none
+   blob_merger     core blob    label merge, blob records, close and emit          fakeram7_256x34 (x2),
+                                                                                   fakeram7_256x32,
+                                                                                   fakeram_256x128
+   desc_out        core to fab  eight-entry descriptor FIFO, port register         none
+   ring_node       ring_clk     ring packets, request and acknowledge crossing     none
+   reg_bank        core         registers, commands, table access                  none
+   clock_reset     all          test clock muxes, root gates, reset synchronizers  none
+   idle_control    core         root gate enables and wake requests                none
+   ==============  ===========  =================================================  =========================
 
 The three gated branches of ``core_clk`` are called front, encode and blob in
 this document. Control, crossings and ``desc_out``'s write side run on the
@@ -277,13 +277,13 @@ and hidden activations unsigned 8-bit values.
 
 .. table:: Network layers
 
-   =======  ==============  =============================================  =========
-   Layer    Shape           Output                                         MACs
-   =======  ==============  =============================================  =========
+   =======  ==============  ======================================================  =====
+   Layer    Shape           Output                                                  MACs
+   =======  ==============  ======================================================  =====
    1        3x3, 1 to 8     ``h1[k] = clamp((a1[k] >>> s1) + b1[k], 0, 255)``       72
    2        1x1, 8 to 8     ``h2[k] = clamp((a2[k] >>> s2) + b2[k], 0, 255)``       64
    3        1x1, 8 to 2     ``o[k] = clamp((a3[k] >>> s3) + b3[k], -2048, 2047)``   16
-   =======  ==============  =============================================  =========
+   =======  ==============  ======================================================  =====
 
 with ``a1[k] = sum_i w1[k][i] * x_i`` over the nine window pixels,
 ``a2[k] = sum_i w2[k][i] * h1[i]`` and ``a3[k] = sum_i w3[k][i] * h2[i]``.
@@ -713,7 +713,7 @@ address, write flag and data held, the unit makes the access and raises
 ``*_table_acknowledge`` with the read word, ``reg_bank`` drops the request,
 and the unit drops the acknowledge.
 
-.. table:: Table access signals (prefix ffc_ and weight_)
+.. table:: Table access signals (prefix ``ffc_`` and ``weight_``)
 
    =====================  ==========  =========  =================================================
    Signal                 Direction   Width      Meaning
