@@ -15,7 +15,9 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-RELEASE_STATUS
+Release 1.0 is commit 5d8d23a. Its release run (`make release` on the clean
+build of run 10) has not been seen to end yet, so release 1.0 is not yet
+passed by the release bars.
 
 The block is **signed off**: run 10, a whole `make signoff_record` from a
 clean clone of commit 5921c95 with an empty build folder, ended in
