@@ -193,7 +193,7 @@ DEF and netlist of the working build byte for byte. The project's own
 checks, which the faults check ran on the clean copy, passed: scan shift
 through all 16 chains, the four-state reset, utilization, insertion and
 skew, hold buffers, SLVT share and idle power. The release run is recorded
-in section 7.
+in run 11.
 
 6. Not done
 ===========
