@@ -9,8 +9,10 @@ Run 11: Release 1.0
 1. Purpose
 ==========
 
-Release 1.0 is commit 5d8d23a, whose design, constraints, flow and views
-equal those of 5921c95, the commit that run 10 signed off. Only the
+Release 1.0 is the git tag ``release-1.0``. The run judged commit 5d8d23a
+with the runs/signoff.csv that run 10 wrote, and 5d8d23a's design,
+constraints, flow and views equal those of 5921c95, the commit that run 10
+signed off. Only the
 ``make release`` target and the review record changed between the two.
 This run applied the sign-off command's release bars (``make release``,
 which runs ``signoff run signoff/alnasl_dse.toml --release``) to the clean
