@@ -9,8 +9,9 @@ Run 11: Release 1.0
 1. Purpose
 ==========
 
-Release 1.0 is the git tag ``release-1.0``. The run judged commit 5d8d23a
-with the runs/signoff.csv that run 10 wrote, and 5d8d23a's design,
+Release 1.0 is commit 5cc81a1 on main. The run judged commit 5d8d23a with
+the runs/signoff.csv that run 10 wrote, which is the tree of 5cc81a1 less
+the run 10 record, and 5d8d23a's design,
 constraints, flow and views equal those of 5921c95, the commit that run 10
 signed off. Only the
 ``make release`` target and the review record changed between the two.
@@ -41,6 +42,11 @@ the release.
 The Liberty views of the release were compared with the flat timing of the
 routed block at one port of each interface by ``make timing_evidence``, and
 the integration notes, section 7.1, give the comparison.
+
+The commit that records this run is 88eaec5. The release is checked out
+with ``git checkout 5cc81a1`` (or ``git worktree add ../alnasl_dse-1.0
+5cc81a1``), and ``make signoff`` there rebuilds and signs it off as run 10
+did.
 
 3. Not covered
 ==============

@@ -15,16 +15,15 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0** is the git tag `release-1.0`. Its release run, run 11
-(`make release` on the clean build of run 10,
-[runs/11_release_1_0.rst](runs/11_release_1_0.rst)), judged commit 5d8d23a
-with the runs/signoff.csv that run 10 wrote, and ended in `SIGNOFF PASS
-alnasl_dse: 31 passed; not applicable: frozen, antenna, levels`, with the
-design's own bench alone at 99.9% of lines, 98.9% of branches and 30 of 30
-mutants. The tagged commit holds that tree, with the run records and
-documents written after the run and no change to the design, constraints,
-flow or views. The targets table below is that of run 10, whose figures the
-release run's record check held.
+**Release 1.0** is commit 5cc81a1 on main, checked out with `git checkout
+5cc81a1`. Its release run, run 11 (`make release` on the clean build of run
+10, [runs/11_release_1_0.rst](runs/11_release_1_0.rst), recorded in commit
+88eaec5), judged commit 5d8d23a with the runs/signoff.csv that run 10
+wrote, which is the tree of 5cc81a1 less the run 10 record, and ended in
+`SIGNOFF PASS alnasl_dse: 31 passed; not applicable: frozen, antenna,
+levels`, with the design's own bench alone at 99.9% of lines, 98.9% of
+branches and 30 of 30 mutants. The targets table below is that of run 10,
+whose figures the release run's record check held.
 
 The block is **signed off**: run 10, a whole `make signoff_record` from a
 clean clone of commit 5921c95 with an empty build folder, ended in
