@@ -144,3 +144,4 @@ clean:
 	rm -rf build/synth build/floorplan build/pins build/grid build/scan build/place build/equiv build/checks
 include flow/backend.mk
 include checks/checks.mk
+include flow/eco.mk

@@ -7,19 +7,29 @@ CELL_MODELS  := $(CHECK_DIR)/cells.v
 MACRO_MODELS := $(wildcard macros/*.sv)
 BENCH_FILES  := tb/alnasl_dse_tb_pkg.sv tb/axis_checker.sv tb/alnasl_dse_tb.sv
 
-# Each check reads the latest layout that exists, the final one once routed,
-# and the sign-off run's parasitics where they are newer than the layout.
+# Each check reads the latest layout that exists, the ECO's once built, then
+# the final one, and the sign-off run's parasitics where they are newer than
+# the layout. LAYOUT=final holds the checks to the 1.0 layout and its
+# sign-off.
 newer = $(shell test -f $(1) && test $(1) -nt $(2) && echo $(1))
 
-CHECK_NETLIST  ?= $(firstword $(wildcard build/final/final.v) build/place/placed.v)
-CHECK_DEF      ?= $(firstword $(wildcard build/final/final.def build/cts/cts.def) build/place/placed.def)
-CLOCK_DEF      ?= $(firstword $(wildcard build/final/final.def) build/cts/cts.def)
+ifeq ($(LAYOUT),final)
+ROUTED_BASE  := build/final/final
+ROUTED_SPEFS := build/signoff_1_0/parasitics
+else
+ROUTED_BASE  := $(firstword $(basename $(wildcard build/eco/eco.def)) build/final/final)
+ROUTED_SPEFS := build/signoff_full/parasitics
+endif
+
+CHECK_NETLIST  ?= $(firstword $(wildcard $(ROUTED_BASE).v) build/place/placed.v)
+CHECK_DEF      ?= $(firstword $(wildcard $(ROUTED_BASE).def build/cts/cts.def) build/place/placed.def)
+CLOCK_DEF      ?= $(firstword $(wildcard $(ROUTED_BASE).def) build/cts/cts.def)
 CLOCK_SCHEDULE ?= build/cts/schedule.sdc
-CLOCK_SPEF     ?= $(if $(wildcard build/final/final.def),$(firstword \
-                  $(call newer,build/signoff_full/parasitics/SS.spef,build/final/final.def) build/final/final.spef))
-POWER_DEF      ?= $(if $(wildcard build/final/final.v),build/final/final.def,build/place/placed.def)
-POWER_SPEF     ?= $(if $(wildcard build/final/final.v),$(firstword \
-                  $(call newer,build/signoff_full/parasitics/TT.spef,build/final/final.def) build/final/final.spef))
+CLOCK_SPEF     ?= $(if $(wildcard $(ROUTED_BASE).def),$(firstword \
+                  $(call newer,$(ROUTED_SPEFS)/SS.spef,$(ROUTED_BASE).def) $(ROUTED_BASE).spef))
+POWER_DEF      ?= $(if $(wildcard $(ROUTED_BASE).v),$(ROUTED_BASE).def,build/place/placed.def)
+POWER_SPEF     ?= $(if $(wildcard $(ROUTED_BASE).v),$(firstword \
+                  $(call newer,$(ROUTED_SPEFS)/TT.spef,$(ROUTED_BASE).def) $(ROUTED_BASE).spef))
 
 # A check passes on its own PASS line and a clean exit, so a tool that stops
 # early fails it too.

@@ -1,0 +1,18 @@
+# ============================================================================
+# eco_settings.tcl   Settings of the hold ECO on the 1.0 layout
+# ============================================================================
+
+# The ECO's own target is +10 ps of hold at every endpoint in sign-off,
+# whose extraction reads up to 4 ps below this stage's figure. The margin
+# leaves room for that and for the new wires.
+set eco(hold_margin)             16
+
+# One delay buffer adds about this much at the fast corner and takes the
+# second figure from setup at the slow one.
+set eco(buffer_cell)             BUFx2_ASAP7_75t_R
+set eco(buffer_delay)            8
+set eco(buffer_setup_cost)       20
+set eco(setup_margin)            100
+
+# Distance of a macro pin's buffers from the macro's edge, in um
+set eco(macro_offset)            1.0
