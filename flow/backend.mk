@@ -164,14 +164,18 @@ signoff_timing: $(FINAL_DEF)
 # Worst paths, named paths, clock arrivals and port arcs of the routed layout
 # on the parasitics of the last whole sign-off, one session for each mode and
 # corner. The tables set them beside the sign-off's own reports and the
-# committed views. Nothing is rebuilt first, so the target reads the layout
-# and sign-off that build/ holds.
-EVIDENCE_DEF     ?= $(FINAL_DEF)
-EVIDENCE_SIGNOFF ?= build/signoff_full
-EVIDENCE_DIR     ?= build/reports/timing_evidence
+# committed views, whose ports are timed on the views' own parasitics as well.
+# Nothing is rebuilt first, so the target reads the layout and sign-off that
+# build/ holds. It fails where a view's arc is off the flat timing.
+EVIDENCE_DEF       ?= $(FINAL_DEF)
+EVIDENCE_SIGNOFF   ?= build/signoff_full
+EVIDENCE_DIR       ?= build/reports/timing_evidence
+EVIDENCE_VIEWS     ?= views
+EVIDENCE_VIEW_SPEF ?= $(VIEW_SPEF)
 
 evidence_session = EVIDENCE_MODE=$(1) EVIDENCE_CORNER=$(2) EVIDENCE_DEF=$(EVIDENCE_DEF) \
                    EVIDENCE_SPEF=$(EVIDENCE_SIGNOFF)/parasitics/$(2).spef \
+                   EVIDENCE_VIEW_SPEF=$(EVIDENCE_VIEW_SPEF) \
                    EVIDENCE_SESSIONS=$(EVIDENCE_DIR)/sessions $(ROUTER) flow/timing_evidence.tcl
 
 timing_evidence:
@@ -180,4 +184,4 @@ timing_evidence:
 	$(call run,$(call evidence_session,func,FF),$(EVIDENCE_DIR)/sessions/func_FF.log)
 	$(call run,$(call evidence_session,shift,SS),$(EVIDENCE_DIR)/sessions/shift_SS.log)
 	$(call run,$(call evidence_session,shift,FF),$(EVIDENCE_DIR)/sessions/shift_FF.log)
-	python3 flow/timing_evidence.py $(EVIDENCE_DIR)/sessions $(EVIDENCE_SIGNOFF)/timing views $(FUNC_SDC) $(EVIDENCE_DIR)
+	python3 flow/timing_evidence.py $(EVIDENCE_DIR)/sessions $(EVIDENCE_SIGNOFF)/timing $(EVIDENCE_VIEWS) $(FUNC_SDC) $(EVIDENCE_DIR)

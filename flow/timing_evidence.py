@@ -246,7 +246,8 @@ def table(title, header, rows, out):
 
 
 def signed(value):
-    return f"{value:+.1f}"
+    text = f"{value:+.1f}"
+    return "+0.0" if text == "-0.0" else text
 
 
 def session_report(sessions, mode, corner, name):
@@ -448,31 +449,50 @@ def port_timing(path, port, check):
     return data["time"] - launch["time"], ("rising_edge", clock, check == "hold"), table_name, arguments, data["edge"]
 
 
+# Every arc of the views carries the block's derates and no clock
+# uncertainty. Table lookups and the reports' rounding to 0.1 ps stay well
+# inside this bound, so a larger difference is a fault of the view.
+VIEW_TOLERANCE = 1.0
+
+
+def flat_figure(sessions, corner, port, check, suffix):
+    """A port's flat figure less the check's uncertainty, with the view's table key and arguments."""
+    name = re.sub(r"[][]", "_", port)
+    paths = session_report(sessions, "func", corner, f"port_{name}_{check}{suffix}")
+    if len(paths) != 1:
+        raise ReportError(f"{port} has {len(paths)} {check}{suffix} paths at {corner}")
+    flat, arc, table_name, arguments, edge = port_timing(paths[0], port, check)
+    margin = uncertainty(paths[0]["required"])
+    if port in INPUTS:
+        flat -= margin
+    return flat, margin, arc, table_name, arguments, edge
+
+
 def view_check(sessions, views, load, out):
-    out.append("The flat numbers come from the worst path of the own session through the port, with the SDC's "
-               "driving cell, load and uncertainty, once with the SDC's derates and once without them. An input's "
+    """Writes the table and returns the arcs that are off the flat timing."""
+    out.append("Every arc of the views carries the block's derates and no clock uncertainty, so each is set beside "
+               "the flat figure with the SDC's derates, less the flat check's clock uncertainty on the setup and "
+               "hold arcs. The flat figure comes from the worst path of the own session through the port, on the "
+               "parasitics that the views were written from, with the SDC's driving cell and load. An input's "
                "setup is the capturing clock's time at its port less the latest time that the data may reach the "
                "data port, and its hold is the earliest such time less the clock's time at its port. An output's "
                "clock to output is the data time at the port less the launching clock's time at its port, late on "
-               "the setup path and early on the hold path. The view's number is the committed view's table for the "
-               "same arc and edge, interpolated at the clock and data slews of the derated path and at the SDC's "
-               "load. The uncertainty column is that of the flat check, which enters the flat constraint arcs but "
-               "no clock to output.")
+               "the setup path and early on the hold path. The view's figure is its table for the same arc and "
+               "edge, interpolated at the clock and data slews of the flat path and at the SDC's load. Derate is "
+               "the flat figure less the same figure without derates, and the last two columns give the flat "
+               f"figure on the sign-off's parasitics and how far the views' own lie from it. An arc more than "
+               f"{VIEW_TOLERANCE:.1f} ps off the flat figure fails the check.")
     out.append("")
     rows = []
+    failures = []
     for corner, view_name in (("SS", "alnasl_dse_slow.lib"), ("FF", "alnasl_dse_fast.lib")):
         view = read_view(views / view_name)
         for port in INPUTS + OUTPUTS:
-            name = re.sub(r"[][]", "_", port)
             arcs = view_arcs(view, port)
             for check in ("setup", "hold"):
-                flats = []
-                for suffix in ("", "_underated"):
-                    paths = session_report(sessions, "func", corner, f"port_{name}_{check}{suffix}")
-                    if len(paths) != 1:
-                        raise ReportError(f"{port} has {len(paths)} {check}{suffix} paths at {corner}")
-                    flats.append(port_timing(paths[0], port, check))
-                flat, arc, table_name, arguments, edge = flats[0]
+                flat, margin, arc, table_name, arguments, edge = flat_figure(sessions, corner, port, check, "_views")
+                nominal = flat_figure(sessions, corner, port, check, "_views_nominal")[0]
+                signoff = flat_figure(sessions, corner, port, check, "")[0]
                 arguments["total_output_net_capacitance"] = load
                 tables = arcs.get(arc)
                 if tables is None or table_name not in tables:
@@ -482,13 +502,21 @@ def view_check(sessions, views, load, out):
                     measure = f"{check} at the port"
                 else:
                     measure = f"clock to output, {'early' if check == 'hold' else 'late'}"
-                paths = session_report(sessions, "func", corner, f"port_{name}_{check}")
                 rows.append([port, arc[1], corner, measure, edge, f"{modelled:.1f}", f"{flat:.1f}",
-                             signed(modelled - flat), f"{flats[1][0]:.1f}", signed(modelled - flats[1][0]),
-                             f"{uncertainty(paths[0]['required']):.1f}"])
-    table("Arcs of the committed views against the flat session at the same port (ps).",
-          ["port", "clock", "corner", "arc", "edge", "view", "flat", "view - flat", "flat, no derates",
-           "view - that", "uncertainty"], rows, out)
+                             signed(modelled - flat), signed(flat - nominal), f"{margin:.1f}", f"{signoff:.1f}",
+                             signed(flat - signoff)])
+                if abs(modelled - flat) > VIEW_TOLERANCE:
+                    failures.append(f"{port} {measure} at {corner}: view {modelled:.1f} ps, flat {flat:.1f} ps")
+    table(f"Arcs of the views in {views} against the flat timing at the same port (ps).",
+          ["port", "clock", "corner", "arc", "edge", "view", "flat", "view - flat", "derate", "uncertainty",
+           "sign-off parasitics", "extraction"], rows, out)
+    if failures:
+        out.append(f"Arcs more than {VIEW_TOLERANCE:.1f} ps off the flat timing:")
+        out.extend(f"  {line}" for line in failures)
+    else:
+        out.append(f"Every arc lies within {VIEW_TOLERANCE:.1f} ps of the flat timing.")
+    out.append("")
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -501,15 +529,19 @@ def main():
     if len(loads) != 1:
         raise ReportError(f"{constraints} has {len(loads)} set_load lines for all outputs")
     target.mkdir(parents=True, exist_ok=True)
+    failures = []
     for name, write in (("worst_endpoints", lambda out: worst_endpoints(sessions, signoff, out)),
                         ("named_risks", lambda out: named_risks(sessions, out)),
                         ("sram_clocks", lambda out: sram_clocks(sessions, out)),
                         ("insertion", lambda out: insertion(sessions, out)),
                         ("views", lambda out: view_check(sessions, views, float(loads[0]), out))):
         out = []
-        write(out)
+        failures += write(out) or []
         (target / f"{name}.txt").write_text("\n".join(out) + "\n")
         print(f"timing_evidence: wrote {target / name}.txt")
+    if failures:
+        raise ReportError(f"{len(failures)} view arcs lie more than {VIEW_TOLERANCE:.1f} ps off the flat timing, "
+                          f"the first {failures[0]}")
 
 
 if __name__ == "__main__":

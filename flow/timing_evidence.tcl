@@ -162,10 +162,15 @@ foreach clock {core_clk px_clk fab_clk ring_clk} {
 close $sinks
 
 # ----------------------------------------------------------------------------
-# Port timing without derates
+# Port timing on the parasitics of the views
 # ----------------------------------------------------------------------------
 
-# The ports are timed once more without the SDC's derates, which tells which
-# arcs of the views carry them. This comes last because it changes the timing.
+# The views are written from parasitics of their own, so the ports are timed
+# on those once more, with the SDC's derates and then without them, which
+# tells how much derate the arcs hold. This comes last because it changes the
+# timing.
+read_spef $::env(EVIDENCE_VIEW_SPEF)
+report_ports _views
+
 unset_timing_derate
-report_ports _underated
+report_ports _views_nominal
