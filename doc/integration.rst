@@ -322,61 +322,121 @@ that it rebuilds.
    constraints with the schedule   views/alnasl_dse.sdc
    ==============================  ==============================================
 
-Each Liberty view is written in a tool session that loads only its own
-corner, since a session with several corners gives the fast view the slow
-corner's clock-to-output delays and so hides hold misses at the chip level.
-The views are written from the functional constraints without the driving
-cell, because a driving cell on the clock ports would count into every arc.
-The Liberty views cover the four functional clocks. Scan shift is not
-modelled in them.
+The layout is named by the make variables ``VIEW_ODB``, ``VIEW_SPEF``,
+``VIEW_NETLIST`` and ``VIEW_SCHEDULE``, whose defaults are the routed
+database, the router's parasitics, the routed netlist and the skew schedule
+under build/, and the views are written to ``VIEW_DIR`` (build/views). An
+ECO'd layout is passed through the same variables. Each Liberty view is
+written in a tool session that loads only its own corner, since a session
+with several corners gives the fast view the slow corner's clock-to-output
+delays and so hides hold misses at the chip level. The views are written
+from the functional constraints without the driving cell, because a driving
+cell on the clock ports would count into every arc. The Liberty views cover
+the four functional clocks. Scan shift is not modelled in them.
+
+Every timing arc of the Liberty views carries the block's 5% OCV derate and
+no clock uncertainty. A setup or hold arc is the difference of a data delay
+and a clock delay, so a derate that the chip applies to the arc's value
+cannot stand in for the derate of its two parts. The input hold arcs carry
+15.0 to 16.1 ps of derate at SS and 8.4 to 8.9 ps at FF (section 7.1),
+while 5% of those arcs is under 1.5 ps. The writer takes the derate into
+the setup, hold, period and pulse width arcs, and the flow scales the
+clock-to-output tables by 1.05 (late) and 0.95 (early) itself. The terms of
+the arcs and what the chip adds to them are listed below.
+
+.. table:: Terms of the Liberty arcs
+
+   ================================  ==================================  ========================================
+   Term                              In the block's arcs                 Added by the chip
+   ================================  ==================================  ========================================
+   clock insertion inside the block  from the clock pin to the register  the chip's tree up to the clock pin
+   port buffers and port wires       yes                                 the chip's driver, wire and load
+   wire parasitics inside the block  the router's extraction             a margin for the sign-off's (section 7.1)
+   OCV derate inside the block       5%, as the block's SDC sets it      a derate of 1.0 on the block's cell
+   clock uncertainty                 none                                the chip's own, on every path
+   period and pulse width checks     derated, without uncertainty        the uncertainty on the minimum period
+   clock tree paths (insertion)      nominal                             nothing
+   ================================  ==================================  ========================================
+
+Setup arcs take late data against the early capture clock, and hold arcs the
+reverse. The late clock-to-output arc is all late and the early one (the
+group with an ``sdf_cond``) all early. The chip's timing must not derate the
+block's cell again, and must add its own clock uncertainty, since the
+block's SDC uncertainty of 30 to 300 ps for setup and 10 ps for hold is in
+no arc. In OpenSTA, ``set_timing_derate`` 1.0 on the block's Liberty cell,
+early and late, for cell delays and checks, takes the arcs as they stand
+against a design-wide derate of 5%. The period check holds no uncertainty,
+so the chip's clock period must exceed the view's minimum period by the
+chip's setup uncertainty. The clock tree path arcs give the nominal earliest
+and latest insertion. OpenSTA uses them only while the chip's clocks are
+ideal, when it moves the block's clock pin earlier by that insertion.
 
 7.1 Model check
 ---------------
 
-The committed Liberty views were compared once with the flat timing of the
-routed block at one port of each interface, at SS and FF, by ``make
-timing_evidence`` on the layout of run 10. The flat figure is the
-timer's, with the block's SDC and the sign-off's parasitics, and the view's
-figure is its table interpolated at the same slews and at 10 fF. The
-comparison is listed below.
+The Liberty views are compared with the flat timing of the routed block at
+one port of each interface, at SS and FF, by ``make timing_evidence``. The
+flat figure is the timer's, with the block's SDC and the parasitics that the
+views were written from, less the clock uncertainty on the setup and hold
+arcs, so that it follows the convention of section 7. The view's figure is
+its table interpolated at the flat path's slews and at 10 fF. The check
+fails when an arc lies more than 1.0 ps off the flat figure. The comparison
+below was made on the layout of release 1.0 with the views in views/, and
+the sign-off's parasitics came from a slack-only sign-off run on the same
+layout.
 
 .. table:: Views against the flat timing of the routed block (ps)
 
-   ======================  ======  ========================  =======  =======  ==========  ===========
-   Port                    Corner  Arc                       View     Flat     No derate   Uncertainty
-   ======================  ======  ========================  =======  =======  ==========  ===========
-   ``cam0_data[0]``        SS      setup at the port         80.5     322.1    305.6       240.0
-   ``cam0_data[0]``        SS      hold at the port          5.0      14.0     -1.0        10.0
-   ``desc_tready``         SS      setup at the port         243.0    280.2    257.0       37.5
-   ``desc_tready``         SS      hold at the port          3.5      14.0     -1.6        10.0
-   ``ring_in_data[0]``     SS      setup at the port         585.5    875.1    834.9       300.0
-   ``ring_in_data[0]``     SS      hold at the port          18.2     30.6     14.6        10.0
-   ``cam0_ready``          SS      clock to output, late     501.0    520.7    495.9       240.0
-   ``cam0_ready``          SS      clock to output, early    460.7    432.7    455.5       10.0
-   ``desc_tdata[0]``       SS      clock to output, late     304.3    317.3    302.2       37.5
-   ``desc_tdata[0]``       SS      clock to output, early    277.7    262.2    276.0       10.0
-   ``ring_out_data[0]``    SS      clock to output, late     325.0    340.0    323.8       300.0
-   ``ring_out_data[0]``    SS      clock to output, early    304.7    289.0    304.2       10.0
-   ``cam0_data[0]``        FF      setup at the port         20.2     260.7    252.6       240.0
-   ``cam0_data[0]``        FF      hold at the port          21.9     31.0     22.6        10.0
-   ``desc_tready``         FF      setup at the port         118.3    155.4    143.2       37.5
-   ``desc_tready``         FF      hold at the port          10.3     20.6     12.4        10.0
-   ``ring_in_data[0]``     FF      setup at the port         271.2    567.8    546.6       300.0
-   ``ring_in_data[0]``     FF      hold at the port          26.1     37.1     28.1        10.0
-   ``cam0_ready``          FF      clock to output, late     257.8    268.5    255.6       240.0
-   ``cam0_ready``          FF      clock to output, early    238.1    224.4    236.2       10.0
-   ``desc_tdata[0]``       FF      clock to output, late     158.0    165.0    157.2       37.5
-   ``desc_tdata[0]``       FF      clock to output, early    147.9    139.8    147.1       10.0
-   ``ring_out_data[0]``    FF      clock to output, late     175.2    184.0    175.1       300.0
-   ``ring_out_data[0]``    FF      clock to output, early    168.0    159.6    168.1       10.0
-   ======================  ======  ========================  =======  =======  ==========  ===========
+   ======================  ======  ========================  =======  =======  =======  ==========
+   Port                    Corner  Arc                       View     Flat     Derate   Sign-off
+   ======================  ======  ========================  =======  =======  =======  ==========
+   ``cam0_data[0]``        SS      setup at the port         80.5     80.4     +16.4    82.1
+   ``cam0_data[0]``        SS      hold at the port          5.0      4.9      +15.0    4.0
+   ``desc_tready``         SS      setup at the port         243.0    243.0    +23.3    242.7
+   ``desc_tready``         SS      hold at the port          3.5      3.4      +15.7    4.0
+   ``ring_in_data[0]``     SS      setup at the port         585.4    585.4    +40.6    575.1
+   ``ring_in_data[0]``     SS      hold at the port          18.3     18.2     +16.1    20.6
+   ``cam0_ready``          SS      clock to output, late     526.1    526.1    +25.0    520.7
+   ``cam0_ready``          SS      clock to output, early    437.6    438.1    -23.1    432.7
+   ``desc_tdata[0]``       SS      clock to output, late     319.6    319.5    +15.2    317.3
+   ``desc_tdata[0]``       SS      clock to output, early    263.8    264.1    -14.0    262.2
+   ``ring_out_data[0]``    SS      clock to output, late     341.4    341.3    +16.2    340.0
+   ``ring_out_data[0]``    SS      clock to output, early    289.5    289.9    -15.3    289.0
+   ``cam0_data[0]``        FF      setup at the port         20.2     20.3     +8.2     20.7
+   ``cam0_data[0]``        FF      hold at the port          21.9     21.9     +8.4     21.0
+   ``desc_tready``         FF      setup at the port         118.3    118.4    +12.5    117.9
+   ``desc_tready``         FF      hold at the port          10.4     10.3     +8.4     10.6
+   ``ring_in_data[0]``     FF      setup at the port         271.2    271.2    +21.3    267.8
+   ``ring_in_data[0]``     FF      hold at the port          26.1     26.1     +8.9     27.1
+   ``cam0_ready``          FF      clock to output, late     270.7    270.8    +13.0    268.5
+   ``cam0_ready``          FF      clock to output, early    226.2    226.4    -12.0    224.4
+   ``desc_tdata[0]``       FF      clock to output, late     165.9    165.8    +7.9     165.0
+   ``desc_tdata[0]``       FF      clock to output, early    140.5    140.6    -7.4     139.8
+   ``ring_out_data[0]``    FF      clock to output, late     184.0    184.0    +8.7     184.0
+   ``ring_out_data[0]``    FF      clock to output, early    159.6    159.8    -8.4     159.6
+   ======================  ======  ========================  =======  =======  =======  ==========
 
-The setup and hold arcs of the inputs equal the flat figures less the
-clock uncertainty of the block's SDC within 2.5 ps, except the ring input's
-setup, which is 10.4 ps larger at SS and 3.4 ps at FF for a cause not yet
-found. The clock-to-output arcs carry no OCV derate. They match the flat
-timing without derates within 5.2 ps, so they are up to 19.7 ps shorter than
-the derated late figure and up to 28.0 ps longer than the derated early
-figure. The chip's timing must therefore apply its own clock uncertainty and
-its 5% derate to the block's arcs, as the block's SDC does to its own
-cells.
+Every arc lies within 0.5 ps of the flat figure. The derate column is the
+flat figure less the same figure without derates, which is the derate that
+the arc holds. The last column is the flat figure on the sign-off's
+parasitics. The check failed as expected on a copy of the SS view whose
+``ring_in_data[0]`` setup table was raised by 20 ps (605.4 ps against
+585.4 ps).
+
+The views and the hand-off parasitics come from the router's extraction,
+while the sign-off extracts the layout itself. This is why the ring input's
+setup arc of the earlier views stood 10.4 ps above the flat figure less the
+uncertainty at SS (3.4 ps at FF). Its worst path at SS runs through 11
+cells after the input buffer, and on the router's parasitics most of its
+nets carry 0.1 to 0.5 fF more. The data path from the port to the register
+is therefore 10.0 ps longer at SS (3.3 ps at FF), the capture clock path is
+0.4 ps (0.2 ps) shorter, and the library setup time is within 0.1 ps.
+
+On the six ports checked, the arcs lie from 2.4 ps under to 10.3 ps over
+the sign-off's figure at SS, and from 1.0 ps under to 3.4 ps over at FF.
+Against the sign-off's extraction, the arcs that bound hold at the chip are
+up to 5.4 ps optimistic at SS and 2.0 ps at FF (the early clock to output
+of ``cam0_ready``), and the setup arcs up to 1.7 ps at SS and 0.4 ps at FF
+(``cam0_data[0]``). The chip should therefore keep at least 5.4 ps of hold
+margin and 1.7 ps of setup margin at the block's pins, the largest figures
+of the ports checked.
