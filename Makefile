@@ -114,7 +114,7 @@ flow_ci: build/scan/stitched.odb flow/ci_checks.tcl
 	grep "^ci_checks:" build/place/ci_checks.log
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/alnasl_dse.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 floorplan_check: $(PLACED_DEF)
 	python3 checks/floorplan_check.py $(PLACED_DEF)
@@ -130,11 +130,11 @@ floorplan_check_fails:
 	@echo "floorplan check refuses every fault of tests/cases/bad_floorplan.def"
 
 signoff_bench:
-	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 # Function checks of the sign-off command, coverage and mutants included
 signoff_function:
-	$(SIGNOFF) run signoff/alnasl_dse.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # The integration run: every step runs, and the summary counts them.
 ci:
@@ -142,6 +142,12 @@ ci:
 
 clean:
 	rm -rf build/synth build/floorplan build/pins build/grid build/scan build/place build/equiv build/checks
+# The hand-off views of release 1.1 come from the ECO layout.
+VIEW_ODB     ?= build/eco/eco.odb
+VIEW_SPEF    ?= build/eco/eco.spef
+VIEW_NETLIST ?= build/eco/eco.v
+EVIDENCE_DEF ?= build/eco/eco.def
+
 include flow/backend.mk
 include checks/checks.mk
 include flow/eco.mk

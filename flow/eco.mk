@@ -8,7 +8,7 @@ ECO_ODB := build/eco/eco.odb
 ECO_DEF := build/eco/eco.def
 ECO_GDS := build/eco/eco.gds
 
-.PHONY: eco eco_gds
+.PHONY: eco eco_gds signoff signoff_record release signoff_timing
 
 eco: $(ECO_GDS)
 
@@ -41,3 +41,27 @@ eco_gds: $(ECO_GDS)
 $(ECO_GDS): $(ECO_DEF) flow/gds.py
 	$(call run,$(PIN) $(PYTHON_EXE) flow/gds.py $(ECO_DEF) $@ alnasl_dse,build/eco/gds.log)
 	tail -n 1 build/eco/gds.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The whole run takes about 90 minutes and most of the memory, so only one
+# runs at a time. The views are built first, since the rebuilt check
+# compares them with the committed ones. signoff_record renews
+# runs/signoff.csv from a whole run.
+SIGNOFF_CONFIG := signoff/alnasl_dse_eco.toml
+
+signoff: $(ECO_GDS) $(ECO_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
+
+signoff_record: $(ECO_GDS) $(ECO_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out build/signoff_full
+
+# The release bars, on a build that make signoff has passed: nothing may be
+# open, and only the design's own bench counts for coverage and mutants.
+release: $(ECO_GDS) $(ECO_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff_release
+
+signoff_timing: $(ECO_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,frozen,goals --out build/signoff_timing

@@ -1,197 +1,17 @@
 # ============================================================================
-# alnasl_dse.toml   Sign-off configuration of the flat block
+# alnasl_dse.toml   Sign-off configuration of the 1.0 layout
 # ============================================================================
 
-include = "signoff/alnasl_dse.limits.toml"
-design  = "design.json"
+# Release 1.0 was signed off with this configuration. Its layout is the start
+# of the ECO of release 1.1, and make signoff_1_0 runs it. The hand-off views
+# of release 1.1 come from the ECO layout, so no committed view is compared
+# here; those of release 1.0 are in its commit.
+include = ["signoff/alnasl_dse.limits.toml", "signoff/alnasl_dse_common.toml"]
 
 [files]
 synth = "build/synth/alnasl_dse.v"
 def   = "build/final/final.def"
 gds   = "build/final/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/alnasl_dse_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/alnasl_dse_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-# The project's models replace the kit's, which OR a write into the old word
-# or are missing.
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram7_256x34"
-model = ["macros/fakeram7_256x34.sv"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.sv"]
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# The chip feeds the block from bumps 50 um apart on each rail, the VSS
-# bumps midway between those of VDD. Each bump is a 16 um pad over one M9
-# strap of its rail, taken as points every 2 um along the strap under it.
-[power]
-sources.VDD = [
-    ["M9",  20.91,   28.4], ["M9",  20.91,   30.4], ["M9",  20.91,   32.4], ["M9",  20.91,   34.4], ["M9",  20.91,   36.4], ["M9",  20.91,   38.4], ["M9",  20.91,   40.4], ["M9",  20.91,   42.4], ["M9",  20.91,   44.4],
-    ["M9",  70.91,   28.4], ["M9",  70.91,   30.4], ["M9",  70.91,   32.4], ["M9",  70.91,   34.4], ["M9",  70.91,   36.4], ["M9",  70.91,   38.4], ["M9",  70.91,   40.4], ["M9",  70.91,   42.4], ["M9",  70.91,   44.4],
-    ["M9", 120.91,   28.4], ["M9", 120.91,   30.4], ["M9", 120.91,   32.4], ["M9", 120.91,   34.4], ["M9", 120.91,   36.4], ["M9", 120.91,   38.4], ["M9", 120.91,   40.4], ["M9", 120.91,   42.4], ["M9", 120.91,   44.4],
-    ["M9", 170.91,   28.4], ["M9", 170.91,   30.4], ["M9", 170.91,   32.4], ["M9", 170.91,   34.4], ["M9", 170.91,   36.4], ["M9", 170.91,   38.4], ["M9", 170.91,   40.4], ["M9", 170.91,   42.4], ["M9", 170.91,   44.4],
-    ["M9", 220.91,   28.4], ["M9", 220.91,   30.4], ["M9", 220.91,   32.4], ["M9", 220.91,   34.4], ["M9", 220.91,   36.4], ["M9", 220.91,   38.4], ["M9", 220.91,   40.4], ["M9", 220.91,   42.4], ["M9", 220.91,   44.4],
-    ["M9",  20.91,   78.4], ["M9",  20.91,   80.4], ["M9",  20.91,   82.4], ["M9",  20.91,   84.4], ["M9",  20.91,   86.4], ["M9",  20.91,   88.4], ["M9",  20.91,   90.4], ["M9",  20.91,   92.4], ["M9",  20.91,   94.4],
-    ["M9",  70.91,   78.4], ["M9",  70.91,   80.4], ["M9",  70.91,   82.4], ["M9",  70.91,   84.4], ["M9",  70.91,   86.4], ["M9",  70.91,   88.4], ["M9",  70.91,   90.4], ["M9",  70.91,   92.4], ["M9",  70.91,   94.4],
-    ["M9", 120.91,   78.4], ["M9", 120.91,   80.4], ["M9", 120.91,   82.4], ["M9", 120.91,   84.4], ["M9", 120.91,   86.4], ["M9", 120.91,   88.4], ["M9", 120.91,   90.4], ["M9", 120.91,   92.4], ["M9", 120.91,   94.4],
-    ["M9", 170.91,   78.4], ["M9", 170.91,   80.4], ["M9", 170.91,   82.4], ["M9", 170.91,   84.4], ["M9", 170.91,   86.4], ["M9", 170.91,   88.4], ["M9", 170.91,   90.4], ["M9", 170.91,   92.4], ["M9", 170.91,   94.4],
-    ["M9", 220.91,   78.4], ["M9", 220.91,   80.4], ["M9", 220.91,   82.4], ["M9", 220.91,   84.4], ["M9", 220.91,   86.4], ["M9", 220.91,   88.4], ["M9", 220.91,   90.4], ["M9", 220.91,   92.4], ["M9", 220.91,   94.4],
-    ["M9",  20.91,  128.4], ["M9",  20.91,  130.4], ["M9",  20.91,  132.4], ["M9",  20.91,  134.4], ["M9",  20.91,  136.4], ["M9",  20.91,  138.4], ["M9",  20.91,  140.4], ["M9",  20.91,  142.4], ["M9",  20.91,  144.4],
-    ["M9",  70.91,  128.4], ["M9",  70.91,  130.4], ["M9",  70.91,  132.4], ["M9",  70.91,  134.4], ["M9",  70.91,  136.4], ["M9",  70.91,  138.4], ["M9",  70.91,  140.4], ["M9",  70.91,  142.4], ["M9",  70.91,  144.4],
-    ["M9", 120.91,  128.4], ["M9", 120.91,  130.4], ["M9", 120.91,  132.4], ["M9", 120.91,  134.4], ["M9", 120.91,  136.4], ["M9", 120.91,  138.4], ["M9", 120.91,  140.4], ["M9", 120.91,  142.4], ["M9", 120.91,  144.4],
-    ["M9", 170.91,  128.4], ["M9", 170.91,  130.4], ["M9", 170.91,  132.4], ["M9", 170.91,  134.4], ["M9", 170.91,  136.4], ["M9", 170.91,  138.4], ["M9", 170.91,  140.4], ["M9", 170.91,  142.4], ["M9", 170.91,  144.4],
-    ["M9", 220.91,  128.4], ["M9", 220.91,  130.4], ["M9", 220.91,  132.4], ["M9", 220.91,  134.4], ["M9", 220.91,  136.4], ["M9", 220.91,  138.4], ["M9", 220.91,  140.4], ["M9", 220.91,  142.4], ["M9", 220.91,  144.4],
-]
-sources.VSS = [
-    ["M9",  33.41,    3.4], ["M9",  33.41,    5.4], ["M9",  33.41,    7.4], ["M9",  33.41,    9.4], ["M9",  33.41,   11.4], ["M9",  33.41,   13.4], ["M9",  33.41,   15.4], ["M9",  33.41,   17.4], ["M9",  33.41,   19.4],
-    ["M9",  83.41,    3.4], ["M9",  83.41,    5.4], ["M9",  83.41,    7.4], ["M9",  83.41,    9.4], ["M9",  83.41,   11.4], ["M9",  83.41,   13.4], ["M9",  83.41,   15.4], ["M9",  83.41,   17.4], ["M9",  83.41,   19.4],
-    ["M9", 133.41,    3.4], ["M9", 133.41,    5.4], ["M9", 133.41,    7.4], ["M9", 133.41,    9.4], ["M9", 133.41,   11.4], ["M9", 133.41,   13.4], ["M9", 133.41,   15.4], ["M9", 133.41,   17.4], ["M9", 133.41,   19.4],
-    ["M9", 183.41,    3.4], ["M9", 183.41,    5.4], ["M9", 183.41,    7.4], ["M9", 183.41,    9.4], ["M9", 183.41,   11.4], ["M9", 183.41,   13.4], ["M9", 183.41,   15.4], ["M9", 183.41,   17.4], ["M9", 183.41,   19.4],
-    ["M9", 233.41,    3.4], ["M9", 233.41,    5.4], ["M9", 233.41,    7.4], ["M9", 233.41,    9.4], ["M9", 233.41,   11.4], ["M9", 233.41,   13.4], ["M9", 233.41,   15.4], ["M9", 233.41,   17.4], ["M9", 233.41,   19.4],
-    ["M9",  33.41,   53.4], ["M9",  33.41,   55.4], ["M9",  33.41,   57.4], ["M9",  33.41,   59.4], ["M9",  33.41,   61.4], ["M9",  33.41,   63.4], ["M9",  33.41,   65.4], ["M9",  33.41,   67.4], ["M9",  33.41,   69.4],
-    ["M9",  83.41,   53.4], ["M9",  83.41,   55.4], ["M9",  83.41,   57.4], ["M9",  83.41,   59.4], ["M9",  83.41,   61.4], ["M9",  83.41,   63.4], ["M9",  83.41,   65.4], ["M9",  83.41,   67.4], ["M9",  83.41,   69.4],
-    ["M9", 133.41,   53.4], ["M9", 133.41,   55.4], ["M9", 133.41,   57.4], ["M9", 133.41,   59.4], ["M9", 133.41,   61.4], ["M9", 133.41,   63.4], ["M9", 133.41,   65.4], ["M9", 133.41,   67.4], ["M9", 133.41,   69.4],
-    ["M9", 183.41,   53.4], ["M9", 183.41,   55.4], ["M9", 183.41,   57.4], ["M9", 183.41,   59.4], ["M9", 183.41,   61.4], ["M9", 183.41,   63.4], ["M9", 183.41,   65.4], ["M9", 183.41,   67.4], ["M9", 183.41,   69.4],
-    ["M9", 233.41,   53.4], ["M9", 233.41,   55.4], ["M9", 233.41,   57.4], ["M9", 233.41,   59.4], ["M9", 233.41,   61.4], ["M9", 233.41,   63.4], ["M9", 233.41,   65.4], ["M9", 233.41,   67.4], ["M9", 233.41,   69.4],
-    ["M9",  33.41,  103.4], ["M9",  33.41,  105.4], ["M9",  33.41,  107.4], ["M9",  33.41,  109.4], ["M9",  33.41,  111.4], ["M9",  33.41,  113.4], ["M9",  33.41,  115.4], ["M9",  33.41,  117.4], ["M9",  33.41,  119.4],
-    ["M9",  83.41,  103.4], ["M9",  83.41,  105.4], ["M9",  83.41,  107.4], ["M9",  83.41,  109.4], ["M9",  83.41,  111.4], ["M9",  83.41,  113.4], ["M9",  83.41,  115.4], ["M9",  83.41,  117.4], ["M9",  83.41,  119.4],
-    ["M9", 133.41,  103.4], ["M9", 133.41,  105.4], ["M9", 133.41,  107.4], ["M9", 133.41,  109.4], ["M9", 133.41,  111.4], ["M9", 133.41,  113.4], ["M9", 133.41,  115.4], ["M9", 133.41,  117.4], ["M9", 133.41,  119.4],
-    ["M9", 183.41,  103.4], ["M9", 183.41,  105.4], ["M9", 183.41,  107.4], ["M9", 183.41,  109.4], ["M9", 183.41,  111.4], ["M9", 183.41,  113.4], ["M9", 183.41,  115.4], ["M9", 183.41,  117.4], ["M9", 183.41,  119.4],
-    ["M9", 233.41,  103.4], ["M9", 233.41,  105.4], ["M9", 233.41,  107.4], ["M9", 233.41,  109.4], ["M9", 233.41,  111.4], ["M9", 233.41,  113.4], ["M9", 233.41,  115.4], ["M9", 233.41,  117.4], ["M9", 233.41,  119.4],
-    ["M9",  33.41,  153.4], ["M9",  33.41,  155.4], ["M9",  33.41,  157.4], ["M9",  33.41,  159.4], ["M9",  33.41,  161.4], ["M9",  33.41,  163.4], ["M9",  33.41,  165.4], ["M9",  33.41,  167.4], ["M9",  33.41,  169.4],
-    ["M9",  83.41,  153.4], ["M9",  83.41,  155.4], ["M9",  83.41,  157.4], ["M9",  83.41,  159.4], ["M9",  83.41,  161.4], ["M9",  83.41,  163.4], ["M9",  83.41,  165.4], ["M9",  83.41,  167.4], ["M9",  83.41,  169.4],
-    ["M9", 133.41,  153.4], ["M9", 133.41,  155.4], ["M9", 133.41,  157.4], ["M9", 133.41,  159.4], ["M9", 133.41,  161.4], ["M9", 133.41,  163.4], ["M9", 133.41,  165.4], ["M9", 133.41,  167.4], ["M9", 133.41,  169.4],
-    ["M9", 183.41,  153.4], ["M9", 183.41,  155.4], ["M9", 183.41,  157.4], ["M9", 183.41,  159.4], ["M9", 183.41,  161.4], ["M9", 183.41,  163.4], ["M9", 183.41,  165.4], ["M9", 183.41,  167.4], ["M9", 183.41,  169.4],
-    ["M9", 233.41,  153.4], ["M9", 233.41,  155.4], ["M9", 233.41,  157.4], ["M9", 233.41,  159.4], ["M9", 233.41,  161.4], ["M9", 233.41,  163.4], ["M9", 233.41,  165.4], ["M9", 233.41,  167.4], ["M9", 233.41,  169.4],
-]
-
-# ----------------------------------------------------------------------------
-# Bench with the clock gates held open
-# ----------------------------------------------------------------------------
-
-# +gates_open=1 raises scan_en with test_mode low, which holds every clock
-# gate open, so these runs show that gating changes no function. Only the
-# RTL takes them: in a netlist after scan, scan_en also selects the chains.
-[[extra_bench]]
-top       = "alnasl_dse_tb"
-files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=blobs +ring_period_ps=1000 +gates_open=1", "+test=flush +ring_period_ps=1000 +gates_open=1"]
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/alnasl_dse*.lib"
-built     = "build/views/alnasl_dse*.lib"
-
-[[rebuilt]]
-committed = "views/alnasl_dse.lef"
-built     = "build/views/alnasl_dse.lef"
-
-[[rebuilt]]
-committed = "views/alnasl_dse.sdc"
-built     = "build/views/alnasl_dse.sdc"
-
-# ----------------------------------------------------------------------------
-# Inserted logic
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan chains are stitched after placement, so only the layout has them"
-
-# ----------------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cam_fifo_*.read_gray", "u_cam_fifo_*.write_gray",
-          "u_desc_out.read_pointer_gray", "u_desc_out.write_pointer_gray"]
-reason = "FIFO pointers cross in Gray code, so at most one bit changes at a time"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_bank.acknowledge_toggle", "u_ring_node.request_toggle"]
-reason = "ring requests and acknowledges cross as toggles, one change per handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_desc_out.g_entry[*].entry_value"]
-reason = "a descriptor word is written before the write pointer that covers it passes its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.packet_address", "u_ring_node.packet_data", "u_ring_node.packet_write"]
-reason = "the ring request is held from before its toggle flips until the acknowledge returns"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_bank.response_data", "u_reg_bank.response_error"]
-reason = "the response is held from before the acknowledge toggle flips until the next request"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "the core reset enters a two-flop synchronizer in each domain that it resets"
-
-[[crossing]]
-scheme = "reset"
-from   = ["px_rst_n"]
-modes  = ["func"]
-reason = "the camera reset enters a two-flop synchronizer in each domain that it resets"
-
-[[crossing]]
-scheme = "reset"
-from   = ["fab_rst_n"]
-modes  = ["func"]
-reason = "the fabric reset enters a two-flop synchronizer in each domain that it resets"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-modes  = ["func"]
-reason = "the ring reset enters a two-flop synchronizer in each domain that it resets"
 
 # ----------------------------------------------------------------------------
 # Faults of the project's own checks
@@ -202,7 +22,7 @@ reason = "the ring reset enters a two-flop synchronizer in each domain that it r
 [[fault]]
 name    = "scan_flop_without_enable"
 build   = "python3 tests/faults/scan_enable_low.py build/final/final.v build/place/placed.v"
-command = "make check-scan"
+command = "make check-scan LAYOUT=final"
 says    = "bits wrong"
 needs   = ["build/final/final.v", "build/place/placed.v"]
 
@@ -215,28 +35,28 @@ says    = "desc_tlast unknown"
 [[fault]]
 name    = "core_cut_short"
 build   = "python3 tests/faults/damage_layout.py short_core build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-utilization"
+command = "make check-utilization LAYOUT=final"
 says    = "is not 3:2"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
 [[fault]]
 name    = "unmet_clock_offset"
 build   = "cat tests/cases/unmet_offset.sdc >> build/cts/schedule.sdc"
-command = "make check-clock-tree"
+command = "make check-clock-tree LAYOUT=final"
 says    = "misses its plan"
 needs   = ["build/final/final.def", "build/final/final.spef", "build/cts/cts.def"]
 
 [[fault]]
 name    = "large_hold_buffers"
 build   = "python3 tests/faults/damage_layout.py large_hold_buffers build/final/final.def build/cts/cts.def"
-command = "make check-hold-buffers"
+command = "make check-hold-buffers LAYOUT=final"
 says    = "hold buffers take"
 needs   = ["build/final/final.def", "build/cts/cts.def"]
 
 [[fault]]
 name    = "logic_in_slvt"
 build   = "python3 tests/faults/damage_layout.py slvt_logic build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt"
+command = "make check-slvt LAYOUT=final"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -246,7 +66,7 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "all_cells_slvt"
 build   = "python3 tests/faults/damage_layout.py all_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt"
+command = "make check-slvt LAYOUT=final"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -255,7 +75,7 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "clock_cells_slvt"
 build   = "python3 tests/faults/damage_layout.py clock_cells_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt"
+command = "make check-slvt LAYOUT=final"
 says    = "flops or clock cells in SLVT"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -264,6 +84,6 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "root_gates_open"
 build   = "python3 tests/faults/damage_layout.py root_gates_open build/final/final.v"
-command = "make check-idle-power"
+command = "make check-idle-power LAYOUT=final"
 says    = "of full load, over 15%"
 needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef"]
