@@ -16,8 +16,9 @@ from layout import Layout, cell_sizes, read_settings  # noqa: E402
 LIMIT_PERCENT = 10.0
 LEFT_OUT      = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
-# Hold repair names every buffer that it inserts hold1, hold2 and so on.
-HOLD_NAME     = re.compile(r"^hold\d+$")
+# Hold repair names every buffer that it inserts hold1, hold2 and so on, and
+# the ECO's rounds eco_hold_1_7579 and so on.
+HOLD_NAME     = re.compile(r"^(hold\d+|eco_hold_\d+_\d+)$")
 
 
 def main():

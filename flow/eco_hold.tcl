@@ -60,7 +60,6 @@ proc short_endpoints {margin} {
 proc buffer_endpoints {endpoints round} {
     global eco
     set added 0
-    set index 0
     dict for {name slack} $endpoints {
         set pin   [get_pins $name]
         set count [expr {int(ceil(($eco(hold_margin) - $slack) / $eco(buffer_delay)))}]
@@ -80,8 +79,7 @@ proc buffer_endpoints {endpoints round} {
 
         for {set step 0} {$step < $count} {incr step} {
             insert_buffer -load_pins $pin -buffer_cell $eco(buffer_cell) -location $location \
-                -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
-            incr index
+                -buffer_name eco_hold_${round}_ -net_name eco_hold_net_${round}_
         }
         puts [format "eco: round %d %d buffers before %s, hold %.1f ps, setup %.1f ps" \
                   $round $count $name $slack $setup]
