@@ -54,8 +54,8 @@ proc short_endpoints {margin} {
 }
 
 # Each endpoint gets a chain of delay buffers in front of its pin, as many
-# as its shortfall needs, beside the pin. Macro pins lie on the macro's west
-# edge, so their buffers go into the rows west of it. A pin whose setup
+# as its shortfall needs, beside the pin. A macro's pins lie on one side
+# edge, so their buffers go into the rows outside that edge. A pin whose setup
 # slack could not pay for the chain is left as it is and named in the log.
 proc buffer_endpoints {endpoints round} {
     global eco
@@ -73,7 +73,12 @@ proc buffer_endpoints {endpoints round} {
         set inst  [$iterm getInst]
         lassign [$iterm getAvgXY] found x y
         if {[[$inst getMaster] isBlock]} {
-            set x [expr {[[$inst getBBox] xMin] - $eco(macro_offset) * 1000}]
+            set box [$inst getBBox]
+            if {$x < ([$box xMin] + [$box xMax]) / 2} {
+                set x [expr {[$box xMin] - $eco(macro_offset) * 1000}]
+            } else {
+                set x [expr {[$box xMax] + $eco(macro_offset) * 1000}]
+            }
         }
         set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
