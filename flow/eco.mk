@@ -7,8 +7,9 @@ ECO_SETTINGS := $(BACKEND_SETTINGS) flow/eco_settings.tcl
 ECO_ODB := build/eco/eco.odb
 ECO_DEF := build/eco/eco.def
 ECO_GDS := build/eco/eco.gds
+ECO_IMAGE := doc/images/alnasl_dse_eco.png
 
-.PHONY: eco eco_gds signoff signoff_record release signoff_timing
+.PHONY: eco eco_gds eco_picture signoff signoff_record release signoff_timing
 
 eco: $(ECO_GDS)
 
@@ -41,6 +42,16 @@ eco_gds: $(ECO_GDS)
 $(ECO_GDS): $(ECO_DEF) flow/gds.py
 	$(call run,$(PIN) $(PYTHON_EXE) flow/gds.py $(ECO_DEF) $@ alnasl_dse,build/eco/gds.log)
 	tail -n 1 build/eco/gds.log
+
+# The ECO's buffers are ringed in red over the routed layout.
+eco_picture: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(ECO_DEF) flow/picture.tcl flow/eco_marks.py
+	@mkdir -p doc/images
+	$(call run,PICTURE_DEF=$(ECO_DEF) PICTURE_IMAGE=build/eco/eco.png $(VIEWER) flow/picture.tcl,build/eco/picture.log)
+	python3 flow/eco_marks.py $(ECO_DEF) $$(identify -format "%w %h" build/eco/eco.png) build/eco/round_*.cells > build/eco/marks.mvg
+	convert build/eco/eco.png -fill none -stroke red -strokewidth 5 -draw "$$(cat build/eco/marks.mvg)" \
+	    -resize 1100x -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO layout
