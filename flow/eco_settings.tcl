@@ -7,10 +7,10 @@
 # leaves room for that and for the new wires.
 set eco(hold_margin)             16
 
-# One delay buffer adds about this much at the fast corner and takes the
-# second figure from setup at the slow one.
+# One delay buffer adds 18 to 21 ps at the fast corner with its wire on
+# the routed layout, and takes the second figure from setup at the slow one.
 set eco(buffer_cell)             BUFx2_ASAP7_75t_R
-set eco(buffer_delay)            8
+set eco(buffer_delay)            16
 set eco(buffer_setup_cost)       20
 set eco(setup_margin)            100
 
