@@ -94,18 +94,18 @@ listed below, as the minimum, mean and maximum arrival at the registers.
    Clock         Sinks        SS min / mean / max    SS latest    FF min / mean / max
    ============  ===========  =====================  ===========  =====================
    ``core_clk``  10,693 regs  291.1 / 298.5 / 330.0  356.6        170.7 / 178.2 / 203.7
-   ``core_clk``  21 macros    300.0 / 328.4 / 342.6  368.9        174.8 / 199.1 / 212.4
-   ``px_clk``    308 regs     139.2 / 147.2 / 149.3  161.5        82.5 / 85.3 / 86.7
+   ``core_clk``  21 macros    300.0 / 328.4 / 342.7  368.9        174.8 / 199.0 / 212.4
+   ``px_clk``    308 regs     139.2 / 147.2 / 149.4  161.5        82.5 / 85.3 / 86.7
    ``px_clk``    4 macros     159.7 / 161.1 / 162.1  173.6        90.5 / 91.4 / 92.1
-   ``fab_clk``   165 regs     144.9 / 147.2 / 147.7  161.1        82.0 / 83.1 / 86.2
+   ``fab_clk``   165 regs     144.9 / 147.1 / 147.7  161.1        82.0 / 83.1 / 86.2
    ``ring_clk``  105 regs     156.5 / 159.2 / 160.4  172.3        93.3 / 95.9 / 97.2
    ============  ===========  =====================  ===========  =====================
 
 The arrivals are taken midway between the early and late times, so the 5%
 derates cancel, and the latest column is the latest late arrival of any
 sink. ``make timing_evidence`` writes these figures from the routed layout
-and the parasitics of the last whole sign-off (run 10). The 350 ps budget
-counts the nominal arrival, which reaches 342.6 ps at the latest macro
+and the sign-off's parasitics of the ECO layout (run 12). The 350 ps budget
+counts the nominal arrival, which reaches 342.7 ps at the latest macro
 clock pin, and the late arrival with the 5% derate reaches 368.9 ps.
 
 2.1 Schedule
@@ -129,8 +129,8 @@ the flops on its branch.
    ===========================  ======  ==========  ==========  ==========  ==========
 
 The flops' mean arrival is 299.5 ps on the blob branch, 298.0 ps on the
-encode branch and 301.1 ps on the front branch at SS (181.4, 176.5 and
-180.7 ps at FF), and 147.2 ps (85.3 ps) for ``px_clk``. Each macro clock
+encode branch and 301.0 ps on the front branch at SS (181.4, 176.5 and
+180.6 ps at FF), and 147.2 ps (85.3 ps) for ``px_clk``. Each macro clock
 pin has a buffer of its own, fed from the net above the nearest leaf buffer
 of its branch, and all but one arrive after their flops. That helps the macro read paths and costs
 hold at the macro inputs. The slacks of the named paths of the
@@ -142,20 +142,25 @@ specification, listed below, left enough margin that no offset was planned.
    Path                               SS setup   SS hold   FF setup   FF hold
    =================================  =========  ========  =========  ========
    parent table read to blob table    333.3      269.1     512.1      203.5
-   parent table read to any register  171.9      266.3     461.6      203.5
-   weight word to the MAC columns     160.8      112.1     553.6      44.0
-   row buffer bank read               389.6      266.0     553.5      231.3
-   window registers to MAC columns    388.0      130.1     704.0      51.6
+   parent table read to any register  171.7      266.3     461.5      203.5
+   weight word to the MAC columns     160.9      112.1     553.7      44.0
+   row buffer bank read               389.6      266.0     553.4      231.3
+   window registers to MAC columns    388.0      130.2     704.0      51.6
    =================================  =========  ========  =========  ========
 
 The label merge path ends at the blob table's enable, because the blob
-table's address comes from the lookup label register. The worst hold of the
-whole block at FF (3.6 ps) ends at a flat-field table's write data from the
-table staging lanes, whose macro clock pin arrives 21.8 ps after the flops
-of its branch. The chip's flat timing may read a few ps less hold inside the
-block than the block alone does, so this margin is thin.
+table's address comes from the lookup label register. The flat-field
+tables' clock pins arrive about 47 ps at FF after the table staging flops that
+drive their write data, which left the 1.0 layout 3.6 ps of hold at FF
+there. The hold ECO of release 1.1 (run 12) put delay buffers in front of
+every endpoint that its extraction read under 16 ps, and the worst hold of
+the block at FF is now +12.3 ps, at a flat-field table's address
+(``u_ffc.u_table_1.u_macro/addr_in[1]``). The chip's flat timing may read a
+few ps less hold inside the block than the block alone does, so the chip
+should keep that margin in mind.
 
-Hold buffers take 3.94% of the standard-cell area (run 10). The hold repair runs
+Hold buffers, those of the ECO included, take 4.14% of the standard-cell
+area (``make check-hold-buffers`` on the ECO layout). The hold repair runs
 at SS and FF together, so the one figure covers both corners.
 
 3. Interfaces
@@ -242,8 +247,8 @@ ports are listed below.
 
 The behaviour in test mode is given in the interface specification, section
 8 Test mode. The shift mode's constraints hold ``test_mode`` and
-``scan_en`` high, and its setup slack at SS is +3.836 ns and its hold
-slack at FF +3.6 ps (run 10).
+``scan_en`` high, and its setup slack at SS is +3.835 ns and its hold
+slack at FF +12.3 ps (run 12).
 
 6. Power
 ========
