@@ -386,23 +386,23 @@ views were written from, less the clock uncertainty on the setup and hold
 arcs, so that it follows the convention of section 7. The view's figure is
 its table interpolated at the flat path's slews and at 10 fF. The check
 fails when an arc lies more than 1.0 ps off the flat figure. The comparison
-below was made on the layout of release 1.0 with the views in views/, and
-the sign-off's parasitics came from a slack-only sign-off run on the same
-layout.
+below was made on the ECO layout of release 1.1 with the views in views/,
+and the sign-off's parasitics came from the ECO's timing run (run 12). The
+ECO changed no port path, so the arcs equal those of the 1.0 layout.
 
 .. table:: Views against the flat timing of the routed block (ps)
 
    ======================  ======  ========================  =======  =======  =======  ==========
    Port                    Corner  Arc                       View     Flat     Derate   Sign-off
    ======================  ======  ========================  =======  =======  =======  ==========
-   ``cam0_data[0]``        SS      setup at the port         80.5     80.4     +16.4    82.1
+   ``cam0_data[0]``        SS      setup at the port         80.5     80.4     +16.4    82.0
    ``cam0_data[0]``        SS      hold at the port          5.0      4.9      +15.0    4.0
    ``desc_tready``         SS      setup at the port         243.0    243.0    +23.3    242.7
    ``desc_tready``         SS      hold at the port          3.5      3.4      +15.7    4.0
-   ``ring_in_data[0]``     SS      setup at the port         585.4    585.4    +40.6    575.1
-   ``ring_in_data[0]``     SS      hold at the port          18.3     18.2     +16.1    20.6
+   ``ring_in_data[0]``     SS      setup at the port         585.4    585.4    +40.6    575.0
+   ``ring_in_data[0]``     SS      hold at the port          18.3     18.2     +16.1    20.7
    ``cam0_ready``          SS      clock to output, late     526.1    526.1    +25.0    520.7
-   ``cam0_ready``          SS      clock to output, early    437.6    438.1    -23.1    432.7
+   ``cam0_ready``          SS      clock to output, early    437.6    438.1    -23.0    432.7
    ``desc_tdata[0]``       SS      clock to output, late     319.6    319.5    +15.2    317.3
    ``desc_tdata[0]``       SS      clock to output, early    263.8    264.1    -14.0    262.2
    ``ring_out_data[0]``    SS      clock to output, late     341.4    341.3    +16.2    340.0
@@ -429,7 +429,9 @@ parasitics. The check failed as expected on a copy of the SS view whose
 585.4 ps).
 
 The views and the hand-off parasitics come from the router's extraction,
-while the sign-off extracts the layout itself. This is why the ring input's
+while the sign-off extracts the layout itself, with its own extractor, and
+finds about 8% less net capacitance (59.7 pF against 65.1 pF summed over
+all nets of the ECO layout). This is why the ring input's
 setup arc of the earlier views stood 10.4 ps above the flat figure less the
 uncertainty at SS (3.4 ps at FF). Its worst path at SS runs through 11
 cells after the input buffer, and on the router's parasitics most of its
@@ -437,7 +439,7 @@ nets carry 0.1 to 0.5 fF more. The data path from the port to the register
 is therefore 10.0 ps longer at SS (3.3 ps at FF), the capture clock path is
 0.4 ps (0.2 ps) shorter, and the library setup time is within 0.1 ps.
 
-On the six ports checked, the arcs lie from 2.4 ps under to 10.3 ps over
+On the six ports checked, the arcs lie from 2.4 ps under to 10.4 ps over
 the sign-off's figure at SS, and from 1.0 ps under to 3.4 ps over at FF.
 Against the sign-off's extraction, the arcs that bound hold at the chip are
 up to 5.4 ps optimistic at SS and 2.0 ps at FF (the early clock to output
