@@ -75,6 +75,33 @@ listed below (run 10).
 The locked sign-off limits bound the die area at 46,675 um2 as a goal, so
 the outline of the freeze cannot grow unnoticed.
 
+1.3 ECOs after release 1.0
+--------------------------
+
+The RTL and SRAM models of release 1.0 are locked. A later change is an
+ECO on the routed 1.0 database, which ``make`` rebuilds unchanged from the
+frozen RTL and scripts. An ECO stage reads that database and writes its
+own database, GDS and views, and a change of function comes as a patch in
+eco/ that ``make`` applies to a copy of the RTL. The ECO has a sign-off
+configuration of its own (signoff/alnasl_dse_eco.toml) with the same locked
+limits, a ``[frozen]`` table that starts at the 1.0 layout, and its own
+targets as goals, listed below.
+
+.. table:: Targets of the release 1.1 ECO
+
+   =======================================  ===================================
+   Figure                                   Target
+   =======================================  ===================================
+   hold at SS and FF, both modes            at least +10 ps at every endpoint
+   setup at SS, ``func``                    at least +90 ps
+   setup at SS, ``shift``                   at least +3.5 ns
+   cells of the 1.0 layout                  none moved or removed
+   clock tree, pins, pin order, outline     as in the 1.0 layout
+   =======================================  ===================================
+
+Release 1.1 has one ECO, which puts delay buffers in front of the
+endpoints short of hold (run 12), and no change of function.
+
 2. Units and data flow
 ======================
 
