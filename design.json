@@ -60,7 +60,9 @@
       "tb/axis_checker.sv",
       "tb/alnasl_dse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -2659,6 +2659,8 @@ module alnasl_dse_tb;
     run_case_body();
   endtask
 
+  `include "reset_rules.svh"
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2799,7 +2801,7 @@ module alnasl_dse_tb;
       "labels":       run_labels();
       "blobs":        run_blobs();
       "backpressure": run_backpressure();
-      "reset_sweep":  run_reset_sweep();
+      "reset_sweep":  begin run_reset_sweep(); reset_rules_start = 1'b1; wait (reset_rules_done); end
       "core_reset":   run_core_reset();
       "resets":       run_resets();
       "test_mode":    run_test_mode();
