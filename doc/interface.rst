@@ -258,6 +258,16 @@ union of their effects.
                  dropped whole, with no response and no fragment on ``ring_out``.
    ============  ==================================================================================
 
+Each domain leaves a reset four cycles of its own clock after the port
+rises, and both sides of a crossing follow the later of its two ports.
+``camN_ready`` therefore rises at the fifth ``px_clk`` edge after the later
+of ``px_rst_n`` and ``core_rst_n``. Where ``fab_rst_n`` and ``core_rst_n``
+are low together, the fab reset decides the port, so the beat on the port is
+lost and no abort beat follows. The count of an abort beat is the number of
+descriptors that the queue held when the core reset reached its fab side,
+so a descriptor that the merger wrote in the last cycles before the reset may
+be lost uncounted, as are those still in the merger.
+
 8. Test mode
 ============
 
