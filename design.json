@@ -60,7 +60,9 @@
       "tb/axis_checker.sv",
       "tb/alnasl_dse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -68,7 +70,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle +ring_period_ps=1000",
+      "+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000",
       "+test=seams,recipe +ring_period_ps=1000",
       "+test=blobs +ring_period_ps=1000",
       "+test=labels +ring_period_ps=1000",

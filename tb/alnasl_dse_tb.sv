@@ -130,10 +130,13 @@ module alnasl_dse_tb;
   realtime      scan_half   = 5.0;
   realtime      scan_phase  = 0.4;
   logic         clocks_on   = 1'b0;
+  logic         ports_held  = 1'b0;
 
-  // The bench times each domain from its own clock. With test_mode high the
-  // functional ports are held high and every domain clock of the bench is a
-  // copy of scan_clk, which the test clock muxes give every clock root.
+  // The bench times each domain from its own clock. With test_mode high
+  // every domain clock of the bench is a copy of scan_clk, which the test
+  // clock muxes give every clock root. The test_mode run also holds the
+  // functional ports high. A run that changes test_mode keeps them going
+  // through each change, and ports_held stops them high in between.
   initial begin
     wait (clocks_on);
     if (test_mode) begin
@@ -150,19 +153,19 @@ module alnasl_dse_tb;
       fork
         begin
           #(core_phase);
-          forever begin #(core_half); core_clk = ~core_clk; core_clk_port = core_clk; end
+          forever begin #(core_half); core_clk_port = ~core_clk_port | ports_held; if (!test_mode) core_clk = core_clk_port; wait (!ports_held); end
         end
         begin
           #(px_phase);
-          forever begin #(px_half);   px_clk   = ~px_clk;   px_clk_port   = px_clk;   end
+          forever begin #(px_half);   px_clk_port   = ~px_clk_port   | ports_held; if (!test_mode) px_clk   = px_clk_port;   wait (!ports_held); end
         end
         begin
           #(fab_phase);
-          forever begin #(fab_half);  fab_clk  = ~fab_clk;  fab_clk_port  = fab_clk;  end
+          forever begin #(fab_half);  fab_clk_port  = ~fab_clk_port  | ports_held; if (!test_mode) fab_clk  = fab_clk_port;  wait (!ports_held); end
         end
         begin
           #(ring_phase);
-          forever begin #(ring_half); ring_clk = ~ring_clk; ring_clk_port = ring_clk; end
+          forever begin #(ring_half); ring_clk_port = ~ring_clk_port | ports_held; if (!test_mode) ring_clk = ring_clk_port; wait (!ports_held); end
         end
       join
     end
@@ -2659,6 +2662,8 @@ module alnasl_dse_tb;
     run_case_body();
   endtask
 
+  `include "test_mode_rules.svh"
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2803,6 +2808,11 @@ module alnasl_dse_tb;
       "core_reset":   run_core_reset();
       "resets":       run_resets();
       "test_mode":    run_test_mode();
+      "idle,gate_timing,test_mode_entry": begin
+        run_idle();
+        run_gate_timing();
+        run_test_mode_entry();
+      end
       "": begin
         fail("no +test=NAME given");
       end
