@@ -191,6 +191,23 @@ back as written. ``LINE_LENGTH`` follows section 3.5 of the specification.
 ``STATUS.DRAINING`` is high after ``ENABLE`` falls until the stitched line in
 progress and every line before it have passed through the merger.
 
+The gate bits of ``STATUS`` show the root gate enables in the core cycle in
+which the register bank executes the read. Counted from cycle 0 of each
+gate, its last cycle with a wake request or a core reset (specification,
+section 10), they read as follows.
+
+.. table:: STATUS gate bits after the last activity of a gate
+
+   ===============  ================  ==================
+   Bit              Reads 1 in        Reads 0 from
+   ===============  ================  ==================
+   4 FRONT_OPEN     cycles 1 to 16    cycle 17
+   5 ENCODE_OPEN    cycles 1 to 16    cycle 17
+   6 BLOB_OPEN      cycles 1 to 16    cycle 17
+   ===============  ================  ==================
+
+A bit reads 1 again from the cycle after the next wake request of its gate.
+
 Table words are wider than a register. Lanes below the top lane of a word
 (lanes 0 to 2 of an FFC word, 0 to 6 of a weight word) are written into a
 staging register, and a write to the top lane writes the whole word from the
@@ -318,23 +335,42 @@ those of section 7.
 
 The test clock muxes are not glitch-free, so a clock root can see a short
 pulse where ``test_mode`` changes. ``test_mode`` must therefore change only
-in the following sequence:
+in the following sequence, which enters test mode and also leaves it. On
+entry the clocks of the current mode are the functional clocks and the
+clock of the new mode is ``scan_clk``. On exit the two are swapped.
 
-1. Hold ``scan_en`` low and assert all four resets for at least 50 ns with
-   the clocks of the current mode running.
+1. Hold ``scan_en`` low for the whole sequence, and assert all four resets
+   for at least 50 ns with the clocks of the current mode running.
 2. Change ``test_mode`` with the resets still low.
 3. Run the clocks of the new mode for at least five cycles of the slowest
    of them, with the resets still low.
-4. Release the resets, and write the tables and registers again before any
-   line is sent, because table contents are not defined after a change of
-   ``test_mode``.
+4. Release the four resets together. In test mode they must change away
+   from a rising edge of ``scan_clk`` (section 8.2). Once ``RING_STATUS``
+   shows the core half out of reset, write the tables and registers again
+   before any line is sent, because table contents are not defined after a
+   change of ``test_mode``.
 
-While a reset port is low, its synchronizer gives reset whichever input
+The clocks of the old mode may keep running through the whole sequence and
+afterwards, since the ports of the mode not selected have no effect. While
+a reset port is low, its synchronizer gives reset whichever input
 ``test_mode`` selects, so no domain leaves reset during the change.
 
 The testbench run ``test_mode`` holds ``test_mode`` high and ``scan_en``
 low from time 0, with the functional clock ports held high. It runs the
 ``short`` case on a 10 ns ``scan_clk``, with a ring write and read back, the
 full table setup, three camera lines and a flush, and compares the
-descriptors with the reference model. Shift is not simulated on the RTL,
-and no run changes ``test_mode`` while clocks run.
+descriptors with the reference model.
+
+The run ``idle,gate_timing,test_mode_entry`` enters and leaves test mode
+by this sequence after a case checked in functional operation, with the
+functional clocks and ``scan_clk`` running through each change. Each
+change is placed where the clock of the new mode is high and that of the
+old mode low, so that the core clock root sees an extra rising edge while
+the resets hold, and every camera ready, ``desc_tvalid`` and
+``ring_out_valid`` must stay low from 40 ns after the assertion until the
+release. In test mode the run
+reads ``ID``, writes and reads back ``HEIGHT_LIMIT``, writes the full
+table setup and sends the ``short`` case on ``scan_clk`` with the
+functional clock ports held high. After the exit it writes the setup and
+sends the case once more. Every descriptor is compared with the reference
+model. Shift is not simulated on the RTL.

@@ -581,6 +581,37 @@ acknowledged on the ring only after the table has been written or read.
 ``STATUS`` shows which gates are open. In shift mode every clock gate is open
 through its test enable, which ``scan_en`` drives.
 
+The idle cycles are counted on ``core_clk`` from cycle 0, the last cycle in
+which the gate has a wake request or the core reset holds it open. The gate
+enable falls at the edge that ends cycle 16, which is the last edge of the
+branch, because the gate latches the low enable in cycle 17. Counted in
+core edges after a port event in functional operation, with edge 1 the
+first core edge after it, cycle 0 of each gate ends and its enable falls as
+follows.
+
+.. table:: Closing edge of each gate after a port event
+
+   ========  ==================================================  ============  ============
+   Gate      Port event                                          Cycle 0 ends  Enable falls
+   ========  ==================================================  ============  ============
+   front     ``core_rst_n`` rises                                edge 4        edge 20
+   encode    ``core_rst_n`` rises                                edge 9        edge 25
+   blob      ``core_rst_n`` rises                                edge 4        edge 20
+   front     ``px_clk`` edge that writes the last beat of a      edge 6        edge 22
+             line into its camera FIFO, with ``ENABLE`` low
+   ========  ==================================================  ============  ============
+
+The core reset ends four edges after its port rises (two synchronizer
+stages and two plain flops), and the encoder's wake request ends five
+cycles later, once it has copied the recipe constants. A camera beat is
+written into the FIFO one ``px_clk`` cycle after the edge that takes it,
+and with ``ENABLE`` low the front has read and dropped the word by the
+sixth core edge after the write. These counts are those of the RTL, where
+no edge of another clock meets a core edge, and a synchronizer in silicon
+can add one cycle to them. The testbench run
+``idle,gate_timing,test_mode_entry`` reads ``STATUS`` in cycles 16 and 17
+of each row.
+
 11. Resets
 ==========
 
