@@ -5,7 +5,7 @@
 CHECK_DIR    := build/checks
 CELL_MODELS  := $(CHECK_DIR)/cells.v
 MACRO_MODELS := $(wildcard macros/*.sv)
-BENCH_FILES  := tb/alnasl_dse_tb_pkg.sv tb/axis_checker.sv tb/alnasl_dse_tb.sv
+BENCH_FILES  := tb/alnasl_dse_tb_pkg.sv tb/axis_checker.sv tb/alnasl_dse_tb.sv +incdir+tb
 
 # Each check reads the latest layout that exists, the ECO's once built, then
 # the final one, and the sign-off run's parasitics where they are newer than

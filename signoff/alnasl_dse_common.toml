@@ -104,6 +104,7 @@ sources.VSS = [
 [[extra_bench]]
 top       = "alnasl_dse_tb"
 files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=blobs +ring_period_ps=1000 +gates_open=1", "+test=flush +ring_period_ps=1000 +gates_open=1"]
 
