@@ -144,21 +144,21 @@ run timed its comb packet: every root then comes from the parent table, and
 the packet leaves 193 core cycles later. The core test clock mux with its
 functional select stuck at 1 (clock_mux.sv line 14) survived seed 2 until
 the test-mode run held the functional clock ports high, so that such a mux
-passes no ``scan_clk`` edge. The one survivor left is listed below with the
-reason that no run catches it.
+passes no ``scan_clk`` edge. The survivor of seed 2 is listed below with the
+test that now catches it. With that test the seed-2 draw catches 30 of 30 and
+20 of 20 (build/so_mut, on the bench of commit db1836f).
 
-.. table:: Surviving mutants
+.. table:: Survivor of seed 2
 
    ========================  ================================  ==================================================
-   Place                     Change                            Argument
+   Place                     Change                            Caught by
    ========================  ================================  ==================================================
-   idle_hold.sv line 24      front hold, bit 1 of the count    The count reaches 15 after 14 idle cycles, not 16,
-                             mux inverted                      so the front gate closes two cycles early, as a
-                                                               miter of the module shows. No bench run fails with
-                                                               it. A wake opens the gate one cycle before its unit
-                                                               acts (specification 10), so it can show only in
-                                                               the gate bit of ``STATUS`` read in those two
-                                                               cycles, in the timing of an access that wakes the
-                                                               gate there, and in power. No run places an access
-                                                               in that window.
+   idle_hold.sv line 24      front hold, bit 1 of the count    Bench run ``idle,gate_timing,test_mode_entry``.
+                             mux inverted                      The front gate closes two cycles early, and the
+                                                               run reads ``STATUS`` in cycles 16 and 17 after the
+                                                               last camera beat and after a core reset
+                                                               (specification 10). On a copy of the RTL with the
+                                                               change it fails with ``front in cycle 16 after
+                                                               the last camera beat: STATUS 00000000 shows gates
+                                                               000 open, expected 001``.
    ========================  ================================  ==================================================
