@@ -30,7 +30,7 @@ The findings of the first review are listed below, most severe first.
                    a run whose one parent read is not a root, so     cycle, and line end rewrites stored labels to       comb) against the model
                    a folded record leaves as a second blob.          their roots (specification 7.2, 7.3).
    R2    high      Root gates closed after power-up, so ring table   Table accesses, recipe and flush commands and a     every bench run loads all tables       closed
-                   writes, a flush and a core reset see no clock.    core reset are wake requests (specification 10).    from idle; run ``idle``
+                   writes, a flush and a core reset see no clock.    core reset are wake requests (specification 10).    from idle; case ``idle``
    R3    high      Request and acknowledge toggles reset on one      Both halves reset on either reset, error answer     bench run ``reset_sweep``              closed
                    side only, so an access is lost, repeated or      until both are out of reset (interface 4.2, 7).
                    invented.
@@ -111,11 +111,14 @@ sign-off command's bench check, which passed all twelve runs.
    R1, R11     bench runs ``blobs`` (chained union, comb, six roots joined in one run, a packet
                timed after 194 roots found through a pending union) and ``labels`` (two lines
                of 256 runs, 256 labels exhausted, 44 runs over the limit)
-   R2, S3      every run loads both tables from the idle state, run ``idle`` checks the gates and
-               the front wake, and ``flush`` writes a flush before the first line and twice in a row
+   R2, S3      every run loads both tables from the idle state, run ``idle,gate_timing,test_mode_entry``
+               checks the gates, the front wake and the cycle in which each gate closes, and
+               ``flush`` writes a flush before the first line and twice in a row
    R3          bench run ``reset_sweep``, 122 reset trials on a register and a table word, no write
-               lost, doubled or invented, and px, core and fab resets started in each cycle of a
-               camera FIFO and a descriptor transfer
+               lost, doubled or invented, px, core and fab resets started in each cycle of a
+               camera FIFO and a descriptor transfer, and all four resets together in each cycle
+               of every transfer, released in nine orders, with an access in the first cycle after
+               each reset
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned
    R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid
