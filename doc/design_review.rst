@@ -149,7 +149,7 @@ functional select stuck at 1 (clock_mux.sv line 14) survived seed 2 until
 the test-mode run held the functional clock ports high, so that such a mux
 passes no ``scan_clk`` edge. The survivor of seed 2 is listed below with the
 test that now catches it. With that test the seed-2 draw catches 30 of 30 and
-20 of 20 (build/so_mut, on the bench of commit db1836f).
+20 of 20 (build/so_mut_seed2, on the bench of commit feeab1e).
 
 .. table:: Survivor of seed 2
 
