@@ -2779,7 +2779,7 @@ module alnasl_dse_tb;
     end
 
     // Random clock phases
-    if (test_name == "resets" || test_name == "reset_sweep") begin
+    if (test_name == "resets" || test_name == "reset_sweep" || test_name == "reset_rules") begin
       core_phase = real'(random_below(1000)) / 1000.0;
       px_phase   = real'(random_below(8000)) / 1000.0;
       fab_phase  = real'(random_below(1250)) / 1000.0;
@@ -2805,7 +2805,8 @@ module alnasl_dse_tb;
       "labels":       run_labels();
       "blobs":        run_blobs();
       "backpressure": run_backpressure();
-      "reset_sweep":  begin run_reset_sweep(); reset_rules_start = 1'b1; wait (reset_rules_done); end
+      "reset_sweep":  run_reset_sweep();
+      "reset_rules":  begin run_reset_sweep(); reset_rules_start = 1'b1; wait (reset_rules_done); end
       "core_reset":   run_core_reset();
       "resets":       run_resets();
       "test_mode":    run_test_mode();

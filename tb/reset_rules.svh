@@ -737,8 +737,8 @@
                    rule_counts[2][ACCESS_OK], rule_counts[2][ACCESS_ERROR], rule_counts[2][ACCESS_LOST]));
   endtask
 
-  // The trials run in a process of their own, started by the reset_sweep
-  // run after its first part. Called from the main sequence, they would be
+  // The trials run in a process of their own, started by the reset_rules
+  // run after the reset sweep. Called from the main sequence, they would be
   // compiled into its one large function, whose C++ compile time grows far
   // faster than its size. The call stays inside one if statement, because
   // the simulator splits a long process between its top-level statements
