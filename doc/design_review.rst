@@ -116,9 +116,9 @@ sign-off command's bench check, which passed all twelve runs.
                ``flush`` writes a flush before the first line and twice in a row
    R3          bench run ``reset_sweep``, 122 reset trials on a register and a table word, no write
                lost, doubled or invented, px, core and fab resets started in each cycle of a
-               camera FIFO and a descriptor transfer, and all four resets together in each cycle
-               of every transfer, released in nine orders, with an access in the first cycle after
-               each reset
+               camera FIFO and a descriptor transfer, and bench run ``reset_rules`` (RTL only),
+               each reset alone and all four together in each cycle of every transfer, released
+               in nine orders, with an access in the first cycle after each reset
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned
    R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid
