@@ -16,3 +16,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 11,release,RTL f32297c release 5d8d23a,101.6,0.0,3.6,0,0,8110.6,53.7,11_release_1_0.rst
 12,hold ECO,RTL f32297c ECO 318b5e5,101.6,0.0,12.3,0,not run,8127.9,53.7,12_hold_eco.rst
 13,whole sign-off,RTL f32297c ECO feeab1e,101.6,0.0,12.3,0,0,8127.9,53.7,13_eco_signoff_gatesim.rst
+14,whole sign-off,RTL f32297c ECO 685623d,101.6,0.0,12.3,0,0,8127.9,53.7,14_release_1_1_signoff.rst
