@@ -260,7 +260,7 @@ The block is fed from VDD and VSS bumps 50 um apart on each rail, the VSS
 bumps midway between those of VDD. The static IR analysis takes each bump as
 a 16 um pad of nine source points along the M9 strap under it. The limit is
 3% of the supply for each rail, counted from the bumps, and the block takes
-2.63% (18.4 mV) of it in run 10. The drop in the package and the chip's bump
+2.63% (18.4 mV) of it in run 14. The drop in the package and the chip's bump
 distribution comes on top and is not part of this figure.
 
 6.2 SRAM power
@@ -289,16 +289,16 @@ The power of the workload and idle runs is listed below, from the activity
 of the testbench runs on the routed layout at the TT corner. The SRAM figures
 are estimates, because the SRAM macros have typical models only.
 
-.. table:: Power at TT (run 10)
+.. table:: Power at TT (run 14, and the own check in the clean clone of run 13)
 
    =============================  ============  ===========================
    Figure                         Value         Source
    =============================  ============  ===========================
    workload, whole block          55.7 mW       sign-off power check
    workload, SRAM macros          50.1 mW       sign-off power check
-   workload, standard cells       19.70 mW      own idle-power check
-   idle, standard cells           1.27 mW       own idle-power check
-   idle share of full load        6.4%          own idle-power check
+   workload, standard cells       19.52 mW      own idle-power check
+   idle, standard cells           1.26 mW       own idle-power check
+   idle share of full load        6.5%          own idle-power check
    =============================  ============  ===========================
 
 The sign-off power check averages the whole workload run of 1,267 us, table
