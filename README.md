@@ -127,8 +127,8 @@ Open:
   keeps gatesim and mutants quick.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-f0e776e with 11 of 11 steps in 59 minutes on two cores shared with run
-  14.
+1c3cbdb with 11 of 11 steps in 15.7 minutes on 15 cores, after the
+sign-off of run 14.
 
 ## Targets and results
 
