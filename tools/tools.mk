@@ -29,6 +29,11 @@ VIEWER := QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS)
 # Runs of the project's own checks, in four states and with no cell timing.
 simulate = $(PIN) poppy sim -f $(1) $(addprefix --top ,$(2)) -nospecify --threads $(THREADS)
 
+# Runs of broken RTL copies start with every register and memory at zero, so
+# that a reset left out shows at the resets of the run, not at its start. The
+# thread count is the third argument, for runs side by side.
+simulate_zero = $(PIN) poppy sim -f $(1) $(addprefix --top ,$(2)) -nospecify -initreg 0 --x-initial 0 --threads $(3)
+
 # Runs for power start from zeros in every register and memory, because an
 # unknown value has no toggles to count, and record one scope between two
 # times in ps. Such a run ends at its time limit, which poppy reports as a
