@@ -118,7 +118,10 @@ sign-off command's bench check, which passed all twelve runs.
                lost, doubled or invented, px, core and fab resets started in each cycle of a
                camera FIFO and a descriptor transfer, and bench run ``reset_rules`` (RTL only),
                each reset alone and all four together in each cycle of every transfer, released
-               in nine orders, with an access in the first cycle after each reset
+               in nine orders, with an access in the first cycle after each reset, a ring reset
+               under a request that the ring keeps sending and core resets in a packet taken
+               with ``desc_tready`` high (after release 1.1); ``make check-bench-faults`` shows
+               the checks failing on 19 broken copies of the RTL (run 16)
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned
    R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid

@@ -447,6 +447,73 @@
   endtask
 
   // ==========================================================================
+  // Ring reset under a request that the ring keeps sending
+  // ==========================================================================
+
+  // A node upstream that is not reset keeps sending. The ring reset alone
+  // starts THROUGH_FIRST to THROUGH_LAST ring cycles from the first byte of a
+  // request for this node, so that the node's reset, which follows the port
+  // by its synchronizer, meets each of the request's first cycles there,
+  // the one in which the node holds the first byte back among them. The
+  // request is dropped whole, and nothing of it may leave the node before or
+  // after the release (interface specification, section 7).
+  localparam int THROUGH_FIRST = -3;
+  localparam int THROUGH_LAST  = 6;
+
+  int           ring_through_trials = 0;
+
+  task automatic ring_send_through(input logic [63:0] bytes);
+    for (int i = 0; i < 8; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = bytes[8 * i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'd0;
+  endtask
+
+  task automatic ring_through_trial(input int offset);
+    access_outcome_t outcome;
+    logic [63:0]     request;
+    int              received;
+    string           what;
+
+    what     = $sformatf("ring reset %0d ring cycles from the first byte of a request that the ring keeps sending",
+                         offset);
+    request  = {32'd0, REG_ID, ring_tag, KIND_READ, NODE_ADDRESS};
+    ring_tag = ring_tag + 6'd1;
+    received = ring_packets_received;
+    fork
+      begin
+        repeat ((offset < 0) ? -offset : 0) @(negedge ring_clk);
+        ring_send_through(request);
+      end
+      begin
+        @(negedge ring_clk);
+        repeat ((offset > 0) ? offset : 0) @(negedge ring_clk);
+        #(start_jitter(ring_half));
+        plan_release(4'b1000, TOGETHER, ring_through_trials);
+        reset_with_checks(4'b1000, TOGETHER, ring_through_trials, what, KIND_READ, REG_ID, 32'd0, ID_VALUE,
+                          outcome);
+      end
+    join
+    repeat (REQUEST_CYCLES) @(negedge ring_clk);
+    if (ring_packets_received != received + ((outcome == ACCESS_LOST) ? 0 : 1)) begin
+      fail($sformatf("%s: %0d packets left the node, not only the answer to the access after the release",
+                     what, ring_packets_received - received));
+    end
+    ring_through_trials = ring_through_trials + 1;
+  endtask
+
+  task automatic ring_through_sweep();
+    for (int offset = THROUGH_FIRST; offset <= THROUGH_LAST; offset++) begin
+      ring_through_trial(offset);
+    end
+    note($sformatf("%0d ring reset trials under a request that the ring keeps sending", ring_through_trials));
+  endtask
+
+  // ==========================================================================
   // Camera FIFO trials
   // ==========================================================================
 
@@ -681,6 +748,71 @@
     descriptor_rule_trials = descriptor_rule_trials + 1;
   endtask
 
+  // Core resets while the packet streams with desc_tready high. The merger
+  // then writes more slowly than the port takes beats, so the queue is
+  // mostly empty while the packet is open, which the trials above, with the
+  // packet's last descriptor queued, never meet. The beats already on their
+  // way may follow the reset; then one abort beat must end the packet, and
+  // its count is at most the queue's entries.
+  localparam int STREAM_TRIALS = 6;
+  localparam int STREAM_FIRST  = 24;
+
+  task automatic descriptor_stream_trial(input int trial);
+    access_outcome_t outcome;
+    logic [31:0]     written;
+    logic [128:0]    final_beat;
+    int              probe;
+    int              after;
+    int              first;
+    int              discarded;
+    string           what;
+
+    after = STREAM_FIRST + random_below(PACKET_BEATS - 2 * STREAM_FIRST);
+    what  = $sformatf("core reset %0d beats into a packet taken with desc_tready high", after);
+    probe = 3 + trial % 3;
+    write_probe(probe, written);
+    ready_mode = READY_HIGH;
+    wait (compare_index >= after);
+    @(negedge core_clk);
+    #(start_jitter(core_half));
+    first         = compare_index;
+    sink_compare  = 1'b0;
+    capture_total = 0;
+    plan_release(4'b0001, TOGETHER, descriptor_rule_trials);
+    fork
+      reset_with_checks(4'b0001, TOGETHER, descriptor_rule_trials, what, KIND_READ, PROBE_REGISTERS[probe], 32'd0,
+                        PROBE_RESETS[probe], outcome);
+      begin
+        wait_until(rule_release[RESET_CORE]);
+        repeat (QUEUE_FILL_CYCLES) @(negedge fab_clk);
+      end
+    join
+    check_probe(4'b0001, probe, written, outcome, what);
+
+    if (capture_total == 0) begin
+      fail($sformatf("%s: no beat followed the reset, not one abort beat", what));
+    end else begin
+      final_beat = capture_beats[capture_total - 1];
+      if (!final_beat[DESC_ABORT] || !final_beat[128]) begin
+        fail($sformatf("%s: %0d beats followed the reset, and the last is no abort beat with desc_tlast",
+                       what, capture_total));
+      end else begin
+        discarded      = int'(final_beat[119:112]);
+        aborts_counted = aborts_counted + discarded;
+        if (discarded > FIFO_ENTRIES) begin
+          fail($sformatf("%s: the abort beat counts %0d discarded descriptors, more than the queue holds",
+                         what, discarded));
+        end
+      end
+      for (int i = 0; i < capture_total - 1; i++) begin
+        if (capture_beats[i] !== expect_words[first + i][128:0]) begin
+          fail($sformatf("%s: beat %0d after the reset is not beat %0d of the packet", what, i, first + i));
+        end
+      end
+    end
+    descriptor_rule_trials = descriptor_rule_trials + 1;
+  endtask
+
   task automatic core_pulse();
     assert_resets(4'b0001);
     #(50.0);
@@ -701,6 +833,10 @@
     for (int offset = 0; offset < DESCRIPTOR_WINDOW; offset++) begin
       descriptor_rule_trial(ALL_RESETS, offset, QUEUE_LEVELS[(offset + 1) % 3], offset % ORDERS);
       refill_queue("packet after all four resets");
+    end
+    for (int trial = 0; trial < STREAM_TRIALS; trial++) begin
+      descriptor_stream_trial(trial);
+      refill_queue("packet after a core reset in the stream");
     end
 
     // A fab reset with the whole packet queued discards exactly the queue.
@@ -726,6 +862,7 @@
     wait_not_draining("before the reset trials");
 
     ring_rule_sweep();
+    ring_through_sweep();
     camera_rule_sweep();
     descriptor_rule_sweep();
 
