@@ -46,6 +46,11 @@ step equivalence       make equiv_placed
 step reset_x           make check-reset-x
 step scan_shift        make check-scan
 
+# Broken copies of the RTL that the bench's reset and gate timing checks
+# must catch, and the judge's own failing case
+step bench_faults         make -j4 check-bench-faults FAULT_THREADS=2
+step bench_faults_refused make check-bench-faults-fails FAULT_THREADS=2
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -126,3 +126,35 @@ $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window
 
 $(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.nets.saif
 	python3 checks/saif_pins.py $(POWER_DIR)/layout.v $< $@
+
+# ----------------------------------------------------------------------------
+# Broken copies of the RTL against the bench's checks
+# ----------------------------------------------------------------------------
+
+# Each broken copy changes one line of the RTL and must end in BENCH FAIL at
+# the check that it is aimed at, and each bench run used must pass on the
+# intact RTL in the same simulator (checks/bench_faults.py). Two runs of
+# THREADS/4 threads go side by side where make is given -j.
+BENCH_FAULTS_DIR := $(CHECK_DIR)/bench_faults
+BENCH_FAULTS     := $(shell python3 checks/bench_faults.py names)
+BENCH_FAULT_LOGS := $(addprefix $(BENCH_FAULTS_DIR)/,$(addsuffix /sim.log,$(BENCH_FAULTS)))
+FAULT_THREADS    ?= 2
+
+.PHONY: check-bench-faults check-bench-faults-fails
+
+check-bench-faults: $(BENCH_FAULT_LOGS)
+	$(call check_run,python3 checks/bench_faults.py judge $(BENCH_FAULTS_DIR),bench_faults,$(BENCH_FAULTS_DIR)/judge.log)
+
+# A run's verdict is read by the judge, so a failing bench does not stop make.
+$(BENCH_FAULTS_DIR)/%/sim.log: checks/bench_faults.py $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODELS) tb/*.sv tb/*.svh
+	python3 checks/bench_faults.py prepare $* $(BENCH_FAULTS_DIR)/$* --cell-models $(CELL_MODELS)
+	$(call simulate_zero,$(BENCH_FAULTS_DIR)/$*/files.f,alnasl_dse_tb,$(FAULT_THREADS)) \
+	    $$(cat $(BENCH_FAULTS_DIR)/$*/plusargs) > $@.part 2>&1 || true
+	mv $@.part $@
+
+# The judge must refuse a change without effect as not caught.
+check-bench-faults-fails: $(BENCH_FAULTS_DIR)/no_effect/sim.log
+	python3 checks/bench_faults.py judge $(BENCH_FAULTS_DIR) --only no_effect > $(BENCH_FAULTS_DIR)/no_effect.judge; \
+	    test $$? -eq 1
+	grep -q "^FAIL  no_effect: not caught" $(BENCH_FAULTS_DIR)/no_effect.judge
+	@echo "bench_faults refuses a broken copy that its run does not catch"

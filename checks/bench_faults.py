@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bench_faults.py   Broken copies of the RTL that the bench's checks must catch
+# ============================================================================
+#
+# Each entry below changes one line of a copy of the RTL, in the way that a
+# real reset, crossing or idle-gate fault would, and names the bench run and
+# the check that it is held to: the check that showed the fault when the
+# entry was written. The check passes only where every broken copy ends in
+# BENCH FAIL with an error line of that check among the errors shown, and
+# every bench run used passes on the intact RTL in the same simulator. It
+# then lists which of the reset trials' and gate timing checks some broken
+# copy has shown failing; a check that none shows is listed, not failed.
+#
+#   bench_faults.py names               broken copies and intact runs
+#   bench_faults.py prepare NAME DIR    copy of the RTL, file list, plusargs
+#   bench_faults.py judge DIR [--only NAME ...]
+#
+# The simulation itself is run by checks/checks.mk, from zeros in every
+# register, so that a reset left out shows at the resets of the run. An
+# entry whose text is not found exactly once, a run that did not end, or a
+# log without its verdict fails the check.
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+RESET_RULES = "+test=reset_rules +seed=5 +ring_period_ps=1000"
+GATE_TIMING = "+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000"
+
+# name: (file, text as in the RTL, text in the broken copy, plusargs,
+#        error lines of the checks that it is held to, each of which must be
+#        among the errors shown, the check in words)
+FAULTS = {
+    "ring_status_bit": (
+        "ring_node.sv",
+        "packet_data <= {23'd0, crossing_rst, discard_count};",
+        "packet_data <= {23'd0, 1'b0, discard_count};",
+        RESET_RULES,
+        (r"RING_STATUS read with the core half in reset got",),
+        "RING_STATUS read while the core half is in reset"),
+    "ring_error_branch": (
+        "ring_node.sv",
+        "answer_error <= 1'b1;\n            access_state <= ACCESS_READY;\n          end else begin",
+        "answer_error <= 1'b0;\n            access_state <= ACCESS_READY;\n          end else begin",
+        RESET_RULES,
+        (r"ID read with the core half in reset got ok, not an error",),
+        "access refused while the core half is in reset (error branch)"),
+    "ring_framed_reset": (
+        "ring_node.sv",
+        "in_framed <= 1'b0;",
+        "in_framed <= 1'b1;",
+        RESET_RULES,
+        (r"a ring packet ended after [0-9]+ bytes with no ring reset",),
+        "ring monitor: no packet cut short without a ring reset"),
+    "ring_ack_kept": (
+        "reg_bank.sv",
+        "if (crossing_rst) begin\n      acknowledge_toggle <= 1'b0;",
+        "if (rst) begin\n      acknowledge_toggle <= 1'b0;",
+        RESET_RULES,
+        (r"is read, neither the old [0-9a-f]+ nor the new",),
+        "write hit by a ring reset made at most once"),
+    "probe_reset_value": (
+        "reg_bank.sv",
+        "cfg_k            <= 4'd1;",
+        "cfg_k            <= 4'd0;",
+        RESET_RULES,
+        (r"reads [0-9a-f]+ in the first ring cycle after the release, expected",
+         r"reads [0-9a-f]+ after the release, expected"),
+        "register read in the first ring cycle after a core reset, and once the ring answers"),
+    "sync_one_stage": (
+        "reset_synchronizer.sv",
+        "assign released_n = test_mode ? reset_n : stage2;",
+        "assign released_n = test_mode ? reset_n : stage1;",
+        RESET_RULES,
+        (r"after [0-9]+ px_clk edges from the release, not low",),
+        "camN_ready held low for the synchronizer's cycles after a release"),
+    "cam_write_gray_kept": (
+        "cam_fifo.sv",
+        "write_gray    <= 6'd0;",
+        "",
+        RESET_RULES,
+        (r"the first [0-9]+ beats into an empty FIFO waited [0-9]+ px_clk cycles",),
+        "first beats of a line into an empty camera FIFO at full rate"),
+    "cam_read_gray_kept": (
+        "cam_fifo.sv",
+        "read_gray    <= 6'd0;",
+        "",
+        RESET_RULES,
+        (r"the first [0-9]+ beats into an empty FIFO waited [0-9]+ px_clk cycles",),
+        "first beats of a line into an empty camera FIFO at full rate"),
+    "desc_read_pointer_kept": (
+        "desc_out.sv",
+        "read_pointer_gray <= '0;",
+        "",
+        RESET_RULES,
+        (r"fab reset [0-9]+ core cycles after a descriptor FIFO read: only [0-9]+ descriptors were queued",),
+        "reset sweep: descriptors queued after a fab reset"),
+    "desc_packet_open_kept": (
+        "desc_out.sv",
+        "packet_open        <= 1'b0;",
+        "",
+        RESET_RULES,
+        (r"beats came out after the release, none was queued",),
+        "no beat on the port after a fab reset with nothing queued"),
+    "desc_discard_count": (
+        "desc_out.sv",
+        "fab_discards_count <= next_level;",
+        "fab_discards_count <= next_level + 4'd1;",
+        RESET_RULES,
+        (r"FAB_DISCARDS rose by [0-9]+, but [0-9]+ queued descriptors were lost",),
+        "FAB_DISCARDS after a fab reset"),
+    "ring_height_kept": (
+        "reg_bank.sv",
+        "      cfg_height_limit <= 16'd0;\n",
+        "",
+        RESET_RULES,
+        (r"is read after the release, not the reset value 0",),
+        "HEIGHT_LIMIT cleared by the core reset in the ring trials"),
+    "ring_held_byte_kept": (
+        "ring_node.sv",
+        "      held_valid     <= 1'b0;\n      held_data      <= 8'd0;",
+        "      held_data      <= 8'd0;",
+        RESET_RULES,
+        (r"part of a packet left the node after the release",
+         r"a ring packet ended after 1 bytes with no ring reset"),
+        "ring reset under a request that the ring keeps sending: nothing of it leaves the node"),
+    "cam3_fifo_reset_open": (
+        "alnasl_dse.sv",
+        ".fifo_rst     (px_core_rst),\n    .cam_data     (cam3_data),",
+        ".fifo_rst     (1'b0),\n    .cam_data     (cam3_data),",
+        RESET_RULES,
+        (r"cam[0-3]_ready is high while px_rst_n or core_rst_n is asserted",),
+        "camN_ready low while a camera or core reset is asserted"),
+    "cam_line_kept": (
+        "cam_rx.sv",
+        "if (rst || fifo_rst) begin\n      in_line    <= 1'b0;",
+        "if (rst) begin\n      in_line    <= 1'b0;",
+        RESET_RULES,
+        (r"the first [0-9]+ beats into an empty FIFO waited [0-9]+ px_clk cycles",),
+        "first beats of a line into an empty camera FIFO at full rate"),
+    "desc_tvalid_kept": (
+        "desc_out.sv",
+        "      desc_tvalid <= 1'b0;\n      desc_tlast  <= 1'b0;",
+        "      desc_tlast  <= 1'b0;",
+        RESET_RULES,
+        (r"desc_tvalid is high while fab_rst_n is asserted",),
+        "desc_tvalid low while the fab reset is asserted"),
+    "desc_abort_count_plus_one": (
+        "desc_out.sv",
+        "assign abort_sum   = {1'b0, abort_count} + {5'd0, fab_level};",
+        "assign abort_sum   = {1'b0, abort_count} + {5'd0, fab_level} + 9'd1;",
+        RESET_RULES,
+        (r"the abort beat counts [0-9]+ discarded descriptors",),
+        "descriptor trials: discard count of the abort beat"),
+    "desc_open_no_abort": (
+        "desc_out.sv",
+        "abort_pending <= abort_pending || packet_open || (fab_level != 4'd0);",
+        "abort_pending <= abort_pending || (fab_level != 4'd0);",
+        RESET_RULES,
+        (r"packet taken with desc_tready high: no beat followed the reset, not one abort beat",),
+        "core reset in a streamed packet: one abort beat after an open packet with nothing queued"),
+    "desc_load_late": (
+        "desc_out.sv",
+        "assign load = desc_tready || !desc_tvalid;",
+        "assign load = (desc_tready && !core_reset_delayed) || !desc_tvalid;",
+        RESET_RULES,
+        (r"beats followed the beat on the port, not one abort beat",
+         r"beats followed the closed packet with nothing queued"),
+        "descriptor trials: what follows the beat on the port after a core reset"),
+    "idle_hold_early": (
+        "idle_hold.sv",
+        "end else if (idle_count == 4'd15) begin",
+        "end else if (idle_count == 4'd13) begin",
+        GATE_TIMING,
+        (r"in cycle 1[67] after .*: STATUS [0-9a-f]+ shows gates [01]+ open, expected",),
+        "STATUS in the cycle in which an idle gate closes"),
+}
+
+# Broken copies that no run of the bench catches yet. Each stays in as a
+# listed miss: its run must still pass, and the check fails once it is
+# caught, so that this list is kept true.
+LISTED_MISSES = {
+}
+
+# A change without effect, for the check's own failing case: its run must
+# pass, so the check reports it as not caught.
+NO_EFFECT = {
+    "no_effect": (
+        "idle_hold.sv",
+        "end else if (idle_count == 4'd15) begin",
+        "end else if (idle_count == 4'd15) begin  // unchanged",
+        GATE_TIMING,
+        (r"STATUS [0-9a-f]+ shows gates",),
+        "a change without effect, which no check can catch"),
+}
+
+# The error lines of the reset trials and the gate timing checks, for the
+# table of which of them a broken copy has shown failing. A check that no
+# copy shows is listed, not failed.
+BENCH_CHECKS = (
+    ("first access after a release: outcome", r"the access in the first ring cycle after the release got"),
+    ("first access after a release: read-back", r"reads [0-9a-f]+ in the first ring cycle after the release, expected"),
+    ("first access after a release: no stray packet", r"part of a packet left the node after the release"),
+    ("ring reset under a request kept sending: packets out", r"packets left the node, not only the answer"),
+    ("RING_STATUS with the core half in reset", r"RING_STATUS read with the core half in reset got"),
+    ("access refused with the core half in reset", r"ID read with the core half in reset got"),
+    ("camN_ready low after a release", r"px_clk edges from the release, not low"),
+    ("camN_ready high after a release", r"px_clk edges from the release, not high"),
+    ("desc_tvalid low after a fab release", r"desc_tvalid is [01x] in the first fab_clk cycle after the release"),
+    ("no beat after a fab release", r"beats came out after the release, none was queued"),
+    ("probe register once the ring answers", r"reads [0-9a-f]+ after the release, expected"),
+    ("ring trial: acknowledged final write", r"the write after the release was acknowledged, but"),
+    ("ring trial: reset value", r"is read after the release, not the reset value 0"),
+    ("ring trial: acknowledged write", r"the write was acknowledged, but [0-9a-f]+ is read"),
+    ("ring trial: old or new value", r"is read, neither the old [0-9a-f]+ nor the new"),
+    ("ring trial: value kept", r"changed to [0-9a-f]+ with no access"),
+    ("camera trial: cameras in step", r"the cameras are out of step after the first line"),
+    ("camera trial: line ends counted", r"line ends with a framing error, expected"),
+    ("descriptor trial: beat taken in the first cycle", r"the beat on the port was not taken in the first fab_clk cycle"),
+    ("descriptor trial: beat taken", r"the beat taken after the release was beat"),
+    ("descriptor trial: nothing after a closed packet", r"beats followed the closed packet with nothing queued"),
+    ("descriptor trial: one abort beat", r"beats followed the beat on the port, not one abort beat"),
+    ("descriptor trial: abort count", r"the abort beat counts [0-9]+ discarded descriptors"),
+    ("streamed packet: an abort beat follows", r"no beat followed the reset, not one abort beat"),
+    ("streamed packet: the last beat is the abort", r"and the last is no abort beat with desc_tlast"),
+    ("streamed packet: abort count within the queue", r"more than the queue holds"),
+    ("streamed packet: beats before the abort", r"after the reset is not beat [0-9]+ of the packet"),
+    ("reset sweep: FAB_DISCARDS", r"FAB_DISCARDS rose by"),
+    ("reset sweep: descriptors queued", r"descriptors were queued"),
+    ("first beats into an empty camera FIFO", r"beats into an empty FIFO waited"),
+    ("camN_ready low during a camera or core reset", r"cam[0-3]_ready is high while px_rst_n or core_rst_n is asserted"),
+    ("desc_tvalid low during a fab reset", r"desc_tvalid is high while fab_rst_n is asserted"),
+    ("ring monitor: packets cut only by a ring reset", r"a ring packet ended after [0-9]+ bytes with no ring reset"),
+    ("gate timing: STATUS in the closing cycle", r"STATUS [0-9a-f]+ shows gates [01]+ open, expected"),
+)
+
+INTACT = {
+    "intact_reset_rules": RESET_RULES,
+    "intact_gate_timing": GATE_TIMING,
+}
+
+
+def all_entries():
+    entries = dict(FAULTS)
+    entries.update(NO_EFFECT)
+    return entries
+
+
+def bench_files():
+    return [os.path.join("tb", name) for name in ("alnasl_dse_tb_pkg.sv", "axis_checker.sv", "alnasl_dse_tb.sv")]
+
+
+def prepare(name, folder, cell_models):
+    folder = os.path.abspath(folder)
+    os.makedirs(folder, exist_ok=True)
+    rtl_copy = os.path.join(folder, "rtl")
+    if os.path.isdir(rtl_copy):
+        shutil.rmtree(rtl_copy)
+    shutil.copytree(os.path.join(ROOT, "rtl"), rtl_copy)
+    if name in INTACT:
+        plusargs = INTACT[name]
+    elif name in all_entries():
+        source, old, new, plusargs, _, _ = all_entries()[name]
+        path = os.path.join(rtl_copy, source)
+        with open(path) as handle:
+            text = handle.read()
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"bench_faults: FAIL {name}: the line to change is found {count} times in {source}, not once")
+        with open(path, "w") as handle:
+            handle.write(text.replace(old, new))
+    else:
+        sys.exit(f"bench_faults: FAIL no entry named {name}")
+
+    files = [cell_models] + sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv")))
+    files += sorted(glob.glob(os.path.join(rtl_copy, "*.sv")))
+    files += [os.path.join(ROOT, path) for path in bench_files()]
+    files += ["+incdir+" + os.path.join(ROOT, "tb")]
+    with open(os.path.join(folder, "files.f"), "w") as handle:
+        handle.write("\n".join(files) + "\n")
+    with open(os.path.join(folder, "plusargs"), "w") as handle:
+        handle.write(plusargs + "\n")
+
+
+def read_log(folder, name):
+    path = os.path.join(folder, name, "sim.log")
+    try:
+        with open(path, errors="replace") as handle:
+            return handle.read().splitlines()
+    except OSError:
+        return None
+
+
+def judge(folder, only):
+    entries = all_entries()
+    faults = only if only else list(FAULTS)
+    intact = [] if only else list(INTACT)
+    problems = 0
+    misses = 0
+    shown = {}
+
+    for name in intact:
+        lines = read_log(folder, name)
+        if lines is None:
+            print(f"FAIL  {name}: no log")
+            problems += 1
+        elif "BENCH PASS" in lines and not any(line.startswith("ERROR") for line in lines):
+            print(f"PASS  {name}: the intact RTL passes {INTACT[name]}")
+        else:
+            print(f"FAIL  {name}: the intact RTL does not pass {INTACT[name]}")
+            problems += 1
+
+    for name in faults:
+        if name not in entries:
+            print(f"FAIL  {name}: no such entry")
+            problems += 1
+            continue
+        source, _, _, plusargs, expected, aim = entries[name]
+        shown[name] = read_log(folder, name) or []
+        lines = read_log(folder, name)
+        if lines is None:
+            print(f"FAIL  {name}: no log")
+            problems += 1
+            continue
+        ended = any(line.startswith("BENCH FAIL") or line.startswith("BENCH PASS") for line in lines)
+        errors = [line for line in lines if line.startswith("ERROR")]
+        held = [[line for line in errors if re.search(pattern, line)] for pattern in expected]
+        if not ended:
+            print(f"FAIL  {name}: the run did not end with a bench verdict")
+            problems += 1
+        elif name in LISTED_MISSES and ("BENCH FAIL" not in " ".join(lines) or not errors):
+            print(f"MISS  {name}: not caught, listed: {LISTED_MISSES[name]}")
+            misses += 1
+        elif name in LISTED_MISSES:
+            print(f"FAIL  {name}: listed as a miss, but now caught; take it off the list")
+            problems += 1
+        elif "BENCH FAIL" not in " ".join(lines) or not errors:
+            print(f"FAIL  {name}: not caught, the broken copy of {source} passes ({aim})")
+            problems += 1
+        elif not all(held):
+            print(f"FAIL  {name}: caught, but not shown by the check that it is held to ({aim}); first error: {errors[0]}")
+            problems += 1
+        else:
+            print(f"PASS  {name}: {source} caught by {aim}: {held[0][0]}")
+
+    if not only:
+        print("Bench checks shown failing by a broken copy (first 20 errors of each run):")
+        unseen = 0
+        for title, pattern in BENCH_CHECKS:
+            copies = [name for name, lines in shown.items()
+                      if any(line.startswith("ERROR") and re.search(pattern, line) for line in lines)]
+            unseen += not copies
+            print(f"  {'seen    ' if copies else 'NOT SEEN'}  {title}: {', '.join(copies) or '-'}")
+        print(f"  {len(BENCH_CHECKS) - unseen} of {len(BENCH_CHECKS)} checks seen failing")
+
+    total = len(faults) + len(intact)
+    if problems:
+        print(f"bench_faults: FAIL {problems} of {total} entries not as required")
+        return 1
+    print(f"bench_faults: PASS {len(faults) - misses} of {len(faults)} broken copies caught by the checks that "
+          f"they are held to, {misses} listed misses not caught, {len(intact)} intact runs pass")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    sub.add_parser("names")
+    prep = sub.add_parser("prepare")
+    prep.add_argument("name")
+    prep.add_argument("folder")
+    prep.add_argument("--cell-models", required=True)
+    jud = sub.add_parser("judge")
+    jud.add_argument("folder")
+    jud.add_argument("--only", nargs="*", default=[])
+    arguments = parser.parse_args()
+
+    if arguments.command == "names":
+        print(" ".join(list(FAULTS) + list(INTACT)))
+        return 0
+    if arguments.command == "prepare":
+        prepare(arguments.name, arguments.folder, os.path.abspath(arguments.cell_models))
+        return 0
+    return judge(arguments.folder, arguments.only)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
