@@ -343,7 +343,8 @@ Every timing arc of the Liberty views carries the block's 5% OCV derate and
 no clock uncertainty. A setup or hold arc is the difference of a data delay
 and a clock delay, so a derate that the chip applies to the arc's value
 cannot stand in for the derate of its two parts. The input hold arcs carry
-15.0 to 16.1 ps of derate at SS and 8.4 to 8.9 ps at FF (section 7.1),
+15.0 to 16.1 ps of derate at SS, 11.2 to 11.7 ps at TT and 8.4 to 8.9 ps
+at FF (section 7.1),
 while 5% of those arcs is under 1.5 ps. The writer takes the derate into
 the setup, hold, period and pulse width arcs, and the flow scales the
 clock-to-output tables by 1.05 (late) and 0.95 (early) itself. The terms of
@@ -380,15 +381,16 @@ ideal, when it moves the block's clock pin earlier by that insertion.
 ---------------
 
 The Liberty views are compared with the flat timing of the routed block at
-one port of each interface, at SS and FF, by ``make timing_evidence``. The
+one port of each interface, at SS, TT and FF, by ``make timing_evidence``. The
 flat figure is the timer's, with the block's SDC and the parasitics that the
 views were written from, less the clock uncertainty on the setup and hold
 arcs, so that it follows the convention of section 7. The view's figure is
 its table interpolated at the flat path's slews and at 10 fF. The check
 fails when an arc lies more than 1.0 ps off the flat figure. The comparison
 below was made on the ECO layout of release 1.1 with the views in views/,
-and the sign-off's parasitics came from the ECO's timing run (run 12). The
-ECO changed no port path, so the arcs equal those of the 1.0 layout.
+and the sign-off's parasitics came from the whole sign-off of run 14 (run
+16). The ECO changed no port path, so the arcs equal those of the 1.0
+layout.
 
 .. table:: Views against the flat timing of the routed block (ps)
 
@@ -399,7 +401,7 @@ ECO changed no port path, so the arcs equal those of the 1.0 layout.
    ``cam0_data[0]``        SS      hold at the port          5.0      4.9      +15.0    4.0
    ``desc_tready``         SS      setup at the port         243.0    243.0    +23.3    242.7
    ``desc_tready``         SS      hold at the port          3.5      3.4      +15.7    4.0
-   ``ring_in_data[0]``     SS      setup at the port         585.4    585.4    +40.6    575.0
+   ``ring_in_data[0]``     SS      setup at the port         585.5    585.4    +40.6    575.1
    ``ring_in_data[0]``     SS      hold at the port          18.3     18.2     +16.1    20.7
    ``cam0_ready``          SS      clock to output, late     526.1    526.1    +25.0    520.7
    ``cam0_ready``          SS      clock to output, early    437.6    438.1    -23.0    432.7
@@ -407,6 +409,18 @@ ECO changed no port path, so the arcs equal those of the 1.0 layout.
    ``desc_tdata[0]``       SS      clock to output, early    263.8    264.1    -14.0    262.2
    ``ring_out_data[0]``    SS      clock to output, late     341.4    341.3    +16.2    340.0
    ``ring_out_data[0]``    SS      clock to output, early    289.5    289.9    -15.3    289.0
+   ``cam0_data[0]``        TT      setup at the port         38.1     38.1     +11.3    39.4
+   ``cam0_data[0]``        TT      hold at the port          15.3     15.3     +11.2    14.4
+   ``desc_tready``         TT      setup at the port         161.1    161.0    +16.2    161.0
+   ``desc_tready``         TT      hold at the port          9.1      9.1      +11.2    9.9
+   ``ring_in_data[0]``     TT      setup at the port         379.5    379.4    +28.4    375.1
+   ``ring_in_data[0]``     TT      hold at the port          23.1     23.1     +11.7    24.7
+   ``cam0_ready``          TT      clock to output, late     361.7    361.7    +17.2    358.1
+   ``cam0_ready``          TT      clock to output, early    302.4    302.6    -16.1    299.5
+   ``desc_tdata[0]``       TT      clock to output, late     221.6    221.5    +10.6    220.1
+   ``desc_tdata[0]``       TT      clock to output, early    185.0    185.3    -9.7     184.0
+   ``ring_out_data[0]``    TT      clock to output, late     241.0    240.9    +11.5    240.3
+   ``ring_out_data[0]``    TT      clock to output, early    207.0    207.2    -10.9    206.8
    ``cam0_data[0]``        FF      setup at the port         20.2     20.3     +8.2     20.7
    ``cam0_data[0]``        FF      hold at the port          21.9     21.9     +8.4     21.0
    ``desc_tready``         FF      setup at the port         118.3    118.4    +12.5    117.9

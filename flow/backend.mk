@@ -172,6 +172,7 @@ timing_evidence:
 	@mkdir -p $(EVIDENCE_DIR)/sessions
 	$(call run,$(call evidence_session,func,SS),$(EVIDENCE_DIR)/sessions/func_SS.log)
 	$(call run,$(call evidence_session,func,FF),$(EVIDENCE_DIR)/sessions/func_FF.log)
+	$(call run,$(call evidence_session,func,TT),$(EVIDENCE_DIR)/sessions/func_TT.log)
 	$(call run,$(call evidence_session,shift,SS),$(EVIDENCE_DIR)/sessions/shift_SS.log)
 	$(call run,$(call evidence_session,shift,FF),$(EVIDENCE_DIR)/sessions/shift_FF.log)
 	python3 flow/timing_evidence.py $(EVIDENCE_DIR)/sessions $(EVIDENCE_SIGNOFF)/timing $(EVIDENCE_VIEWS) $(FUNC_SDC) $(EVIDENCE_DIR)

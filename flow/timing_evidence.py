@@ -485,7 +485,8 @@ def view_check(sessions, views, load, out):
     out.append("")
     rows = []
     failures = []
-    for corner, view_name in (("SS", "alnasl_dse_slow.lib"), ("FF", "alnasl_dse_fast.lib")):
+    for corner, view_name in (("SS", "alnasl_dse_slow.lib"), ("TT", "alnasl_dse_typical.lib"),
+                              ("FF", "alnasl_dse_fast.lib")):
         view = read_view(views / view_name)
         for port in INPUTS + OUTPUTS:
             arcs = view_arcs(view, port)
