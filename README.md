@@ -15,21 +15,38 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1** is commit 701a5d4 on main, which records run 14. It is the routed 1.0 layout with one hold
-ECO of 237 delay buffers ([runs/12_hold_eco.rst](runs/12_hold_eco.rst)),
-views written from the ECO layout with every arc on one convention, and
-new bench checks of the reset, test-mode and idle-gate rules. It changes
-no function, so it carries no RTL patch. The block is **signed off** in it: run 14
+**Release 1.1** is commit 213fbcf on main, the tree that its release run
+judged. It is the routed 1.0 layout with one hold ECO of 237 delay buffers
+([runs/12_hold_eco.rst](runs/12_hold_eco.rst)), views written from the ECO
+layout with every arc on one convention, and new bench checks of the reset,
+test-mode and idle-gate rules. It changes no function, so it carries no RTL
+patch. The block is **signed off** in it: run 14
 ([runs/14_release_1_1_signoff.rst](runs/14_release_1_1_signoff.rst)), the
-whole `make signoff_record` from a clean clone of commit 685623d with an
-empty build folder, ended in `SIGNOFF PASS alnasl_dse_eco: 31 passed; not applicable:
-antenna, levels, record` after 108 minutes on 15 cores. Run 13, the first such run, failed only in gate
-simulation, where the new reset trials ran past its time limit, and they
-now run on the RTL alone
-([runs/13_eco_signoff_gatesim.rst](runs/13_eco_signoff_gatesim.rst)). The
-release run of release 1.1 (`make release`) has not been made. The figures
-below come from runs 12 to 14 as each row names, and
+whole `make signoff_record` from a clean clone of commit 685623d (the same
+design, constraints, flow and views) with an empty build folder, ended in
+`SIGNOFF PASS alnasl_dse_eco: 31 passed; not applicable: antenna, levels,
+record` after 108 minutes on 15 cores, and run 15
+([runs/15_release_1_1.rst](runs/15_release_1_1.rst)), `make release` on
+that build fast-forwarded to 213fbcf, ended in `SIGNOFF PASS alnasl_dse_eco:
+32 passed; not applicable: antenna, levels` after 90 minutes, with the own
+bench alone at 99.9% of lines, 98.9% of branches and 30 of 30 and 20 of 20
+mutants, and every recorded figure of run 14 within its bound. Run 13, the
+first whole run of the ECO layout, failed only in gate simulation, where
+the new reset trials ran past its time limit, and they now run on the RTL
+alone ([runs/13_eco_signoff_gatesim.rst](runs/13_eco_signoff_gatesim.rst)).
+The figures below come from runs 12 to 16 as each row names, and
 [signoff/pending](signoff/pending) is empty.
+
+**After release 1.1**, main adds tests and evidence only; the design,
+constraints, layout scripts, ECO and views are those of release 1.1 (run
+16, [runs/16_bench_faults.rst](runs/16_bench_faults.rst)). `reset_rules`
+also resets the ring under a request that the ring keeps sending and the
+core in a packet taken with `desc_tready` high, `make check-bench-faults`
+(in CI) holds 20 broken copies of the RTL to the bench checks that catch
+them, and `make timing_evidence` compares the TT view too. The function
+checks of the sign-off (`make signoff_function`: lock, design, bench,
+coverage, mutants) passed on commit 228ce7c; no whole sign-off or release
+run has been made on main after 213fbcf.
 
 **Release 1.0** is commit 5cc81a1 on main. Its release run, run 11
 ([runs/11_release_1_0.rst](runs/11_release_1_0.rst), recorded in commit
@@ -40,7 +57,7 @@ PASS alnasl_dse: 31 passed; not applicable: frozen, antenna, levels`.
 Each release is built from its own commit:
 
     git checkout 5cc81a1 && make signoff      # release 1.0, the 1.0 layout
-    git checkout 701a5d4 && make signoff      # release 1.1, the ECO layout
+    git checkout 213fbcf && make signoff      # release 1.1, the ECO layout
 
 In release 1.1, `make signoff_1_0` signs off the 1.0 layout with its own
 configuration (signoff/alnasl_dse.toml), and `make signoff` the ECO layout
@@ -70,19 +87,32 @@ Closed:
   50 ns in each cycle of a ring write, a camera FIFO word (from random
   pointer positions and the Gray wraps) and a descriptor leaving the queue
   (one entry, part full and full), release the four in nine orders and
-  check an access in the first cycle after each reset.
-- Coverage 99.9% of lines and 98.9% of branches by the design's own bench alone (run 14), with no exclusion. The mutant check catches 30 of 30 drawn
-  mutants and 20 of 20 in control logic by the own bench alone
-  (run 13), and 30 of 30 and 20 of 20 with seed 2 (build/so_mut_seed2,
+  check an access in the first cycle after each reset. After release 1.1,
+  `reset_rules` also resets the ring in each of the first cycles of a
+  request that the ring keeps sending, and the core six times in a packet
+  taken with `desc_tready` high, where the queue is mostly empty while the
+  packet is open.
+- `make check-bench-faults` (in CI, run 16): 20 broken copies of the RTL,
+  each one line changed as a real reset, crossing or idle-gate fault would,
+  end in a bench failure at the check that each is held to, and both bench
+  runs used pass on the intact RTL; 22 of the 34 reset and gate timing
+  checks that it lists are seen failing, among them the read-back of the
+  first ring access and the error answer during a core reset.
+  `make check-bench-faults-fails` sees the judge refuse a change without
+  effect.
+- Coverage 99.9% of lines and 98.9% of branches by the design's own bench
+  alone (runs 14 and 15, and run 16 on main), with no exclusion. The mutant
+  check catches 30 of 30 drawn mutants and 20 of 20 in control logic by the
+  own bench alone (runs 14, 15 and 16), and 30 of 30 and 20 of 20 with seed 2 (build/so_mut_seed2,
   bench of commit feeab1e), where the idle hold survivor of release 1.0 is
   now caught.
 - The hold ECO (run 12): +12.3 ps of hold at FF in both modes, against
   +3.6 ps on the 1.0 layout, with setup unchanged and every cell of the 1.0
   layout in place, in the ECO's own sign-off configuration and goals.
-- The whole sign-off of run 14: bench, coverage, mutants, gatesim,
+- The release run of release 1.1 (run 15) and the whole sign-off of run 14: bench, coverage, mutants, gatesim,
   equiv, rtl, crossings, frozen, slack, clocks, electrical, drc, lvs, ir,
   power, rebuilt and goals (the ECO's hold and setup targets and the die
-  area) among its 31 checks, and faults (9 of 9 planted faults caught, four
+  area) among their 31 and 32 checks, record (run 15), and faults (9 of 9 planted faults caught, four
   of them on the ECO layout's files).
 - The project's own checks on the ECO layout: scan shift through all 16
   chains, four-state reset, utilization, insertion delay and skew,
@@ -93,7 +123,8 @@ Closed:
   held to it by the rebuilt check. Every Liberty arc carries the block's 5%
   derate and no clock uncertainty, and `make timing_evidence` holds the
   views within 1.0 ps of the flat timing at one port of each interface at
-  SS and FF (integration notes, section 7). Netlist and SPEF are rebuilt by
+  SS and FF, and on main at TT too, where every arc lies within 0.5 ps
+  (run 16, integration notes, section 7.1). Netlist and SPEF are rebuilt by
   `make views` and are not committed for their size.
 
 Open:
@@ -102,7 +133,7 @@ Open:
   extractor finds about 8% less net capacitance. The ring input's setup
   arc therefore stands 10.4 ps above the sign-off's flat figure at SS, and
   the arcs that bound hold at the chip are up to 5.4 ps optimistic at SS
-  against it (integration notes, section 7.1). The TT view is not compared.
+  against it (integration notes, section 7.1).
 - The new worst hold endpoint of the ECO layout (+12.3 ps, a flat-field
   table's address) got no buffer, because the router's extraction read it
   over the ECO's 16 ps margin.
@@ -112,10 +143,12 @@ Open:
   count for coverage and mutants.
 - The camera reset trials compare the line-end words of each trial, not
   every pixel word, and a full descriptor queue accepts an abort count of 7
-  or 8. The ring trials' read-back checks and the error branch of an access
-  during reset were not seen failing on a broken copy of the RTL. Accesses
-  during a core reset are tried only with the ring at 1 ns. Shift is not
-  simulated on the RTL.
+  or 8. Of the 34 reset and gate timing checks that `make
+  check-bench-faults` lists, 12 are not yet seen failing on a broken copy,
+  among them the camera trials' line-end and step checks (the reset sweep
+  catches the camera copies first) and the ring trials' acknowledged-write
+  checks (run 16 names each). Accesses during a core reset are tried only
+  with the ring at 1 ns. Shift is not simulated on the RTL.
 - The latest `core_clk` macro clock pin arrives at 342.7 ps against the
   350 ps insertion budget (368.9 ps late, with the 5% derate).
 - No skew schedule is in force, because no named path needs one, so the
@@ -123,8 +156,8 @@ Open:
 - Synthesis adds no leaf clock gates, because the equivalence checker could
   not prove a netlist with them. The 17 leaf gates of the RTL on the
   ungated branches bring idle power within the target.
-- The bench's twelve runs take 112 s of Verilator time, over the 40 s that
-  keeps gatesim and mutants quick.
+- The bench's twelve runs take 92 to 112 s of Verilator time (run 16 and
+  run 14), over the 40 s that keeps gatesim and mutants quick.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
 1c3cbdb with 11 of 11 steps in 15.7 minutes on 15 cores, after the
@@ -168,7 +201,9 @@ It runs the sign-off command on the function checks (lock, design, bench,
 coverage, mutants), the reference model's unit checks, synthesis, the layout
 through placement with its constraint, macro and supply checks, the early
 sign-off on the placed DEF, the floorplan and scan check with its fault case,
-and the equivalence of the placed netlist with the RTL. `make` builds the
+the equivalence of the placed netlist with the RTL, the four-state reset and
+scan shift checks, and the broken RTL copies of `make check-bench-faults`
+with the judge's own failing case. `make` builds the
 1.0 layout to GDS unchanged from the frozen RTL and scripts, and `make eco`
 runs the hold ECO on its database. `make signoff` rebuilds both, builds the
 hand-off views from the ECO layout and runs the whole sign-off of release
