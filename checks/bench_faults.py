@@ -32,6 +32,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 
 RESET_RULES = "+test=reset_rules +seed=5 +ring_period_ps=1000"
 GATE_TIMING = "+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000"
+RULES_ALONE = "+test=reset_rules_alone +seed=5 +ring_period_ps=1000"
 
 # name: (file, text as in the RTL, text in the broken copy, plusargs,
 #        error lines of the checks that it is held to, each of which must be
@@ -173,6 +174,27 @@ FAULTS = {
         (r"beats followed the beat on the port, not one abort beat",
          r"beats followed the closed packet with nothing queued"),
         "descriptor trials: what follows the beat on the port after a core reset"),
+    "cam_write_gray_kept_alone": (
+        "cam_fifo.sv",
+        "write_gray    <= 6'd0;",
+        "",
+        RULES_ALONE,
+        (r"line ends with a framing error, expected|the cameras are out of step after the first line",),
+        "camera trials without the sweep: line ends and cameras in step"),
+    "cam_read_gray_kept_alone": (
+        "cam_fifo.sv",
+        "read_gray    <= 6'd0;",
+        "",
+        RULES_ALONE,
+        (r"line ends with a framing error, expected|the cameras are out of step after the first line",),
+        "camera trials without the sweep: line ends and cameras in step"),
+    "cam_line_kept_alone": (
+        "cam_rx.sv",
+        "if (rst || fifo_rst) begin\n      in_line    <= 1'b0;",
+        "if (rst) begin\n      in_line    <= 1'b0;",
+        RULES_ALONE,
+        (r"line ends with a framing error, expected|the cameras are out of step after the first line",),
+        "camera trials without the sweep: line ends and cameras in step"),
     "idle_hold_early": (
         "idle_hold.sv",
         "end else if (idle_count == 4'd15) begin",
@@ -243,6 +265,7 @@ BENCH_CHECKS = (
 INTACT = {
     "intact_reset_rules": RESET_RULES,
     "intact_gate_timing": GATE_TIMING,
+    "intact_reset_rules_alone": RULES_ALONE,
 }
 
 

@@ -2779,7 +2779,8 @@ module alnasl_dse_tb;
     end
 
     // Random clock phases
-    if (test_name == "resets" || test_name == "reset_sweep" || test_name == "reset_rules") begin
+    if (test_name == "resets" || test_name == "reset_sweep" || test_name == "reset_rules"
+        || test_name == "reset_rules_alone") begin
       core_phase = real'(random_below(1000)) / 1000.0;
       px_phase   = real'(random_below(8000)) / 1000.0;
       fab_phase  = real'(random_below(1250)) / 1000.0;
@@ -2807,6 +2808,16 @@ module alnasl_dse_tb;
       "backpressure": run_backpressure();
       "reset_sweep":  run_reset_sweep();
       "reset_rules":  begin run_reset_sweep(); reset_rules_start = 1'b1; wait (reset_rules_done); end
+      // The trials of reset_rules without the sweep before them, so that a
+      // broken copy of the RTL that the sweep catches first reaches them too
+      "reset_rules_alone": begin
+        load_case("labels", 1'b1);
+        ready_mode = READY_HIGH;
+        reset_all(100.0);
+        run_setup(1'b0);
+        reset_rules_start = 1'b1;
+        wait (reset_rules_done);
+      end
       "core_reset":   run_core_reset();
       "resets":       run_resets();
       "test_mode":    run_test_mode();
