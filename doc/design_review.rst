@@ -121,7 +121,7 @@ sign-off command's bench check, which passed all twelve runs.
                in nine orders, with an access in the first cycle after each reset, a ring reset
                under a request that the ring keeps sending and core resets in a packet taken
                with ``desc_tready`` high (after release 1.1); ``make check-bench-faults`` shows
-               the checks failing on 20 broken copies of the RTL (run 16)
+               the checks failing on 23 broken copies of the RTL (run 16)
    R4, S2      bench run ``core_reset``, shown beat delivered, abort beat with ``desc_tlast``,
                cameras restarted one line apart and realigned
    R5, S1      AXI4-Stream checker in every run, run ``backpressure`` holds ready low until valid

@@ -24,17 +24,19 @@ without a change to the design, constraints, layout scripts, ECO or views:
 2. Broken RTL copies
 ====================
 
-``make check-bench-faults`` (checks/bench_faults.py) writes 20 copies of
+``make check-bench-faults`` (checks/bench_faults.py) writes 23 copies of
 the RTL, each with one line changed as a real reset, crossing or idle-gate
-fault would, and runs the bench's ``reset_rules`` or
+fault would, and runs the bench's ``reset_rules``, ``reset_rules_alone`` or
 ``idle,gate_timing,test_mode_entry`` run on each in the simulator, from
 zeros in every register, so that a reset left out shows at the resets of
 the run. A copy passes the check only where its run ends in a bench failure
 with an error line of the check that it is held to among the 20 errors
-shown; both runs must pass on the intact RTL. On commit f59c0ab with the
-bench of b892b0f, on eight cores, the whole set took four minutes and
-ended in ``bench_faults: PASS 20 of 20 broken copies caught by the checks
-that they are held to, 0 listed misses not caught, 2 intact runs pass``.
+shown; each bench run used must pass on the intact RTL. On commit 4d32663,
+on 14 cores, the whole set took three and a half minutes and ended in
+``bench_faults: PASS 23 of 23 broken copies caught by the checks that they
+are held to, 0 listed misses not caught, 3 intact runs pass``. The first
+20 copies passed the same way on commit f59c0ab (four minutes on eight
+cores) and in the CI pass on a clean clone of 8b301d9.
 ``make check-bench-faults-fails`` then saw the judge refuse a change
 without effect (``FAIL  no_effect: not caught``).
 
@@ -62,6 +64,9 @@ without effect (``FAIL  no_effect: not caught``).
    desc_abort_count_plus_one  desc_out.sv            descriptor trials: discard count of the abort beat
    desc_open_no_abort         desc_out.sv            core reset in a streamed packet: one abort beat after an open packet with nothing queued
    desc_load_late             desc_out.sv            descriptor trials: what follows the beat on the port after a core reset
+   cam_write_gray_kept_alone  cam_fifo.sv            camera trials without the sweep: line ends and cameras in step
+   cam_read_gray_kept_alone   cam_fifo.sv            camera trials without the sweep: line ends and cameras in step
+   cam_line_kept_alone        cam_rx.sv              camera trials without the sweep: line ends and cameras in step
    idle_hold_early            idle_hold.sv           STATUS in the cycle in which an idle gate closes
    =========================  =====================  ========================================================================================
 
@@ -89,7 +94,7 @@ Two copies passed the bench of release 1.1 and led to new trials in
   fails all six with ``no beat followed the reset, not one abort beat``.
 
 The judge also lists which of the 34 reset and gate timing checks some copy
-has shown failing. 22 are seen, 12 are not:
+has shown failing. 23 are seen, 11 are not:
 
 ::
 
@@ -111,7 +116,7 @@ has shown failing. 22 are seen, 12 are not:
      seen      ring trial: old or new value: ring_ack_kept
      NOT SEEN  ring trial: value kept: -
      NOT SEEN  camera trial: cameras in step: -
-     NOT SEEN  camera trial: line ends counted: -
+     seen      camera trial: line ends counted: cam_write_gray_kept_alone, cam_read_gray_kept_alone, cam_line_kept_alone
      NOT SEEN  descriptor trial: beat taken in the first cycle: -
      NOT SEEN  descriptor trial: beat taken: -
      seen      descriptor trial: nothing after a closed packet: desc_load_late
@@ -123,28 +128,32 @@ has shown failing. 22 are seen, 12 are not:
      seen      streamed packet: beats before the abort: desc_load_late
      seen      reset sweep: FAB_DISCARDS: desc_read_pointer_kept, desc_discard_count
      seen      reset sweep: descriptors queued: desc_read_pointer_kept
-     seen      first beats into an empty camera FIFO: cam_write_gray_kept, cam_read_gray_kept, cam_line_kept
+     seen      first beats into an empty camera FIFO: cam_write_gray_kept, cam_read_gray_kept, cam_line_kept, cam_write_gray_kept_alone, cam_read_gray_kept_alone, cam_line_kept_alone
      seen      camN_ready low during a camera or core reset: cam3_fifo_reset_open
      seen      desc_tvalid low during a fab reset: desc_tvalid_kept
      seen      ring monitor: packets cut only by a ring reset: ring_framed_reset, ring_held_byte_kept
      seen      gate timing: STATUS in the closing cycle: idle_hold_early
-     22 of 34 checks seen failing
-   bench_faults: PASS 20 of 20 broken copies caught by the checks that they are held to, 0 listed misses not caught, 2 intact runs pass
+     23 of 34 checks seen failing
+   bench_faults: PASS 23 of 23 broken copies caught by the checks that they are held to, 0 listed misses not caught, 3 intact runs pass
 
-The camera trials' checks are not seen because the reset sweep, which runs
-first in the same run, catches the camera copies. A check that no copy
-shows is listed, not failed.
+The reset sweep, which runs first in ``reset_rules``, catches every camera
+copy before the camera trials do. The run ``reset_rules_alone`` (commit
+4d32663, not one of the bench's runs) starts the same trials without the
+sweep, and there the three camera copies fail at the camera trials'
+line-end check. A check that no copy shows is listed, not failed.
 
 3. Function checks on main
 ==========================
 
-``make signoff_function`` (lock, design, bench, coverage, mutants) on
-commit 228ce7c, with an empty HOME, on cores 2 to 13, took 10 minutes and
-ended in ``SIGNOFF PARTIAL alnasl_dse_eco (not signed off): 5 passed``:
-the bench's twelve runs took 92 s, the own bench alone covered 99.9% of
-lines and 98.9% of branches (99.3% with the two extra runs), and caught 30
-of 30 drawn mutants and 20 of 20 in control logic. The extra run
-``reset_rules`` with the new trials passed in Verilator (coverage run).
+``make signoff_function`` (lock, design, bench, coverage, mutants) with an
+empty HOME ended in ``SIGNOFF PARTIAL alnasl_dse_eco (not signed off): 5
+passed`` both on commit 228ce7c (cores 2 to 13, 10 minutes) and on commit
+4d32663, which adds ``reset_rules_alone`` (cores 0 to 13, 11.5 minutes). On
+4d32663 the bench's twelve runs took 101 s (92 s on 228ce7c), the own bench
+alone covered 99.9% of lines (1,512 of 1,514) and 98.9% of branches (99.3%,
+735 of 740, with the two extra runs), and caught 30 of 30 drawn mutants and
+20 of 20 in control logic. The extra run ``reset_rules`` with the new
+trials passed in Verilator (coverage run).
 
 4. TT view
 ==========
@@ -159,5 +168,5 @@ notes, section 7.1.
 ==============
 
 No whole sign-off or release run was made after these commits; release
-1.1 stays commit 213fbcf. The 12 checks listed as not seen failing have no
+1.1 stays commit 213fbcf. The 11 checks listed as not seen failing have no
 broken copy that shows them.

@@ -42,11 +42,11 @@ constraints, layout scripts, ECO and views are those of release 1.1 (run
 16, [runs/16_bench_faults.rst](runs/16_bench_faults.rst)). `reset_rules`
 also resets the ring under a request that the ring keeps sending and the
 core in a packet taken with `desc_tready` high, `make check-bench-faults`
-(in CI) holds 20 broken copies of the RTL to the bench checks that catch
+(in CI) holds 23 broken copies of the RTL to the bench checks that catch
 them, and `make timing_evidence` compares the TT view too. The function
 checks of the sign-off (`make signoff_function`: lock, design, bench,
-coverage, mutants) passed on commit 228ce7c; no whole sign-off or release
-run has been made on main after 213fbcf.
+coverage, mutants) passed on commits 228ce7c and 4d32663; no whole
+sign-off or release run has been made on main after 213fbcf.
 
 **Release 1.0** is commit 5cc81a1 on main. Its release run, run 11
 ([runs/11_release_1_0.rst](runs/11_release_1_0.rst), recorded in commit
@@ -92,12 +92,14 @@ Closed:
   request that the ring keeps sending, and the core six times in a packet
   taken with `desc_tready` high, where the queue is mostly empty while the
   packet is open.
-- `make check-bench-faults` (in CI, run 16): 20 broken copies of the RTL,
+- `make check-bench-faults` (in CI, run 16): 23 broken copies of the RTL,
   each one line changed as a real reset, crossing or idle-gate fault would,
-  end in a bench failure at the check that each is held to, and both bench
-  runs used pass on the intact RTL; 22 of the 34 reset and gate timing
+  end in a bench failure at the check that each is held to, and the three
+  bench runs used pass on the intact RTL; 23 of the 34 reset and gate timing
   checks that it lists are seen failing, among them the read-back of the
-  first ring access and the error answer during a core reset.
+  first ring access, the error answer during a core reset and, in the run
+  `reset_rules_alone` without the sweep, the camera trials' line-end
+  check.
   `make check-bench-faults-fails` sees the judge refuse a change without
   effect.
 - Coverage 99.9% of lines and 98.9% of branches by the design's own bench
@@ -144,10 +146,10 @@ Open:
 - The camera reset trials compare the line-end words of each trial, not
   every pixel word, and a full descriptor queue accepts an abort count of 7
   or 8. Of the 34 reset and gate timing checks that `make
-  check-bench-faults` lists, 12 are not yet seen failing on a broken copy,
-  among them the camera trials' line-end and step checks (the reset sweep
-  catches the camera copies first) and the ring trials' acknowledged-write
-  checks (run 16 names each). Accesses during a core reset are tried only
+  check-bench-faults` lists, 11 are not yet seen failing on a broken copy,
+  among them the camera trials' step check, the ring trials'
+  acknowledged-write checks and the descriptor trials' check that the beat
+  on the port is taken in the first cycle (run 16 names each). Accesses during a core reset are tried only
   with the ring at 1 ns. Shift is not simulated on the RTL.
 - The latest `core_clk` macro clock pin arrives at 342.7 ps against the
   350 ps insertion budget (368.9 ps late, with the 5% derate).
@@ -160,8 +162,8 @@ Open:
   run 14), over the 40 s that keeps gatesim and mutants quick.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-1c3cbdb with 11 of 11 steps in 15.7 minutes on 15 cores, after the
-sign-off of run 14.
+8b301d9 with 13 of 13 steps in 21.0 minutes on 15 cores, after the release
+run of run 15.
 
 ## Targets and results
 
