@@ -162,8 +162,9 @@ Open:
   run 14), over the 40 s that keeps gatesim and mutants quick.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
-8b301d9 with 13 of 13 steps in 21.0 minutes on 15 cores, after the release
-run of run 15.
+0c08fda with 13 of 13 steps in 25.1 minutes on 15 cores (and on 8b301d9
+in 21.0 minutes), after the release run of run 15. Later commits change
+the README only.
 
 ## Targets and results
 
