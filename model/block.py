@@ -5,7 +5,7 @@
 from blob_merger import BlobMerger
 from cleanup import line_runs
 from encoder import (CONSTANTS_WORD, RECIPE_WORDS, WEIGHT_WORDS, Recipe, decode_constants,
-                     decode_weights, score_line, signed, slot_cycles)
+                     decode_weights, recipe_weight_words, score_line, signed, trees)
 from line_input import (CAMERAS, FFC_WORDS, CameraReceiver, camera_beats, correct_camera,
                         line_length, overlap_in_use, stitch)
 
@@ -81,7 +81,8 @@ def pack_descriptor(descriptor):
 
 class Block:
 
-    def __init__(self, mac_columns=32):
+    def __init__(self, mac_columns=40):
+        trees(mac_columns)
         self.mac_columns = mac_columns
         self.ffc_tables = [[None] * FFC_WORDS for _ in range(CAMERAS)]
         self.weights = [None] * WEIGHT_WORDS
@@ -307,7 +308,7 @@ class Block:
         recipe = Recipe()
         decode_constants(self.constants, recipe)
         base = RECIPE_WORDS * self.recipe_active
-        decode_weights(self.weights[base:base + slot_cycles(self.mac_columns)], self.mac_columns, recipe)
+        decode_weights(self.weights[base:base + recipe_weight_words(self.mac_columns)], self.mac_columns, recipe)
 
         scores = score_line(rows, recipe)
         runs, overflow = line_runs(scores, signed(self.threshold, 13), self.cleanup_k)

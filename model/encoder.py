@@ -15,15 +15,35 @@ LAYER_1_INPUTS  = 9
 HIDDEN          = 8
 OUTPUTS         = 2
 
+# The weight table keeps the word layout of release 1.x, four trees of
+# eight columns a word, whatever the number of MAC columns.
+MAC_COLUMN_CHOICES = (32, 40)
+LAYOUT_COLUMNS     = 32
+LAYOUT_TREES       = LAYOUT_COLUMNS // TREE_WIDTH
+
 
 def trees(mac_columns):
-    if mac_columns not in (24, 32):
-        raise ValueError(f"MAC_COLUMNS must be 24 or 32, not {mac_columns}")
+    if mac_columns not in MAC_COLUMN_CHOICES:
+        raise ValueError(f"MAC_COLUMNS must be 32 or 40, not {mac_columns}; "
+                         f"the weight table holds the 32-column word layout")
     return mac_columns // TREE_WIDTH
 
 
 def slot_cycles(mac_columns):
+    """Core cycles a scored pixel."""
     return -(-TREE_CYCLES // trees(mac_columns))
+
+
+def table_layout(mac_columns):
+    """Columns of the weight word layout that mac_columns reads."""
+    trees(mac_columns)
+    return LAYOUT_COLUMNS
+
+
+def recipe_weight_words(mac_columns):
+    """Number of weight words of a recipe, held from its word 0 on."""
+    trees(mac_columns)
+    return -(-TREE_CYCLES // LAYOUT_TREES)
 
 
 def signed(value, bits):
@@ -63,13 +83,11 @@ def column_weight(q, i):
 
 def weight_slots(mac_columns):
     """Yield (word, byte, layer, output, input) for every weight of a recipe."""
-    tree_count = trees(mac_columns)
-    for c in range(slot_cycles(mac_columns)):
-        for g in range(tree_count):
-            for i in range(TREE_WIDTH):
-                work = column_weight(tree_count * c + g, i)
-                if work is not None:
-                    yield (c, TREE_WIDTH * g + i) + work
+    for q in range(recipe_weight_words(mac_columns) * LAYOUT_TREES):
+        for i in range(TREE_WIDTH):
+            work = column_weight(q, i)
+            if work is not None:
+                yield (q // LAYOUT_TREES, TREE_WIDTH * (q % LAYOUT_TREES) + i) + work
 
 
 def decode_weights(words, mac_columns, recipe):
@@ -82,7 +100,7 @@ def decode_weights(words, mac_columns, recipe):
 
 def encode_weights(recipe, mac_columns, filler):
     """Pack the weights into slot words; bytes that no column reads come from filler()."""
-    word_count = slot_cycles(mac_columns)
+    word_count = recipe_weight_words(mac_columns)
     bytes_of = [[None] * 32 for _ in range(word_count)]
     layers = {1: recipe.w1, 2: recipe.w2, 3: recipe.w3}
     for word, byte, layer, output, source in weight_slots(mac_columns):

@@ -15,8 +15,8 @@ from block import (BLOBS_DISCARDED, CLEANUP_K, COMMAND, COMMAND_FLUSH, CONTROL, 
                    HEIGHT_LIMIT, ID, LABELS_EXHAUSTED, LANE_SPAN, LINE_COUNT, LINE_LENGTH,
                    LINES_DISCARDED, RUN_OVERFLOW, SEAM0, SEAM1, SEAM2, SPLITS, STATUS, THRESHOLD,
                    WEIGHT_LANES, WEIGHT_TABLE, WEIGHT_WORD_SPAN, Block)
-from encoder import (CONSTANTS_WORD, RECIPE_WORDS, WEIGHT_WORDS, Recipe, encode_constants,
-                     encode_weights, network, requantize, windows)
+from encoder import (CONSTANTS_WORD, MAC_COLUMN_CHOICES, RECIPE_WORDS, WEIGHT_WORDS, Recipe,
+                     encode_constants, encode_weights, network, requantize, table_layout, windows)
 from line_input import (BEATS_PER_LINE, CAMERA_PIXELS, CAMERAS, FFC_WORDS, PIXELS_PER_BEAT,
                         camera_beats, correct_camera, overlap_in_use, stitch, stitch_sources)
 
@@ -51,7 +51,9 @@ class Case:
         self.name = name
         self.mac_columns = mac_columns
         self.random = random.Random(f"{SEED}-{name}")
-        self.filler = random.Random(f"{SEED}-{name}-filler-{mac_columns}")
+        # Seeded by the table layout, so that every column count that shares
+        # it writes the same table bytes.
+        self.filler = random.Random(f"{SEED}-{name}-filler-{table_layout(mac_columns)}")
         self.ffc = [[ffc_word([(0, 128)] * 8)] * FFC_WORDS for _ in range(CAMERAS)]
         self.recipes = {}
         self.registers = []
@@ -735,7 +737,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mac-columns", type=int, default=32, choices=(24, 32))
+    parser.add_argument("--mac-columns", type=int, default=40, choices=MAC_COLUMN_CHOICES)
     parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()

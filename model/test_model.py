@@ -11,7 +11,7 @@ from blob_merger import BlobMerger, Record, merge_records
 from block import Block, pack_descriptor
 from cleanup import line_runs
 from encoder import (Recipe, decode_constants, decode_weights, encode_constants,
-                     encode_weights, requantize, score_line)
+                     encode_weights, recipe_weight_words, requantize, score_line, slot_cycles)
 from line_input import (CameraReceiver, blend_pixel, camera_beats, correct_pixel,
                         line_length, stitch, stitch_sources)
 
@@ -55,34 +55,57 @@ def test_requantize_negative_accumulator():
     assert requantize(accumulator, 3, 0, -2048, 2047).tolist() == [-38, -5, -1]
 
 
-def test_slot_map_round_trip():
-    generator = random.Random(3)
+def random_weights(generator):
     recipe = window_recipe()
     recipe.w1 = [[generator.randint(-128, 127) for _ in range(9)] for _ in range(8)]
     recipe.w3 = [[generator.randint(-128, 127) for _ in range(8)] for _ in range(2)]
-    for mac_columns, words in ((24, 7), (32, 5)):
+    return recipe
+
+
+def test_slot_map_round_trip():
+    generator = random.Random(3)
+    recipe = random_weights(generator)
+    for mac_columns in (32, 40):
         packed = encode_weights(recipe, mac_columns, lambda: generator.randint(0, 255))
-        assert len(packed) == words
+        assert len(packed) == recipe_weight_words(mac_columns) == 5
         decoded = Recipe()
         decode_weights(packed, mac_columns, decoded)
         assert (decoded.w1, decoded.w2, decoded.w3) == (recipe.w1, recipe.w2, recipe.w3)
 
-    # At 32 columns tree 1 of cycle 2 is tree cycle 9, layer 2 output 0, and
-    # tree 0 is tree cycle 8, input 8 of every layer-1 output.
+    # Word 2 holds tree cycles 8 to 11: input 8 of every layer-1 output in
+    # bytes 7:0, then layer 2 output 0. Bytes 31:24 of word 4 would hold
+    # tree cycle 19, so no column reads them.
     packed = encode_weights(recipe, 32, lambda: 0)
     assert lane_bytes(packed[2], 1) == [2, 0xFC, 0, 0, 0, 0, 0, 0]
     assert lane_bytes(packed[2], 0) == [row[8] & 0xFF for row in recipe.w1]
     assert lane_bytes(packed[4], 2) == [value & 0xFF for value in recipe.w3[1]]
     assert lane_bytes(packed[4], 3) == [0] * 8
 
-    # At 24 columns cycle 2 tree 2 is tree cycle 8 and cycle 3 tree 0 is 9,
-    # and bits 255:192 are never read.
-    packed = encode_weights(recipe, 24, lambda: 0x5A)
-    assert lane_bytes(packed[2], 2) == [row[8] & 0xFF for row in recipe.w1]
-    assert lane_bytes(packed[3], 0) == [2, 0xFC, 0, 0, 0, 0, 0, 0]
-    assert lane_bytes(packed[6], 0) == [value & 0xFF for value in recipe.w3[1]]
-    assert lane_bytes(packed[6], 1) == [0x5A] * 8
-    assert lane_bytes(packed[0], 3) == [0x5A] * 8
+
+def test_forty_columns_keep_the_table():
+    recipe = random_weights(random.Random(5))
+    words = {}
+    for mac_columns in (32, 40):
+        filler = random.Random(7)
+        words[mac_columns] = encode_weights(recipe, mac_columns, lambda: filler.randint(0, 255))
+    assert words[40] == words[32]
+    assert (slot_cycles(32), slot_cycles(40)) == (5, 4)
+
+    decoded = Recipe()
+    decode_weights(words[32], 40, decoded)
+    assert (decoded.w1, decoded.w2, decoded.w3) == (recipe.w1, recipe.w2, recipe.w3)
+
+
+def test_other_column_counts_refused():
+    for mac_columns in (24, 48):
+        for use in (slot_cycles, recipe_weight_words, lambda m: encode_weights(Recipe(), m, lambda: 0),
+                    lambda m: Block(m)):
+            try:
+                use(mac_columns)
+            except ValueError as error:
+                assert "MAC_COLUMNS" in str(error)
+            else:
+                raise AssertionError(f"{mac_columns} columns accepted")
 
 
 def test_constants_word():
