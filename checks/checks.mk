@@ -158,3 +158,51 @@ check-bench-faults-fails: $(BENCH_FAULTS_DIR)/no_effect/sim.log
 	    test $$? -eq 1
 	grep -q "^FAIL  no_effect: not caught" $(BENCH_FAULTS_DIR)/no_effect.judge
 	@echo "bench_faults refuses a broken copy that its run does not catch"
+
+# ----------------------------------------------------------------------------
+# Testbench cases
+# ----------------------------------------------------------------------------
+
+# The generator must write every case folder of tests/cases byte for byte.
+# A case folder is one that holds setup.hex, on either side.
+CASE_DIR         ?= $(CHECK_DIR)/cases
+CASE_MAC_COLUMNS ?= 40
+
+compare_cases = ( status=0; files=0; \
+    cases=$$(ls -d tests/cases/*/setup.hex $(1)/*/setup.hex 2>/dev/null | xargs -r -n 1 dirname \
+             | xargs -r -n 1 basename | sort -u); \
+    for case in $$cases; do \
+      for file in $$( (ls tests/cases/$$case; ls $(1)/$$case) 2>/dev/null | sort -u); do \
+        files=$$((files + 1)); \
+        if [ ! -f $(1)/$$case/$$file ]; then echo "cases: FAIL $$case/$$file not generated"; status=1; \
+        elif [ ! -f tests/cases/$$case/$$file ]; then echo "cases: FAIL $$case/$$file not in tests/cases"; status=1; \
+        elif ! cmp -s $(1)/$$case/$$file tests/cases/$$case/$$file; then \
+          echo "cases: FAIL $$case/$$file differs"; status=1; fi; \
+      done; \
+    done; \
+    if [ $$status -eq 0 ]; then \
+      echo "cases: PASS $$files files of $$(echo $$cases | wc -w) cases match tests/cases"; fi; \
+    exit $$status )
+
+.PHONY: check-cases check-cases-fails
+
+$(CASE_DIR)/make_cases.log: $(wildcard model/*.py)
+	rm -rf $(CASE_DIR)
+	@mkdir -p $(CASE_DIR)
+	python3 model/make_cases.py --mac-columns $(CASE_MAC_COLUMNS) --output $(CASE_DIR) > $@.part
+	mv $@.part $@
+
+check-cases: $(CASE_DIR)/make_cases.log
+	@$(call compare_cases,$(CASE_DIR))
+
+# A copy with one byte changed and one file removed must be refused for each.
+check-cases-fails: $(CASE_DIR)/make_cases.log
+	rm -rf $(CASE_DIR).bad
+	cp -r $(CASE_DIR) $(CASE_DIR).bad
+	printf 'x' | dd of=$(CASE_DIR).bad/line_end_tail/expect.hex bs=1 seek=40 conv=notrunc status=none
+	rm $(CASE_DIR).bad/flush_after_write/events.hex
+	@$(call compare_cases,$(CASE_DIR).bad) > $(CASE_DIR).bad.log; test $$? -eq 1
+	grep "^cases: FAIL" $(CASE_DIR).bad.log
+	grep -q "^cases: FAIL line_end_tail/expect.hex differs" $(CASE_DIR).bad.log
+	grep -q "^cases: FAIL flush_after_write/events.hex not generated" $(CASE_DIR).bad.log
+	@echo "cases: the comparison refuses a changed byte and a missing file"

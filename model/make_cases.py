@@ -10,6 +10,7 @@ from pathlib import Path
 
 import numpy as np
 
+import cleanup
 from block import (BLOBS_DISCARDED, CLEANUP_K, COMMAND, COMMAND_FLUSH, CONTROL, FAB_DISCARDS,
                    FFC_CAMERA_SPAN, FFC_LANES, FFC_TABLE, FFC_WORD_SPAN, FRAMING_ERRORS,
                    HEIGHT_LIMIT, ID, LABELS_EXHAUSTED, LANE_SPAN, LINE_COUNT, LINE_LENGTH,
@@ -91,6 +92,14 @@ class Case:
         word = encode_constants(recipe, reserved=self.filler.getrandbits(28))
         address = WEIGHT_TABLE + WEIGHT_WORD_SPAN * (RECIPE_WORDS * index + CONSTANTS_WORD)
         return table_writes(address, WEIGHT_WORD_SPAN, WEIGHT_LANES, [word])
+
+    def weights_rewrite(self, index, recipe, words):
+        packed = encode_weights(recipe, self.mac_columns, lambda: self.filler.randint(0, 255))
+        writes = []
+        for word in words:
+            address = WEIGHT_TABLE + WEIGHT_WORD_SPAN * (RECIPE_WORDS * index + word)
+            writes += table_writes(address, WEIGHT_WORD_SPAN, WEIGHT_LANES, [packed[word]])
+        return writes
 
     def add_events(self, line, writes):
         self.events.setdefault(line, []).extend(writes)
@@ -719,15 +728,120 @@ def framing(case):
     return case
 
 
+def seam_leak_beats(case, back, ahead):
+    """Descriptor beats of a model whose cleanup window runs across the line
+    seam. The positions beyond a line's ends then hold the last raw bits of
+    the line before (back) or the first raw bits of the line after (ahead)."""
+    original = cleanup.clean_mask
+    raws = []
+    calls = []
+
+    def recording(scores, threshold, k):
+        raws.append([1 if score > threshold else 0 for score in scores])
+        return original(scores, threshold, k)
+
+    def leaking(scores, threshold, k):
+        index = len(calls)
+        calls.append(index)
+        reach = cleanup.FILTER_REACH
+        before = raws[index - 1][-reach:] if back and index > 0 else [0] * reach
+        after = raws[index + 1][:reach] if ahead and index + 1 < len(raws) else [0] * reach
+        raw = before + raws[index] + after
+        return [1 if sum(raw[x:x + 2 * reach + 1]) >= k else 0 for x in range(len(scores))]
+
+    try:
+        cleanup.clean_mask = recording
+        run(case)
+        cleanup.clean_mask = leaking
+        return run(case)[0].beats
+    finally:
+        cleanup.clean_mask = original
+
+
+def line_end_tail(case):
+    length = 8000
+    rows = quiet_rows(case, 6, length)
+
+    # Mask bits at three line seams: in the last column before an empty line
+    # start (line 0), in column 0 after an empty line end (line 2), and on
+    # both sides of one seam with distinct peaks (lines 3 and 4). No blob
+    # reaches a second line, so a cleanup window that crosses a seam shows
+    # as an extra run.
+    draw_run(rows[0], length - 5, length - 1)
+    draw_run(rows[2], 0, 4)
+    rows[3][length - 1] = 200
+    rows[4][0] = 240
+
+    case.lines = cameras_from_stitched(case, rows, [64, 64, 64])
+    case.recipe = 4
+    case.recipes[case.recipe] = pass_through()
+    case.registers = [(THRESHOLD, 128), (CLEANUP_K, 1), (HEIGHT_LIMIT, 0)]
+
+    expected = run(case)[0].beats
+    for back, ahead in ((True, False), (False, True)):
+        if seam_leak_beats(case, back, ahead) == expected:
+            raise RuntimeError(f"{case.name}: a cleanup window across the seam "
+                               f"({'back' if back else 'ahead'}) gives the same descriptors")
+    return case
+
+
+def flush_after_write(case):
+    length = 8000
+    rows = quiet_rows(case, 5, length, high=80)
+
+    # Pixel values chosen so that the new weights change the flushed line. A
+    # spot of 134 falls below the threshold with both new words, and the
+    # other spots change their peaks.
+    rows[0][1000:1010] = [BRIGHT] * 10
+    for y in (1, 2):
+        rows[y][3000:3012] = [BRIGHT] * 12
+    rows[2][5000:5008] = [134] * 8
+    rows[2][7000:7006] = [200] * 6
+
+    # Lines 3 and 4 are sent while disabled and must be discarded.
+    rows[3][2000:2010] = [BRIGHT] * 10
+    rows[4][6000:6010] = [BRIGHT] * 10
+
+    case.lines = cameras_from_stitched(case, rows, [64, 64, 64])
+    case.recipe = 6
+    case.recipes[case.recipe] = pass_through()
+    case.registers = [(THRESHOLD, 128), (CLEANUP_K, 1), (HEIGHT_LIMIT, 0)]
+
+    rewritten = pass_through()
+    rewritten.w1[0][4] = 48
+    rewritten.w3[1][0] = 80
+
+    # ENABLE falls after line 2, so that line 2 is the last written line.
+    # Line 3 goes by disabled before the table writes, because the testbench
+    # waits only for LINE_COUNT and the writes are refused until DRAINING
+    # falls. The final flush then scores line 2 with the new words 0 and 4.
+    case.add_events(3, [(CONTROL, case.recipe << 1)])
+    case.add_events(4, case.weights_rewrite(case.recipe, rewritten, [0, 4]))
+
+    def unchanged(events):
+        del events[4]
+
+    def first_word_only(events):
+        events[4] = events[4][:WEIGHT_LANES]
+
+    def last_word_only(events):
+        events[4] = events[4][WEIGHT_LANES:]
+
+    require_effect(case, [unchanged, first_word_only, last_word_only])
+    return case
+
+
 CASES = {
-    "workload": workload,
-    "seams":    seams,
-    "blobs":    blobs,
-    "labels":   labels,
-    "recipe":   recipe_change,
-    "flush":    flush,
-    "short":    short,
-    "framing":  framing,
+    "workload":          workload,
+    "seams":             seams,
+    "blobs":             blobs,
+    "labels":            labels,
+    "recipe":            recipe_change,
+    "flush":             flush,
+    "short":             short,
+    "framing":           framing,
+    "line_end_tail":     line_end_tail,
+    "flush_after_write": flush_after_write,
 }
 
 
@@ -748,7 +862,7 @@ def main():
         write_case(case, block, waits, finals, arguments.output / name)
         registers = {address: data for address, data in finals}
         packets = sum(1 for last, _ in block.beats if last)
-        print(f"{name:9s} lines {len(case.lines)}  descriptors {len(block.beats)}  packets {packets}  "
+        print(f"{name:17s} lines {len(case.lines)}  descriptors {len(block.beats)}  packets {packets}  "
               f"LINE_COUNT {registers[LINE_COUNT]}  RUN_OVERFLOW {registers[RUN_OVERFLOW]}  "
               f"LABELS_EXHAUSTED {registers[LABELS_EXHAUSTED]}  SPLITS {registers[SPLITS]}  "
               f"BLOBS_DISCARDED {registers[BLOBS_DISCARDED]}  FRAMING_ERRORS {registers[FRAMING_ERRORS]:08x}  "
