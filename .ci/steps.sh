@@ -32,6 +32,7 @@ step signoff_function make signoff_function
 
 # Reference model
 step model python3 model/test_model.py
+step cases make check-cases check-cases-fails
 
 # Flow through global placement, its checks and equivalence
 step synthesis         make synth
