@@ -51,12 +51,15 @@ module cleanup (
   logic        lone_flush;
   logic [2:0]  tail_count;
   logic [8:0]  mask_window;
+  logic [8:0]  window_parity;
+  logic [8:0]  window_same;
+  logic        line_parity;
   logic [4:0]  delay_valid;
   logic [4:0]  delay_last;
   logic [12:0] delay_score  [5];
   logic [12:0] delay_column [5];
-  logic [15:0] line_number;
-  logic        line_flush;
+  logic [15:0] line_number [2];
+  logic        line_flush  [2];
 
   logic [1:0]  pair_counts [4];
   logic [2:0]  quad_counts [2];
@@ -98,10 +101,12 @@ module cleanup (
   // Threshold and mask window
   // --------------------------------------------------------------------------
 
-  // After the last pixel of a line, four tail steps shift in zeros to reach
-  // the last four centres, and they leave the left padding for the next
-  // line. Scores come at most one every five cycles, so the tail is done
-  // before the next score arrives.
+  // After the last pixel of a line, tail steps shift in zeros until four
+  // steps have passed, to reach the last four centres. The next line's
+  // first scores may come before the tail is done, so each window bit keeps
+  // the parity of its line, and the count takes only the bits of the
+  // centre's line. The padding thereby comes from the line itself and costs
+  // no cycle.
   assign real_step  = score_valid & score_scored;
   assign tail_step  = tail_count != 3'd0;
   assign step       = real_step | tail_step;
@@ -114,6 +119,7 @@ module cleanup (
       tail_count  <= 3'd0;
       mask_window <= 9'd0;
       delay_valid <= 5'd0;
+      line_parity <= 1'b0;
     end else begin
       step_done <= step;
       if (real_step && score_last) begin
@@ -121,10 +127,19 @@ module cleanup (
       end else if (tail_step) begin
         tail_count <= tail_count - 3'd1;
       end
+      if (real_step && score_last) begin
+        line_parity <= ~line_parity;
+      end
       if (step) begin
         mask_window <= {mask_window[7:0], raw_bit};
         delay_valid <= {delay_valid[3:0], real_step};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      window_parity <= {window_parity[7:0], line_parity};
     end
   end
 
@@ -142,8 +157,8 @@ module cleanup (
 
   always_ff @(posedge clk) begin
     if (real_step) begin
-      line_number <= score_line;
-      line_flush  <= score_flush;
+      line_number[line_parity] <= score_line;
+      line_flush[line_parity]  <= score_flush;
     end
   end
 
@@ -152,12 +167,15 @@ module cleanup (
   // --------------------------------------------------------------------------
 
   always_comb begin
+    for (int position = 0; position < 9; position++) begin
+      window_same[position] = mask_window[position] & (window_parity[position] == window_parity[4]);
+    end
     for (int pair = 0; pair < 4; pair++) begin
-      pair_counts[pair] = {1'b0, mask_window[2*pair]} + {1'b0, mask_window[2*pair+1]};
+      pair_counts[pair] = {1'b0, window_same[2*pair]} + {1'b0, window_same[2*pair+1]};
     end
     quad_counts[0] = {1'b0, pair_counts[0]} + {1'b0, pair_counts[1]};
     quad_counts[1] = {1'b0, pair_counts[2]} + {1'b0, pair_counts[3]};
-    window_count   = {1'b0, quad_counts[0]} + {1'b0, quad_counts[1]} + {3'd0, mask_window[8]};
+    window_count   = {1'b0, quad_counts[0]} + {1'b0, quad_counts[1]} + {3'd0, window_same[8]};
   end
 
   always_ff @(posedge clk) begin
@@ -173,8 +191,8 @@ module cleanup (
     centre_count  <= window_count;
     centre_score  <= delay_score[4];
     centre_column <= delay_column[4];
-    centre_line   <= line_number;
-    centre_flush  <= line_flush;
+    centre_line   <= line_number[window_parity[4]];
+    centre_flush  <= line_flush[window_parity[4]];
   end
 
   // --------------------------------------------------------------------------

@@ -3,14 +3,14 @@
 // ============================================================================
 
 module encoder #(
-  parameter int MAC_COLUMNS = 32
+  parameter int MAC_COLUMNS = 40
 ) (
   input  logic         clk,
   input  logic         rst,
 
   input  logic [2:0]   cfg_recipe,
   input  logic         restart_toggle,
-  input  logic         constants_toggle,
+  input  logic         recipe_write_toggle,
 
   input  logic         weight_table_request,
   input  logic         weight_table_write,
@@ -41,7 +41,7 @@ module encoder #(
   input  logic         cleanup_busy,
   output logic         encode_busy,
   output logic         encode_restart_taken,
-  output logic         encode_constants_taken,
+  output logic         encode_recipe_write_taken,
   output logic [2:0]   recipe_active
 );
 
@@ -49,23 +49,35 @@ module encoder #(
   // Slot map
   // --------------------------------------------------------------------------
 
-  localparam int TREES       = MAC_COLUMNS / 8;
-  localparam int SLOT_CYCLES = (152 + MAC_COLUMNS - 1) / MAC_COLUMNS;
-  localparam int EXTRA_CYCLE = 8 / TREES;
-  localparam int EXTRA_TREE  = 8 % TREES;
-  localparam int SCORE_CYCLE = 18 / TREES;
+  localparam int TREES        = MAC_COLUMNS / 8;
+  localparam int SLOT_CYCLES  = (152 + MAC_COLUMNS - 1) / MAC_COLUMNS;
+  localparam int TREE_CYCLES  = 19;
+  localparam int WEIGHT_WORDS = 5;
+  localparam int EXTRA_CYCLE  = 8 / TREES;
+  localparam int EXTRA_TREE   = 8 % TREES;
+  localparam int SCORE_CYCLE  = 18 / TREES;
 
-  // pipeline stages, in cycles after the weight address
+  // pipeline stages, in cycles after the slot cycle
   localparam int OPERAND_STAGE    = 2;
   localparam int PRODUCT_STAGE    = 5;
   localparam int ACCUMULATE_STAGE = 8;
   localparam int RESULT_STAGE     = 10;
   localparam int SCORE_STAGE      = 11;
 
-  // A pixel runs layer 1 in its own slot, layer 2 two slots later and layer 3
-  // two slots after that, so its score leaves SCORE_DELAY cycles after the
-  // window was taken.
-  localparam int SCORE_DELAY = 4 * SLOT_CYCLES + SCORE_CYCLE + SCORE_STAGE;
+  // Layer 2 of a pixel starts once its last layer 1 output is written, and
+  // layer 3 once its last layer 2 output is written. The distances are
+  // counted in slots: two and two at 32 columns, three and three at 40.
+  localparam int LAYER1_LAST   = 7 / TREES + RESULT_STAGE + 1;
+  localparam int LAYER2_FIRST  = 9 / TREES + OPERAND_STAGE;
+  localparam int LAYER2_SLOTS  = (LAYER1_LAST - LAYER2_FIRST + SLOT_CYCLES - 1) / SLOT_CYCLES;
+  localparam int LAYER2_LAST   = 16 / TREES + RESULT_STAGE + 1;
+  localparam int LAYER3_FIRST  = 17 / TREES + OPERAND_STAGE;
+  localparam int LAYER3_SLOTS  = (LAYER2_LAST - LAYER3_FIRST + SLOT_CYCLES - 1) / SLOT_CYCLES;
+  localparam logic LAYER2_BANK = LAYER2_SLOTS % 2 == 1;
+  localparam logic LAYER3_BANK = LAYER3_SLOTS % 2 == 1;
+
+  // A pixel's score leaves SCORE_DELAY cycles after its window was taken.
+  localparam int SCORE_DELAY = (LAYER2_SLOTS + LAYER3_SLOTS) * SLOT_CYCLES + SCORE_CYCLE + SCORE_STAGE;
   localparam int SCORE_SLOTS = SCORE_DELAY / SLOT_CYCLES;
   localparam int SCORE_ENTRY = (SCORE_DELAY % SLOT_CYCLES == 0) ? SCORE_SLOTS - 1 : SCORE_SLOTS;
   localparam int IN_FLIGHT   = SCORE_SLOTS + 1;
@@ -103,7 +115,7 @@ module encoder #(
   logic               run_room;
   logic               reset_copy;
   logic               restart_request;
-  logic               constants_request;
+  logic               recipe_write_request;
   logic [2:0]         recipe_requested;
   logic               access_request;
   logic               copy_pending;
@@ -122,7 +134,15 @@ module encoder #(
   logic [255:0]       weight_read_data;
   logic               read_pending;
   logic [255:0]       read_word;
-  logic [8*MAC_COLUMNS-1:0] weight_word;
+  logic               copy_full;
+  logic               copy_first;
+  logic [2:0]         copy_index;
+  logic [2:0]         copy_recipe;
+  logic [2:0]         copy_word;
+  logic [1:0]         load_pending;
+  logic [2:0]         load_index [2];
+  logic [63:0]        weight_file [TREE_CYCLES];
+  logic signed [7:0]  column_weights [TREES][8];
 
   logic signed [11:0] layer1_bias [8];
   logic signed [11:0] layer2_bias [8];
@@ -159,13 +179,13 @@ module encoder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       restart_request   <= 1'b0;
-      constants_request <= 1'b0;
+      recipe_write_request <= 1'b0;
       recipe_requested  <= 3'd0;
       access_request    <= 1'b0;
       run_room          <= 1'b0;
     end else begin
       restart_request   <= restart_toggle;
-      constants_request <= constants_toggle;
+      recipe_write_request <= recipe_write_toggle;
       recipe_requested  <= cfg_recipe;
       access_request    <= weight_table_request;
       run_room          <= run_queue_free >= 6'(RUN_RESERVE);
@@ -174,8 +194,14 @@ module encoder #(
 
   assign copy_pending = reset_copy
                       | (restart_request != encode_restart_taken)
-                      | (constants_request != encode_constants_taken)
+                      | (recipe_write_request != encode_recipe_write_taken)
                       | (recipe_requested != recipe_active);
+
+  // A core reset alone copies only the constants word, as ENABLE is low
+  // after it and any later write or enable copies the whole recipe.
+  assign copy_full = (restart_request != encode_restart_taken)
+                   | (recipe_write_request != encode_recipe_write_taken)
+                   | (recipe_requested != recipe_active);
 
   // --------------------------------------------------------------------------
   // Slot counter and stage tags
@@ -255,27 +281,37 @@ module encoder #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      control_state            <= CONTROL_IDLE;
-      weight_table_acknowledge <= 1'b0;
-      reset_copy               <= 1'b1;
-      recipe_active            <= 3'd0;
-      encode_restart_taken     <= 1'b0;
-      encode_constants_taken   <= 1'b0;
+      control_state             <= CONTROL_IDLE;
+      weight_table_acknowledge  <= 1'b0;
+      reset_copy                <= 1'b1;
+      recipe_active             <= 3'd0;
+      encode_restart_taken      <= 1'b0;
+      encode_recipe_write_taken <= 1'b0;
+      copy_first                <= 1'b0;
+      copy_index                <= 3'd0;
     end else begin
       case (control_state)
         CONTROL_IDLE: begin
           if (between_lines && pipeline_empty && copy_pending) begin
             control_state <= CONTROL_COPY_READ;
+            copy_first    <= 1'b1;
+            copy_index    <= copy_full ? 3'd0 : 3'(WEIGHT_WORDS);
           end else if (between_lines && pipeline_empty && access_request) begin
             control_state <= CONTROL_ACCESS;
           end
         end
         CONTROL_COPY_READ: begin
-          recipe_active          <= recipe_requested;
-          encode_restart_taken   <= restart_request;
-          encode_constants_taken <= constants_request;
-          reset_copy             <= 1'b0;
-          control_state          <= CONTROL_COPY_WAIT;
+          if (copy_first) begin
+            recipe_active             <= recipe_requested;
+            encode_restart_taken      <= restart_request;
+            encode_recipe_write_taken <= recipe_write_request;
+            reset_copy                <= 1'b0;
+          end
+          copy_first <= 1'b0;
+          copy_index <= copy_index + 3'd1;
+          if (copy_index == 3'(WEIGHT_WORDS)) begin
+            control_state <= CONTROL_COPY_WAIT;
+          end
         end
         CONTROL_COPY_WAIT: begin
           control_state <= CONTROL_COPY_LOAD;
@@ -300,6 +336,11 @@ module encoder #(
     end
   end
 
+  // The first read of a copy takes the requested recipe, and the later ones
+  // the recipe that it made active.
+  assign copy_recipe = copy_first ? recipe_requested : recipe_active;
+  assign copy_word   = (copy_index == 3'(WEIGHT_WORDS)) ? 3'd7 : copy_index;
+
   // constants word
   always_ff @(posedge clk) begin
     if (control_state == CONTROL_COPY_LOAD) begin
@@ -319,9 +360,7 @@ module encoder #(
   // Weight table
   // --------------------------------------------------------------------------
 
-  assign weight_enable = take
-                       | ~pipeline_empty
-                       | (control_state == CONTROL_COPY_READ)
+  assign weight_enable = (control_state == CONTROL_COPY_READ)
                        | (control_state == CONTROL_ACCESS);
 
   assign weight_write = (control_state == CONTROL_ACCESS) & weight_table_write;
@@ -329,10 +368,8 @@ module encoder #(
   always_comb begin
     if (control_state == CONTROL_ACCESS) begin
       weight_address = weight_table_address;
-    end else if (control_state == CONTROL_COPY_READ) begin
-      weight_address = {recipe_requested, 3'd7};
     end else begin
-      weight_address = {recipe_active, slot_cycle};
+      weight_address = {copy_recipe, copy_word};
     end
   end
 
@@ -360,8 +397,47 @@ module encoder #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Weight register file
+  // --------------------------------------------------------------------------
+
+  // Word k of a copy holds tree cycles 4k to 4k+3, 64 bits each.
   always_ff @(posedge clk) begin
-    weight_word <= read_word[8*MAC_COLUMNS-1:0];
+    if (rst) begin
+      load_pending <= 2'd0;
+    end else begin
+      load_pending <= {load_pending[0], (control_state == CONTROL_COPY_READ) && (copy_index != 3'(WEIGHT_WORDS))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_index[0] <= copy_index;
+    load_index[1] <= load_index[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tree_cycle = 0; tree_cycle < TREE_CYCLES; tree_cycle++) begin
+      if (load_pending[1] && load_index[1] == 3'(tree_cycle / 4)) begin
+        weight_file[tree_cycle] <= read_word[64*(tree_cycle % 4) +: 64];
+      end
+    end
+  end
+
+  // Each column's weight register takes, one cycle ahead of its operand, the
+  // tree cycle of the next slot cycle from its tree's part of the file.
+  always_ff @(posedge clk) begin
+    int tree_cycle;
+    for (int tree = 0; tree < TREES; tree++) begin
+      for (int column = 0; column < 8; column++) begin
+        column_weights[tree][column] <= 8'sd0;
+        for (int cycle = 0; cycle < SLOT_CYCLES; cycle++) begin
+          tree_cycle = TREES * cycle + tree;
+          if (tag_cycle[OPERAND_STAGE] == 3'(cycle) && tree_cycle < TREE_CYCLES) begin
+            column_weights[tree][column] <= weight_file[tree_cycle][8*column +: 8];
+          end
+        end
+      end
+    end
   end
 
   assign weight_table_read_data = read_word;
@@ -383,9 +459,9 @@ module encoder #(
             end else if (tree_cycle == 8) begin
               operands[tree][column] = window_held[64 +: 8];
             end else if (tree_cycle <= 16) begin
-              operands[tree][column] = hidden1[tag_parity[OPERAND_STAGE]][column];
+              operands[tree][column] = hidden1[tag_parity[OPERAND_STAGE] ^ LAYER2_BANK][column];
             end else if (tree_cycle <= 18) begin
-              operands[tree][column] = hidden2[tag_parity[OPERAND_STAGE]][column];
+              operands[tree][column] = hidden2[tag_parity[OPERAND_STAGE] ^ LAYER3_BANK][column];
             end
           end
         end
@@ -401,7 +477,7 @@ module encoder #(
     for (genvar column = 0; column < 8; column++) begin : g_column
       mac_column u_column (
         .clk          (clk),
-        .weight       (weight_word[8*(8*tree+column) +: 8]),
+        .weight       (column_weights[tree][column]),
         .next_operand (operands[tree][column]),
         .product      (products[tree][column])
       );
@@ -503,8 +579,9 @@ module encoder #(
     end
   end
 
-  // Hidden values are banked by slot parity: a bank is read two slots after
-  // it was written, while the next pixel fills the other one.
+  // Hidden values are banked by slot parity. A bank is read LAYER2_SLOTS or
+  // LAYER3_SLOTS slots after it was written, before the pixel two slots
+  // later writes it again, while the next pixel fills the other one.
   always_ff @(posedge clk) begin
     for (int output_index = 0; output_index < 8; output_index++) begin
       if (hidden1_enable[output_index]) begin

@@ -10,7 +10,7 @@ module idle_control (
   input  logic       weight_table_request,
   input  logic       restart_toggle,
   input  logic       flush_toggle,
-  input  logic       constants_toggle,
+  input  logic       recipe_write_toggle,
   input  logic [2:0] cfg_recipe,
   input  logic       front_busy,
   input  logic       front_restart_taken,
@@ -18,7 +18,7 @@ module idle_control (
   input  logic       pixel_valid,
   input  logic       encode_busy,
   input  logic       encode_restart_taken,
-  input  logic       encode_constants_taken,
+  input  logic       encode_recipe_write_taken,
   input  logic [2:0] recipe_active,
   input  logic       run_valid,
   input  logic       blob_busy,
@@ -46,7 +46,7 @@ module idle_control (
                      | encode_busy
                      | weight_table_request
                      | (restart_toggle != encode_restart_taken)
-                     | (constants_toggle != encode_constants_taken)
+                     | (recipe_write_toggle != encode_recipe_write_taken)
                      | (cfg_recipe != recipe_active);
 
   assign blob_wake = run_valid

@@ -27,7 +27,7 @@ module reg_bank (
   output logic [15:0]  cfg_height_limit,
   output logic         restart_toggle,
   output logic         flush_toggle,
-  output logic         constants_toggle,
+  output logic         recipe_write_toggle,
 
   output logic         ffc_table_request,
   output logic         ffc_table_write,
@@ -44,7 +44,7 @@ module reg_bank (
 
   input  logic         front_active,
   input  logic         encode_busy,
-  input  logic         encode_constants_taken,
+  input  logic         encode_recipe_write_taken,
   input  logic [2:0]   recipe_active,
   input  logic         blob_busy,
   input  logic         flush_done_toggle,
@@ -144,7 +144,7 @@ module reg_bank (
 
   assign draining       = ~cfg_enable & (front_active | encode_busy | blob_busy);
   assign flush_busy     = flush_toggle != flush_done_toggle;
-  assign recipe_pending = (cfg_recipe != recipe_active) | (constants_toggle != encode_constants_taken);
+  assign recipe_pending = (cfg_recipe != recipe_active) | (recipe_write_toggle != encode_recipe_write_taken);
 
   // --------------------------------------------------------------------------
   // Crossing from the ring node
@@ -406,7 +406,7 @@ module reg_bank (
     if (rst) begin
       restart_toggle   <= 1'b0;
       flush_toggle     <= 1'b0;
-      constants_toggle <= 1'b0;
+      recipe_write_toggle <= 1'b0;
       refused          <= 1'b0;
     end else begin
       if (enable_rise) begin
@@ -417,10 +417,10 @@ module reg_bank (
         flush_toggle <= ~flush_toggle;
       end
 
-      // The encoder recopies the constants only after the word is in the table.
+      // The encoder recopies the recipe only after the word is in the table.
       if (access_state == ACCESS_TABLE && table_acknowledge && weight_table_request && table_write
-          && table_address[5:0] == {cfg_recipe, 3'b111}) begin
-        constants_toggle <= ~constants_toggle;
+          && table_address[5:3] == cfg_recipe && (table_address[2:0] <= 3'd4 || table_address[2:0] == 3'd7)) begin
+        recipe_write_toggle <= ~recipe_write_toggle;
       end
 
       if (executing && refuse) begin

@@ -38,9 +38,12 @@ module stitcher (
   // Matches the pipeline depth of ffc from correct_* to corrected_value.
   localparam int CORRECTION_LATENCY = 5;
 
-  localparam int          QUEUE_DEPTH = 16;
-  localparam logic [4:0]  QUEUE_FULL  = 5'd16;
-  localparam logic [4:0]  QUEUE_LIMIT = 5'd15;
+  // The queue covers the crop and blend at a seam, about 70 cycles without
+  // a stitched pixel at overlaps of 64, which is 17 scored pixels at 40
+  // columns.
+  localparam int          QUEUE_DEPTH = 32;
+  localparam logic [5:0]  QUEUE_FULL  = 6'd32;
+  localparam logic [5:0]  QUEUE_LIMIT = 6'd31;
   localparam logic [8:0]  LAST_INDEX  = 9'd511;
   localparam logic [11:0] CAMERA_END  = 12'd2048;
 
@@ -135,7 +138,7 @@ module stitcher (
   logic         fill_flush;
   logic         fill_issue;
   logic         issue_entry;
-  logic [4:0]   reserved;
+  logic [5:0]   reserved;
   logic         reserved_full;
 
   // correction delay line
@@ -167,8 +170,8 @@ module stitcher (
 
   // pixel queue
   logic [9:0]   queue_entry [QUEUE_DEPTH];
-  logic [4:0]   queue_write_pointer;
-  logic [4:0]   queue_read_pointer;
+  logic [5:0]   queue_write_pointer;
+  logic [5:0]   queue_read_pointer;
   logic         queue_read;
 
   // --------------------------------------------------------------------------
@@ -239,7 +242,7 @@ module stitcher (
   assign restart_pending = restart_toggle != front_restart_taken;
 
   assign start_flush   = state == STATE_BOUNDARY && flush_pending;
-  assign take_restart  = state == STATE_BOUNDARY && !flush_pending && restart_pending && reserved == 5'd0;
+  assign take_restart  = state == STATE_BOUNDARY && !flush_pending && restart_pending && reserved == 6'd0;
   assign boundary_free = state == STATE_BOUNDARY && !flush_pending && !restart_pending;
 
   // drain while disabled or skip to a line start
@@ -523,11 +526,11 @@ module stitcher (
   // Entries in the pipeline and the queue, so the queue never overflows.
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved <= 5'd0;
+      reserved <= 6'd0;
     end else if (issue_entry && !queue_read) begin
-      reserved <= reserved + 5'd1;
+      reserved <= reserved + 6'd1;
     end else if (queue_read && !issue_entry) begin
-      reserved <= reserved - 5'd1;
+      reserved <= reserved - 6'd1;
     end
   end
 
@@ -629,27 +632,27 @@ module stitcher (
 
   always_ff @(posedge clk) begin
     if (blend_valid) begin
-      queue_entry[queue_write_pointer[3:0]] <= {blend_flush, blend_first, blend_value};
+      queue_entry[queue_write_pointer[4:0]] <= {blend_flush, blend_first, blend_value};
     end
   end
 
   assign pixel_valid = queue_write_pointer != queue_read_pointer;
   assign queue_read  = pixel_valid && pixel_ready;
 
-  assign pixel_value = queue_entry[queue_read_pointer[3:0]][7:0];
-  assign pixel_first = queue_entry[queue_read_pointer[3:0]][8];
-  assign pixel_flush = queue_entry[queue_read_pointer[3:0]][9];
+  assign pixel_value = queue_entry[queue_read_pointer[4:0]][7:0];
+  assign pixel_first = queue_entry[queue_read_pointer[4:0]][8];
+  assign pixel_flush = queue_entry[queue_read_pointer[4:0]][9];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_pointer <= 5'd0;
-      queue_read_pointer  <= 5'd0;
+      queue_write_pointer <= 6'd0;
+      queue_read_pointer  <= 6'd0;
     end else begin
       if (blend_valid) begin
-        queue_write_pointer <= queue_write_pointer + 5'd1;
+        queue_write_pointer <= queue_write_pointer + 6'd1;
       end
       if (queue_read) begin
-        queue_read_pointer <= queue_read_pointer + 5'd1;
+        queue_read_pointer <= queue_read_pointer + 6'd1;
       end
     end
   end
@@ -673,8 +676,8 @@ module stitcher (
   // an idle cycle has been counted, which is later, so they need no term.
   assign front_busy = state != STATE_BOUNDARY
                    || head_valid != 4'b0000
-                   || reserved != 5'd0;
+                   || reserved != 6'd0;
 
-  assign front_active = state != STATE_BOUNDARY || reserved != 5'd0;
+  assign front_active = state != STATE_BOUNDARY || reserved != 6'd0;
 
 endmodule
