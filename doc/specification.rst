@@ -29,28 +29,34 @@ this document, and the testbench checks the RTL against it.
 --------------
 
 The encoder produces one scored pixel every ``P`` core cycles, where
-``P = ceil(152 / MAC_COLUMNS)``. With ``MAC_COLUMNS`` at 32, ``P`` is 5. A
-stitched line of 8,000 pixels then takes exactly 40,000 cycles, which is
-25,000 lines/s at 1.0 GHz. The workload run of the testbench measures the
+``P = ceil(152 / MAC_COLUMNS)``. Release 2.0 is the 40-column grade, so ``P``
+is 4, and a stitched line of 8,000 pixels takes exactly 32,000 cycles, which
+is 31,250 lines/s at 1.0 GHz. The workload run of the testbench measures the
 core cycles between the starts of consecutive lines in steady state and
 prints ``FIGURE line_cycles N``.
 
-``MAC_COLUMNS`` may be 24 or 32. The columns are grouped into adder trees of
-eight, and the network needs 19 tree cycles a pixel (section 5.3), so
+``MAC_COLUMNS`` is 40 by design, and the RTL also supports 32, the design
+value of releases 1.0 and 1.1, where ``P`` is 5 and a line takes 40,000
+cycles. The columns are grouped into adder trees of eight, and the network
+needs 19 tree cycles a pixel (section 5.3), so
 ``P = ceil(19 / (MAC_COLUMNS / 8))``, which equals ``ceil(152 / MAC_COLUMNS)``
-for both values. Values above 32 would need more than one 256-bit weight word
-a cycle, which the single weight macro cannot deliver. At 24 columns ``P`` is
-7 and the throughput target is missed, so 32 is the design value.
+for both values. Forty columns take 320 bits of weights a cycle, more than
+the 256-bit weight macro gives, so the columns read their weights from a
+register file that holds a copy of the recipe (section 5.3). Both values
+read the weight table in the layout of release 1.x (section 5.2). Release
+1.x also allowed 24 columns, for which its table held tree cycle ``q`` in
+word ``floor(q / 3)`` rather than ``floor(q / 4)``, so 24 columns are no
+longer supported.
 
-The first synthesis of the whole RTL gave 34,820 standard cells with the
-leaf clock gates of synthesis (run 03), and the frozen RTL gives 44,773 with
-the 17 leaf gates of the RTL alone (run 10), against the planned 50,000.
-Fewer columns would save area but miss the throughput, and more than 32 are
-not supported, so the cell count gives no reason to move ``MAC_COLUMNS`` from
-32.
+Against release 1.x, the 40-column grade adds one adder tree with its eight
+columns and requantizer and the 1,216 flops of the weight register file, and
+the weight macro is no longer read in every cycle.
 
 1.2 RTL freeze
 --------------
+
+The freeze described here is that of release 1.x, at 32 columns. The
+40-column RTL of release 2.0 is not frozen yet.
 
 The RTL was first frozen at commit e82d9cf (run 09). The reset sweep of the
 testbench then found that a descriptor written in the first cycle of a fab
@@ -118,7 +124,7 @@ its own file under rtl/.
    ffc             core front   dark offset and gain tables, correction            fakeram_256x128 (x4)
    stitcher        core front   line alignment, crop and blend, pixel queue        none
    row_buffer      core encode  two stored lines, 3x3 window former                fakeram_256x64 (x8)
-   encoder         core encode  weight fetch, MAC columns, requantization          fakeram7_64x256
+   encoder         core encode  weight register file, MAC trees, requantization    fakeram7_64x256
    cleanup         core encode  threshold, k-of-9 filter, runs, run queue          none
    blob_merger     core blob    label merge, blob records, close and emit          fakeram7_256x34 (x2),
                                                                                    fakeram7_256x32,
@@ -325,9 +331,12 @@ added after the shift.
 -----------
 
 The ``fakeram7_64x256`` weight table holds eight recipes of eight words.
-Recipe ``r`` keeps its weight words ``k`` = 0 to ``P - 1`` at address
-``8r + k`` and its constants word at ``8r + 7``. The constants word is laid
-out as follows.
+Recipe ``r`` keeps its five weight words ``k`` = 0 to 4 at address ``8r + k``
+and its constants word at ``8r + 7``, and words 5 and 6 are not used. Tree
+cycle ``q`` (section 5.3) takes its eight weights from word ``floor(q / 4)``,
+column ``i`` from bits ``8(8(q mod 4) + i) + 7 : 8(8(q mod 4) + i)``, which
+is the layout of release 1.x at 32 columns. The constants word is laid out
+as follows.
 
 .. table:: Constants word
 
@@ -344,19 +353,39 @@ out as follows.
    255:228     reserved     ignored
    ==========  ===========  ============================
 
-The constants word is copied into registers at each core reset, pipeline
-enable, recipe change and write to the constants word of the selected
-recipe, before the next pixel is scored.
+The encoder scores from a copy of the selected recipe, with the weight words
+in the weight register file (section 5.3) and the constants word in
+registers. A copy reads words 0 to 4 and then word 7 on six consecutive
+cycles. Each weight word enters the file two cycles after its read, and the
+constants registers load in the cycle after the data of word 7 arrives, so a
+copy takes 8 cycles. Apart from copies, the weight table is read only by
+ring accesses and is otherwise idle. A copy is made at each of the events
+below, before the next scored pixel.
+
+.. table:: Recipe copies
+
+   ========================================================  ============
+   Event                                                     Words read
+   ========================================================  ============
+   pipeline enable                                           0 to 4, 7
+   recipe change (section 5.4)                               0 to 4, 7
+   table write to word 0 to 4 or 7 of the selected recipe    0 to 4, 7
+   core reset                                                7
+   ========================================================  ============
+
+A core reset alone copies only the constants word, as in release 1.x, so the
+encode gate closes after a reset at the edge given in section 10. ``ENABLE``
+is low after a reset, and no line is scored before the next pipeline enable,
+which copies the whole recipe. ``STATUS.RECIPE_PENDING`` is high from a
+recipe change or such a table write until its copy has started.
 
 5.3 Slot map
 ------------
 
 The ``MAC_COLUMNS`` columns form ``G = MAC_COLUMNS / 8`` adder trees of
 eight columns. A slot of ``P`` cycles gives ``G * P`` tree cycles, numbered
-``q = G * c + g`` for cycle ``c`` of the slot and tree ``g``. Each cycle reads
-one weight word, word ``c`` of the recipe, and column ``i`` of tree ``g``
-takes the signed weight in bits ``8(8g+i)+7:8(8g+i)``. The work of a tree
-cycle is fixed by ``q`` as shown below.
+``q = G * c + g`` for cycle ``c`` of the slot and tree ``g``. The work of a
+tree cycle is fixed by ``q`` as shown below.
 
 .. table:: Tree cycle assignment
 
@@ -368,25 +397,103 @@ cycle is fixed by ``q`` as shown below.
                  outputs                                                      to output ``i`` unsummed
    9 to 16       layer 2, output ``k = q - 9``   ``h1[i]``                    ``w2[k][i]``
    17, 18        layer 3, output ``k = q - 17``  ``h2[i]``                    ``w3[k][i]``
-   19 and up     none                            0                            ignored
+   19 and up     none                            0                            0
    ============  ==============================  ===========================  ===========================
 
+At 40 columns a slot has 20 tree cycles, mapped as listed below. Lane ``l``
+of a weight word is its bits ``64l + 63 : 64l``, and tree cycle 19 does
+nothing.
+
+.. table:: Slot map at 40 columns
+
+   =====  ====  ==  ==================================  ====  ====
+   Cycle  Tree  q   Work                                Word  Lane
+   =====  ====  ==  ==================================  ====  ====
+   0      0     0   layer 1, output 0                   0     0
+   0      1     1   layer 1, output 1                   0     1
+   0      2     2   layer 1, output 2                   0     2
+   0      3     3   layer 1, output 3                   0     3
+   0      4     4   layer 1, output 4                   1     0
+   1      0     5   layer 1, output 5                   1     1
+   1      1     6   layer 1, output 6                   1     2
+   1      2     7   layer 1, output 7                   1     3
+   1      3     8   layer 1, input 8 of all outputs     2     0
+   1      4     9   layer 2, output 0                   2     1
+   2      0     10  layer 2, output 1                   2     2
+   2      1     11  layer 2, output 2                   2     3
+   2      2     12  layer 2, output 3                   3     0
+   2      3     13  layer 2, output 4                   3     1
+   2      4     14  layer 2, output 5                   3     2
+   3      0     15  layer 2, output 6                   3     3
+   3      1     16  layer 2, output 7                   4     0
+   3      2     17  layer 3, output 0                   4     1
+   3      3     18  layer 3, output 1                   4     2
+   3      4     19  none                                4     3
+   =====  ====  ==  ==================================  ====  ====
+
 In one slot the columns work on three pixels: layer 1 of the newest, layer 2
-of an older one and layer 3 of a still older one, so every cycle uses one
-full weight word. How many slots lie between the layers of one pixel is the
-implementation's choice. The products of a tree are summed by a balanced
-adder tree, the structure that the reference on design for polynomial formal
-verification (section III.D) recommends for formal tractability. Products are
-registered before the trees.
+of an older one and layer 3 of a still older one. A pixel runs layer 1 in
+its own slot, layer 2 ``LAYER2_SLOTS`` slots later and layer 3
+``LAYER3_SLOTS`` slots after that. Each distance is the smallest number of
+whole slots that puts the first operand read of a layer after the last
+result write of the layer before. Hidden values are kept in two banks
+selected by the parity of the writing slot, and each bank is read before the
+pixel two slots later writes it again. The score of a pixel leaves the
+encoder ``SCORE_DELAY = (LAYER2_SLOTS + LAYER3_SLOTS) * P + floor(18 / G) + 11``
+cycles after its window was taken. The figures of both column counts are
+listed below.
+
+.. table:: Encoder timing
+
+   ===========  ==  ==  ============  ============  ===========  ===========
+   MAC_COLUMNS  G   P   LAYER2_SLOTS  LAYER3_SLOTS  SCORE_DELAY  Line cycles
+   ===========  ==  ==  ============  ============  ===========  ===========
+   40           5   4   3             3             38           32,000
+   32           4   5   2             2             35           40,000
+   ===========  ==  ==  ============  ============  ===========  ===========
+
+The products of a tree are summed by a balanced adder tree, the structure
+that the reference on design for polynomial formal verification (section
+III.D) recommends for formal tractability. Products are registered before the
+trees.
+
+The weight register file holds the 19 tree cycles of the selected recipe,
+64 bits each, in 1,216 flops. A copy writes word ``k`` into tree cycles
+``4k`` to ``4k + 3``, and the file changes only during a copy, which runs
+only while the pipeline is empty. The file is split by tree, and tree ``g``
+holds tree cycles ``g``, ``g + G``, ``g + 2G`` and so on, as listed below
+for 40 columns. At 32 columns trees 0 to 2 hold five tree cycles and tree 3
+holds four.
+
+.. table:: Weight register file at 40 columns
+
+   ====  ===============  ====
+   Tree  Tree cycles      Bits
+   ====  ===============  ====
+   0     0, 5, 10, 15     256
+   1     1, 6, 11, 16     256
+   2     2, 7, 12, 17     256
+   3     3, 8, 13, 18     256
+   4     4, 9, 14         192
+   ====  ===============  ====
+
+Each column has its own 8-bit weight register. It is loaded in every cycle
+from a select among the tree cycles of its tree, four-way at 40 columns, and
+takes the weight of the tree cycle whose operand the column registers at the
+same edge. A tree cycle beyond 18 loads 0.
 
 5.4 Recipe change
 -----------------
 
 ``CONTROL.RECIPE`` is sampled at the start of each scored line. Where it has
-changed, the encoder lets the old recipe finish layer 3 of the previous line's
-last pixel, copies the new constants word, and then starts the line. This
-costs a few cycles on that line only. ``STATUS.RECIPE_PENDING`` is high from
-the write until the new recipe is in use.
+changed, the encoder lets the old recipe finish layer 3 of the previous
+line's last pixel, copies the new recipe (section 5.2), and then starts the
+line. At 40 columns that line starts 48 cycles (12 slots) late, because the
+last pixel leaves the pipeline 41 cycles after its window was taken, the
+copy takes 8 cycles and the first window waits for the next slot. At 32
+columns the delay is 40 cycles, against 35 in release 1.x, whose copy read
+the constants word alone. Only that line is delayed. A table access waits
+for the same drain, and a write to the selected recipe adds a copy.
 
 6. Cleanup and runs
 ===================
@@ -401,11 +508,23 @@ bits at ``x - 4`` to ``x + 4`` are 1, counting positions outside the line as
 A defect along the web narrower than ``K`` pixels is removed, which is why
 ``K`` is programmable.
 
+The nine-bit window moves one position at each score of a scored line.
+After the last pixel of a line, four more steps shift in zero bits to bring
+the last four pixels to the centre. At 40 columns the first score of the
+next line can arrive in the fourth of these steps, so the window then holds
+bits of two lines. Each bit therefore keeps the parity of its line, and a
+centre counts only the bits of its own line. Positions beyond either end of
+a line thus count as 0 without a cycle of their own. The line number and
+flush flag of the centre come from two registers indexed by the same
+parity. Lines are at least 7,430 pixels long (section 3.5), so no more than
+two lines share the window.
+
 A run is a maximal interval of cleaned mask bits that are 1 within one
 scored line. It carries its first and last column and its peak score, the
 largest score of its pixels. At most 256 runs of a line are kept, and later
 runs of that line are dropped and counted in ``RUN_OVERFLOW``. Runs, line
-ends and flush ends pass to the blob merger through a 32-entry run queue.
+ends and flush ends pass to the blob merger through the run queue (section
+8.1).
 
 7. Blob merger
 ==============
@@ -516,11 +635,103 @@ in the interface specification.
 
 While the merger cannot write a descriptor, it stops, the run queue fills,
 the encoder stops, and the stall reaches the cameras through ``camN_ready``.
-No descriptor is dropped in normal operation. The run queue of 32 entries
-absorbs the merger's line-end work and a back-pressured descriptor port, so
-the encoder does not stall where a line has at most 64 runs and 16
-descriptors and ``desc_tready`` is high in at least half of the ``fab_clk``
-cycles.
+No descriptor is dropped in normal operation. A slot that the encoder loses
+is never made up, so the run queue is sized for the encoder not to stall
+where a line has at most 64 runs and 16 descriptors and ``desc_tready`` is
+high in at least half of the ``fab_clk`` cycles.
+
+8.1 Run queue
+-------------
+
+The encoder takes a window only while at least ``RUN_RESERVE`` entries of
+the run queue are free, 13 at 40 columns and 12 at 32. At 40 columns the
+pixels already taken are at most 10 in the encoder and 5 in the cleanup
+ahead of their centre. A run closes at a cleared centre after a set one, or
+at the last centre of its line, so these pixels can push at most 8 runs, a
+line end and a flush end, and the queue never overflows.
+
+Above the reserve, the queue holds what arrives while the merger is busy.
+The merger takes no entry during a line end, whose cycles are counted below
+from rtl/blob_merger.sv for 64 stored runs in each of lines ``y - 1`` and
+``y``, 16 descriptors, and every root found in one parent read. Each further
+parent read adds 2 cycles.
+
+.. table:: Line end of scored line y
+
+   ==========================================================  ======
+   Step                                                        Cycles
+   ==========================================================  ======
+   line-end entry taken, change from close to rewrite          2
+   close, 64 stored runs of line y - 1 at 9 cycles             576
+   rewrite and split, 64 stored runs of line y at 10 cycles    640
+   16 descriptors, 1 cycle for the first and 2 for each other  31
+   end of the passes, last descriptor and free pass            4
+   line end                                                    1,253
+   ==========================================================  ======
+
+The merger writes the descriptors of a packet at least 11 cycles apart,
+and the last one at least 4 cycles after the one before. At half rate the
+FIFO passes one to the port every 2.5 ns, so it never holds more than two
+and the merger never waits for it. At ``P = 4`` the first run of line
+``y + 1`` can enter the queue 19 cycles after the line-end entry, and
+another every 8 cycles, because a run needs a set and a cleared centre. Up
+to 155 runs could arrive during the line end, so all 64 runs of line
+``y + 1`` may be waiting when it ends. Runs of line ``y`` may still be
+queued as well where they came as a burst, because a run that touches two
+stored runs and joins them takes 22 cycles (24 with a second parent read),
+against 8 between runs. The entries needed are listed below, with a burst
+of 64 such runs at 24 cycles in the last 128 pixels of line ``y``, counted
+when the last run of line ``y + 1`` arrives.
+
+.. table:: Run queue depth at 40 columns
+
+   ===========================================================  =======
+   Item                                                         Entries
+   ===========================================================  =======
+   runs of line y + 1 that arrive during the line end           64
+   runs of line y still queued after a burst at its end         21
+   line-end entry of line y                                     1
+   reserve (``RUN_RESERVE``)                                    13
+   entries needed                                               99
+   depth, the next power of two                                 128
+   ===========================================================  =======
+
+A queue of 32 entries, as in release 1.x, leaves 19 above the reserve. It
+stalls the encoder where more than 19 runs of line ``y + 1`` close during
+the line end, which is within its first 310 pixels, and the same held at
+``P = 5``, where up to 123 runs 10 cycles apart fit in a line end. The
+40-column grade therefore needs a run queue of 128 entries, which keeps the
+encoder running through bursts whose runs take up to 70 cycles each.
+
+8.2 Unit rates
+--------------
+
+At one score every four cycles each unit has the 32,000 cycles of a line.
+The work of a line and the cycles that each unit needs for it at its own
+highest rate are listed below, in core cycles except where a clock is named.
+
+.. table:: Unit rates at 40 columns
+
+   =======================  ==========================================  ==============  ===============
+   Unit                     Work a line                                 Available       Used
+   =======================  ==========================================  ==============  ===============
+   cam_rx, cam_fifo (each)  512 beats                                   4,000 px_clk    512 px_clk
+   ffc, stitcher            8,192 camera pixels, 8,000 queue entries    32,000          8,192 to 16,384
+   row_buffer               8,000 windows, 1,000 word reads and writes  32,000          16,000
+   encoder                  8,000 windows                               32,000          32,000
+   cleanup                  8,004 window steps, 64 runs, one line end   32,000          8,004
+   blob_merger              64 runs, one line end                       32,000          2,789
+   desc_out, core side      16 descriptors                              32,000          32
+   desc_out, port           16 beats at half rate                       25,600 fab_clk  32 fab_clk
+   =======================  ==========================================  ==============  ===============
+
+The stitcher reads one camera pixel a cycle, or as fast as a camera that it
+has held off delivers its beats (four pixels every 8 ns), and 16,384 cycles
+are four camera lines at that rate. The row buffer takes a pixel at most
+every second cycle, because its window register is its only buffer. The
+merger's figure counts 64 runs at 24 cycles and the line end of section
+8.1. The weight table has no work within a line, and the idle control
+counts cycles rather than work, so neither depends on the rate.
 
 9. Clocks
 =========
@@ -599,7 +810,7 @@ work is done.
    front     a camera FIFO not empty, an FFC table access, a flush not yet
              placed in the pixel queue, an enable change not yet taken
    encode    pixel queue not empty, encoder or cleanup busy, a weight table
-             access, a recipe change or constants copy pending
+             access, a recipe change or recipe write not yet copied
    blob      run queue not empty, merger busy, an enable change not yet taken
    ========  ==================================================================
 
@@ -630,9 +841,9 @@ follows.
 
 The core reset ends four edges after its port rises (two synchronizer
 stages and two plain flops), and the encoder's wake request ends five
-cycles later, once it has copied the recipe constants. A camera beat is
-written into the FIFO one ``px_clk`` cycle after the edge that takes it,
-and with ``ENABLE`` low the front has read and dropped the word by the
+cycles later, once it has copied the constants word (section 5.2). A camera
+beat is written into the FIFO one ``px_clk`` cycle after the edge that takes
+it, and with ``ENABLE`` low the front has read and dropped the word by the
 sixth core edge after the write. These counts are those of the RTL, where
 no edge of another clock meets a core edge, and a synchronizer in silicon
 can add one cycle to them. The testbench run
@@ -759,7 +970,7 @@ that unit's gate. This way a command is never lost while a gate is closed.
    cfg_height_limit         16       HEIGHT_LIMIT
    restart_toggle           1        flips at each rising edge of ENABLE
    flush_toggle             1        flips at each FLUSH accepted while no flush is busy
-   constants_toggle         1        flips at each write of the selected recipe's constants word
+   recipe_write_toggle      1        flips at each write of word 0 to 4 or 7 of the selected recipe
    =======================  =======  ==============================================================
 
 15.2 Table access
@@ -842,7 +1053,7 @@ Where the flush scores no line, the flush end comes alone.
    front_flush_taken           stitcher     1         copy of flush_toggle acted on
    encode_busy                 encoder      1         encoder or cleanup holds unfinished work
    encode_restart_taken        encoder      1         copy of restart_toggle acted on
-   encode_constants_taken      encoder      1         copy of constants_toggle acted on
+   encode_recipe_write_taken   encoder      1         copy of recipe_write_toggle acted on
    recipe_active               encoder      3         recipe in use
    blob_busy                   blob_merger  1         merger holds unfinished work
    blob_restart_taken          blob_merger  1         copy of restart_toggle acted on
@@ -860,8 +1071,8 @@ Where the flush scores no line, the flush end comes alone.
    ==========================  ===========  ========  ===============================================
 
 ``STATUS.FLUSH_BUSY`` is ``flush_toggle != flush_done_toggle``,
-``STATUS.RECIPE_PENDING`` is ``cfg_recipe != recipe_active`` or a constants
-copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
+``STATUS.RECIPE_PENDING`` is ``cfg_recipe != recipe_active`` or
+``recipe_write_toggle != encode_recipe_write_taken``, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
 ``front_active``, ``encode_busy`` or ``blob_busy``.
 
 16. Floorplan
@@ -871,8 +1082,10 @@ copy pending, and ``STATUS.DRAINING`` is ``!cfg_enable`` with any of
 --------------
 
 The core is a 3:2 rectangle at 54% utilization, counted as standard cells,
-taps and macros over the core area. The floorplan stage derives it from the
-synthesized netlist as shown below, with the figures of run 10.
+taps and macros over the core area. The utilization and the shape are the
+same for every grade, and the die area follows from the frozen cells of each
+grade. The floorplan stage derives the core from the synthesized netlist as
+shown below, with the figures of release 1.x (run 10).
 
 .. table:: Core size derivation
 
