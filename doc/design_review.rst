@@ -14,7 +14,8 @@ had no part in it. The findings below were worked by hand on concrete cases.
 Each row gives the failing case, its severity, the fix that the specification
 carries (or the reason for none), the bench run or flow run that covers it,
 and its state at the commit named in the README. A row is closed where its
-covering run passed there. Section 4 gives the evidence for each.
+covering run passed there. Section 4 gives the evidence for each. The
+findings on the 40-column grade of release 2.0 are in section 5.
 
 2. First review
 ===============
@@ -168,3 +169,43 @@ test that now catches it. With that test the seed-2 draw catches 30 of 30 and
                                                                the last camera beat: STATUS 00000000 shows gates
                                                                000 open, expected 001``.
    ========================  ================================  ==================================================
+
+5. Review of the 40-column grade
+================================
+
+The findings on the 40-column grade of release 2.0 were worked against its
+RTL and are listed below, most severe first.
+
+.. table:: Findings on the 40-column grade
+
+   ====  ========  ================================================  ==================================================  =====================================  ==========
+   Id    Severity  Failing case                                      Fix                                                 Covered by                             State
+   ====  ========  ================================================  ==================================================  =====================================  ==========
+   D1    high      At P = 4 the next line's first score arrives in   Each window bit keeps the parity of its line, and   case ``line_end_tail``, workload       open
+                   the fourth step of the cleanup's line-end tail,   a centre counts only the bits of its own line       ``line_cycles`` of 32,000
+                   so the nine-bit window counts mask bits across    (specification 6).
+                   the line seam.
+   D2    high      A flush with ``ENABLE`` low after a write to a    Every write to one of the selected recipe's six     case ``flush_after_write``             open
+                   weight word of the selected recipe scores the     words (0 to 4 and 7) is followed by a whole copy
+                   last line with a stale copy in the register       before the next scored pixel (specification 5.2).
+                   file.
+   D3    medium    The die of release 1.x (46,675 um2) is sized for  Utilization and shape stay fixed, and the die area  utilization check and the              open
+                   its own cells at 54%, so it cannot hold the       follows from the frozen cells of each grade         ``die_area_um2`` goal at the 2.0
+                   40-column cells at that utilization.              (specification 16.1).                               sign-off
+   D4    medium    Two bench timing checks are calibrated at five    Limit of 32,000 on ``bench_line_cycles``, and a     workload ``line_cycles``, comb-packet  open
+                   cycles a pixel, the workload limit of 40,000      new comb-packet timing run against a bound halfway  timing run of ``blobs``
+                   cycles a line and the comb-packet bound of        between the 2.0 RTL and the parent write-buffer
+                   44,971 cycles.                                    fault.
+   D5    medium    A line end of 64 and 64 stored runs with 16       Run queue of 128 entries (specification 8.1).       none yet                               open
+                   descriptors takes 1,253 cycles, in which all 64
+                   runs of the next line can arrive, and a 32-entry
+                   run queue holds 19 above its reserve, so the
+                   encoder stalls (at P = 5 as well).
+   ====  ========  ================================================  ==================================================  =====================================  ==========
+
+All five rows are open. D1 and D2 close when their cases pass on the 2.0
+RTL, D3 at the 2.0 RTL freeze, D4 when the new comb-packet timing run passes,
+and D5 when the run queue holds 128 entries and a covering run passes.
+Release 2.0 supports 32 and 40 columns and no longer 24, so the 24-column
+part of R9 and the evidence of R12 (``line_cycles 40000``) apply to release
+1.x.
