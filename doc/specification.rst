@@ -267,11 +267,14 @@ is exactly 8,000 pixels. Camera pixels not named in the table are cropped.
 3.6 Pixel queue
 ---------------
 
-The stitcher writes stitched pixels into a 16-entry queue in flip-flops, one
+The stitcher writes stitched pixels into a 32-entry queue in flip-flops, one
 pixel a cycle in bursts. Each entry carries the pixel, a first-pixel flag and
 a flush flag. A flush command (section 7.4) is placed in the stream at the
 next stitched-line boundary as a flush line of ``L`` entries with the flush
 flag set and pixel value 0. The encoder reads one entry every ``P`` cycles.
+At a seam the crop and blend give no stitched pixel for about 70 cycles at
+overlaps of 64, in which the encoder takes 17 pixels at ``P = 4``, so the
+queue has 32 entries where release 1.x had 16.
 
 4. Row buffer and window
 ========================
@@ -727,7 +730,8 @@ highest rate are listed below, in core cycles except where a clock is named.
 
 The stitcher reads one camera pixel a cycle, or as fast as a camera that it
 has held off delivers its beats (four pixels every 8 ns), and 16,384 cycles
-are four camera lines at that rate. The row buffer takes a pixel at most
+are four camera lines at that rate. Its gaps at the seams are covered by the
+pixel queue (section 3.6). The row buffer takes a pixel at most
 every second cycle, because its window register is its only buffer. The
 merger's figure counts 64 runs at 24 cycles and the line end of section
 8.1. The weight table has no work within a line, and the idle control
