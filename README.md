@@ -12,8 +12,7 @@ blob. It is one flat ASAP7 block, `alnasl_dse`, with a 1.0 GHz core clock and
 
 ## Targets and results
 
-The targets are listed below against release 1.1 at commit 213fbcf, whose
-release run (run 15) held every figure of run 14 within its bound.
+The targets are listed below against the results of release 1.1 (213fbcf).
 
 | Target | Specification | Release 1.1 at 213fbcf | Run |
 |---|---|---|---|
@@ -32,11 +31,11 @@ release run (run 15) held every figure of run 14 within its bound.
 
 ## Status
 
-**Release 1.1** (commit 213fbcf) is the signed-off release. Run 14, the whole
-sign-off from a clean clone, ended in `SIGNOFF PASS alnasl_dse_eco: 31 passed;
-not applicable: antenna, levels, record`, and run 15, the release run on
-213fbcf, in `SIGNOFF PASS alnasl_dse_eco: 32 passed; not applicable: antenna,
-levels`. Release 1.0 is commit 5cc81a1 (runs 10 and 11).
+**Release 1.1** (commit 213fbcf) is the signed-off release. Run 14, its whole
+sign-off, ended in `SIGNOFF PASS alnasl_dse_eco: 31 passed; not applicable:
+antenna, levels, record`. Run 15, the release run on 213fbcf, ended in `SIGNOFF
+PASS alnasl_dse_eco: 32 passed; not applicable: antenna, levels` and held every
+figure of run 14. Release 1.0 is commit 5cc81a1 (runs 10 and 11).
 
 **Main** carries the 2.0 grade (40 MAC columns, 32,000 core cycles a line),
 which is in progress. The RTL at commit 91ad199 passes the locked testbench's
@@ -48,9 +47,10 @@ gives a core of 268.92 x 179.28 um. The other 2.0 figures are not yet measured.
 Closed for 2.0 are the reference model at 40 MAC columns, its bench cases with
 their byte-for-byte check in CI, and the RTL of 91ad199 on the locked bench
 with its first synthesis. Open are the layout, the whole sign-off, the RTL
-freeze and the items that the specification, the integration notes and
-[signoff/pending](signoff/pending) list. The closed and open lists of releases
-1.0 and 1.1 are in [doc/releases.rst](doc/releases.rst).
+freeze, the findings D1 to D5 (review record, section 5) and the items that
+the specification, the integration notes and [signoff/pending](signoff/pending)
+list. Releases 1.0 and 1.1 and their lists are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
