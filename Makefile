@@ -142,11 +142,7 @@ ci:
 
 clean:
 	rm -rf build/synth build/floorplan build/pins build/grid build/scan build/place build/equiv build/checks
-# The hand-off views of release 1.1 come from the ECO layout.
-VIEW_ODB     ?= build/eco/eco.odb
-VIEW_SPEF    ?= build/eco/eco.spef
-VIEW_NETLIST ?= build/eco/eco.v
-EVIDENCE_DEF ?= build/eco/eco.def
+SIGNOFF_CONFIG := signoff/alnasl_dse.toml
 
 include flow/backend.mk
 include checks/checks.mk

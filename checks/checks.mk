@@ -7,19 +7,12 @@ CELL_MODELS  := $(CHECK_DIR)/cells.v
 MACRO_MODELS := $(wildcard macros/*.sv)
 BENCH_FILES  := tb/alnasl_dse_tb_pkg.sv tb/axis_checker.sv tb/alnasl_dse_tb.sv +incdir+tb
 
-# Each check reads the latest layout that exists, the ECO's once built, then
-# the final one, and the sign-off run's parasitics where they are newer than
-# the layout. LAYOUT=final holds the checks to the 1.0 layout and its
-# sign-off.
+# Each check reads the routed layout once it exists, and the sign-off run's
+# parasitics where they are newer than the layout.
 newer = $(shell test -f $(1) && test $(1) -nt $(2) && echo $(1))
 
-ifeq ($(LAYOUT),final)
 ROUTED_BASE  := build/final/final
-ROUTED_SPEFS := build/signoff_1_0/parasitics
-else
-ROUTED_BASE  := $(firstword $(basename $(wildcard build/eco/eco.def)) build/final/final)
 ROUTED_SPEFS := build/signoff_full/parasitics
-endif
 
 CHECK_NETLIST  ?= $(firstword $(wildcard $(ROUTED_BASE).v) build/place/placed.v)
 CHECK_DEF      ?= $(firstword $(wildcard $(ROUTED_BASE).def build/cts/cts.def) build/place/placed.def)

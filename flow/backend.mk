@@ -15,7 +15,7 @@ CONGESTION_IMAGE := doc/images/alnasl_dse_congestion.png
 
 .PHONY: cts route_global route_detail finish gds backend routed_picture
 .PHONY: views view_lef view_liberty view_netlist view_spef view_sdc
-.PHONY: signoff_1_0 timing_evidence
+.PHONY: signoff signoff_record release signoff_timing timing_evidence
 
 backend: $(FINAL_GDS)
 
@@ -139,13 +139,23 @@ $(VIEW_DIR)/alnasl_dse.spef: $(VIEW_SPEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the 1.0 layout, with its own configuration and
-# folder. The release's sign-off targets, on the ECO layout, are in
-# flow/eco.mk. The views of the 1.0 layout are written by
-# make views VIEW_ODB=build/final/final.odb VIEW_SPEF=build/final/final.spef
-# VIEW_NETLIST=build/final/final.v.
-signoff_1_0: $(FINAL_GDS) $(FINAL_DEF)
-	$(SIGNOFF) run signoff/alnasl_dse.toml --out build/signoff_1_0
+# The whole run takes about 90 minutes and most of the memory, so only one
+# runs at a time. The views are built first, since the rebuilt check
+# compares them with the committed ones. signoff_record renews
+# runs/signoff.csv from a whole run.
+signoff: $(FINAL_GDS) $(FINAL_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
+
+signoff_record: $(FINAL_GDS) $(FINAL_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out build/signoff_full
+
+# The release bars, on a build that make signoff has passed: nothing may be
+# open, and only the design's own bench counts for coverage and mutants.
+release: $(FINAL_GDS) $(FINAL_DEF) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff_release
+
+signoff_timing: $(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,goals --out build/signoff_timing
 
 # ----------------------------------------------------------------------------
 # Timing evidence

@@ -159,9 +159,12 @@ clock_tree_synthesis -root_buf $cts(root_buffer) \
     -max_skew $cts(max_skew) \
     -apply_ndr none
 
-# Each SRAM pin gets a buffer of its own beside it, fed from the net that
-# feeds the nearest leaf buffer of its branch. Hung on the leaf net itself,
-# the SRAM pin and its wire slowed every flop on that leaf by up to 80 ps.
+# Each SRAM pin gets a buffer of its own, fed from the net that feeds the
+# nearest leaf buffer of its branch. Hung on the leaf net itself, the SRAM
+# pin and its wire slowed every flop on that leaf by up to 80 ps. The buffer
+# stands beside that net's driver and drives the wire to the SRAM, because
+# eight row-buffer banks with their buffers beside them put 36 fF on one
+# feeding net, whose 84 ps slew made its SRAMs and flops the latest sinks.
 set sram_index 0
 foreach entry $sram_pins {
     lassign $entry iterm net
@@ -183,6 +186,10 @@ foreach entry $sram_pins {
         set best [[[$driver getInst] findITerm A] getNet]
     }
     $iterm connect $best
+    set feeder [$best getFirstOutput]
+    if {$feeder ne "NULL"} {
+        lassign [pin_centre $feeder] pin_x pin_y
+    }
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [get_pins $pin_name] \
         -location [list [microns $pin_x] [microns $pin_y]] \

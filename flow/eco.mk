@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk   Hold ECO of release 1.1 on the routed 1.0 layout
+# eco.mk   Hold ECO on the routed layout
 # ============================================================================
 
 ECO_SETTINGS := $(BACKEND_SETTINGS) flow/eco_settings.tcl
@@ -9,7 +9,7 @@ ECO_DEF := build/eco/eco.def
 ECO_GDS := build/eco/eco.gds
 ECO_IMAGE := doc/images/alnasl_dse_eco.png
 
-.PHONY: eco eco_gds eco_picture signoff signoff_record release signoff_timing
+.PHONY: eco eco_gds eco_picture
 
 eco: $(ECO_GDS)
 
@@ -17,8 +17,7 @@ eco: $(ECO_GDS)
 # ECO stage
 # ----------------------------------------------------------------------------
 
-# The ECO reads the 1.0 database that make rebuilds unchanged from the
-# frozen RTL and scripts, and writes a database of its own. Each round of
+# The ECO reads the routed database and writes a database of its own. Each round of
 # hold repair runs in a session of its own and writes its database before
 # any extraction, which would drop the router's patches. A round that finds
 # no short endpoint passes its database on unchanged.
@@ -52,27 +51,3 @@ $(ECO_IMAGE): $(ECO_DEF) flow/picture.tcl flow/eco_marks.py
 	python3 flow/eco_marks.py $(ECO_DEF) $$(identify -format "%w %h" build/eco/eco.png) build/eco/round_*.cells > build/eco/marks.mvg
 	convert build/eco/eco.png -fill none -stroke red -strokewidth 5 -draw "$$(cat build/eco/marks.mvg)" \
 	    -resize 1100x -colors 64 PNG8:$@
-
-# ----------------------------------------------------------------------------
-# Sign-off of the ECO layout
-# ----------------------------------------------------------------------------
-
-# The whole run takes about 90 minutes and most of the memory, so only one
-# runs at a time. The views are built first, since the rebuilt check
-# compares them with the committed ones. signoff_record renews
-# runs/signoff.csv from a whole run.
-SIGNOFF_CONFIG := signoff/alnasl_dse_eco.toml
-
-signoff: $(ECO_GDS) $(ECO_DEF) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
-
-signoff_record: $(ECO_GDS) $(ECO_DEF) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out build/signoff_full
-
-# The release bars, on a build that make signoff has passed: nothing may be
-# open, and only the design's own bench counts for coverage and mutants.
-release: $(ECO_GDS) $(ECO_DEF) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff_release
-
-signoff_timing: $(ECO_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,frozen,goals --out build/signoff_timing

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_settings.tcl   Settings of the hold ECO on the 1.0 layout
+# eco_settings.tcl   Settings of the hold ECO on the routed layout
 # ============================================================================
 
 # The ECO's own target is +10 ps of hold at every endpoint in sign-off,

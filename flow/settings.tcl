@@ -26,11 +26,12 @@ set libraries(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The allowance covers what the layout adds to the synthesized cells. At 7%
-# the routed block of run 07 filled 55.1% of its core, so it now includes the
-# clock tree and the repair buffers as well.
+# The allowance covers what the layout adds to the synthesized cells with
+# their scan twins: taps, the clock tree and the repair buffers. The first
+# routed 40-column layout grew by 10.8% and filled 52.9% of a core sized
+# with 14%, so 11% is used.
 set floorplan(utilization)       0.54
-set floorplan(cell_allowance)    0.14
+set floorplan(cell_allowance)    0.11
 set floorplan(aspect)            1.5
 set floorplan(site)              asap7sc7p5t
 set floorplan(site_width)        0.054

@@ -1,17 +1,29 @@
 # ============================================================================
-# alnasl_dse.toml   Sign-off configuration of the 1.0 layout
+# alnasl_dse.toml   Sign-off configuration of alnasl_dse
 # ============================================================================
 
-# Release 1.0 was signed off with this configuration. Its layout is the start
-# of the ECO of release 1.1, and make signoff_1_0 runs it. The hand-off views
-# of release 1.1 come from the ECO layout, so no committed view is compared
-# here; those of release 1.0 are in its commit.
 include = ["signoff/alnasl_dse.limits.toml", "signoff/alnasl_dse_common.toml"]
 
 [files]
 synth = "build/synth/alnasl_dse.v"
 def   = "build/final/final.def"
 gds   = "build/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/alnasl_dse*.lib"
+built     = "build/views/alnasl_dse*.lib"
+
+[[rebuilt]]
+committed = "views/alnasl_dse.lef"
+built     = "build/views/alnasl_dse.lef"
+
+[[rebuilt]]
+committed = "views/alnasl_dse.sdc"
+built     = "build/views/alnasl_dse.sdc"
 
 # ----------------------------------------------------------------------------
 # Faults of the project's own checks
@@ -22,7 +34,7 @@ gds   = "build/final/final.gds"
 [[fault]]
 name    = "scan_flop_without_enable"
 build   = "python3 tests/faults/scan_enable_low.py build/final/final.v build/place/placed.v"
-command = "make check-scan LAYOUT=final"
+command = "make check-scan"
 says    = "bits wrong"
 needs   = ["build/final/final.v", "build/place/placed.v"]
 
@@ -35,28 +47,28 @@ says    = "desc_tlast unknown"
 [[fault]]
 name    = "core_cut_short"
 build   = "python3 tests/faults/damage_layout.py short_core build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-utilization LAYOUT=final"
+command = "make check-utilization"
 says    = "is not 3:2"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
 [[fault]]
 name    = "unmet_clock_offset"
 build   = "cat tests/cases/unmet_offset.sdc >> build/cts/schedule.sdc"
-command = "make check-clock-tree LAYOUT=final"
+command = "make check-clock-tree"
 says    = "misses its plan"
 needs   = ["build/final/final.def", "build/final/final.spef", "build/cts/cts.def"]
 
 [[fault]]
 name    = "large_hold_buffers"
 build   = "python3 tests/faults/damage_layout.py large_hold_buffers build/final/final.def build/cts/cts.def"
-command = "make check-hold-buffers LAYOUT=final"
+command = "make check-hold-buffers"
 says    = "hold buffers take"
 needs   = ["build/final/final.def", "build/cts/cts.def"]
 
 [[fault]]
 name    = "logic_in_slvt"
 build   = "python3 tests/faults/damage_layout.py slvt_logic build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt LAYOUT=final"
+command = "make check-slvt"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -66,7 +78,7 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "all_cells_slvt"
 build   = "python3 tests/faults/damage_layout.py all_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt LAYOUT=final"
+command = "make check-slvt"
 says    = "of the cells, over 25%"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -75,7 +87,7 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "clock_cells_slvt"
 build   = "python3 tests/faults/damage_layout.py clock_cells_slvt build/final/final.def build/cts/cts.def build/place/placed.def"
-command = "make check-slvt LAYOUT=final"
+command = "make check-slvt"
 says    = "flops or clock cells in SLVT"
 needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def"]
 
@@ -84,6 +96,6 @@ needs   = ["build/final/final.def", "build/cts/cts.def", "build/place/placed.def
 [[fault]]
 name    = "root_gates_open"
 build   = "python3 tests/faults/damage_layout.py root_gates_open build/final/final.v"
-command = "make check-idle-power LAYOUT=final"
+command = "make check-idle-power"
 says    = "of full load, over 15%"
 needs   = ["build/final/final.v", "build/final/final.def", "build/final/final.spef"]
