@@ -34,7 +34,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
 	@mkdir -p build/synth
 	$(call run,$(SYNTHESIS) build/synth $(THREADS) $(FUNC_SDC) $(RTL_FILES),build/synth/synth.log)
-	python3 flow/cell_report.py $@ > build/synth/cell_report.txt
+	python3 flow/cell_report.py $@ --units > build/synth/cell_report.txt
 	cat build/synth/cell_report.txt
 
 equiv: $(SYNTH_NETLIST)

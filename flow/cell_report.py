@@ -28,6 +28,51 @@ def kind(master):
     return "logic"
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+
+def units(text, areas):
+    """Cells and area of each unit, each gate given to the unit of the first
+    register or SRAM whose fan-in cone reaches it."""
+    cell = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    driver = {}
+    inputs = {}
+    owner = {}
+    for master, name, body in cell.findall(text):
+        if master not in areas:
+            continue
+        name = name.lstrip("\\")
+        inputs[name] = (master, [])
+        for port, net in pin.findall(body):
+            net = net.strip()
+            if port in OUTPUT_PINS or (master.startswith("fake") and port.startswith("rd_out")):
+                driver[net] = name
+            else:
+                inputs[name][1].append(net)
+        if re.match(r"(SDF|DFF|ASYNC_DFF|fake|ICG)", master) or "." in name:
+            owner[name] = name.split(".")[0] if "." in name else "top"
+
+    queue = [name for name in owner]
+    while queue:
+        name = queue.pop()
+        for net in inputs[name][1]:
+            source = driver.get(net)
+            if source is not None and source not in owner:
+                owner[source] = owner[name]
+                queue.append(source)
+
+    count = collections.Counter()
+    area = collections.Counter()
+    for name, (master, _) in inputs.items():
+        if master.startswith("fake") or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        unit = owner.get(name, "ports only")
+        count[unit] += 1
+        area[unit] += areas[master]
+    return count, area
+
+
 def main():
     netlist = sys.argv[1]
     areas = {cell: width * height for cell, (width, height) in cell_sizes().items()}
@@ -61,6 +106,12 @@ def main():
     for flavour in ("LVT", "RVT", "SLVT", "other"):
         if by_flavour[flavour]:
             print(f"{flavour:<22}{by_flavour[flavour]:>9}{100.0 * by_flavour[flavour] / cells:>11.1f}%")
+
+    if "--units" in sys.argv[2:]:
+        unit_count, unit_area = units(open(netlist).read(), areas)
+        print(f"{'unit':<22}{'cells':>9}{'area um2':>12}")
+        for unit, number in unit_count.most_common():
+            print(f"{unit:<22}{number:>9}{unit_area[unit]:>12.1f}")
 
 
 if __name__ == "__main__":
