@@ -52,61 +52,76 @@ Against release 1.x, the 40-column grade adds one adder tree with its eight
 columns and requantizer and the 1,216 flops of the weight register file, and
 the weight macro is no longer read in every cycle.
 
+The first synthesis of the 40-column RTL gives 53,030 standard cells, against
+the 50,000 of the plan and the 44,773 of 32 columns (run 17). The grade
+therefore lies 6% above the planned size, nearer to it than 32 columns, 10%
+below. Its cells by unit are listed below, each gate counted with the unit
+whose registers or SRAMs its fan-in cone reaches first.
+
+.. table:: Synthesized cells by unit
+
+   ================  ============  ============  ========
+   Unit              32 columns    40 columns    Change
+   ================  ============  ============  ========
+   encoder           14,780        22,076        +7,296
+   blob_merger       8,053         8,089         +36
+   cleanup           6,655         6,728         +73
+   desc_out          4,001         4,042         +41
+   stitcher          2,123         2,746         +623
+   row_buffer        2,441         2,570         +129
+   reg_bank          2,430         2,459         +29
+   ffc               1,259         1,289         +30
+   ring_node         461           461           0
+   cam_fifo (x4)     1,089         1,093         +4
+   cam_rx (x4)       843           849           +6
+   idle_control      126           136           +10
+   clock_reset       91            90            -1
+   ports only        421           402           -19
+   total             44,773        53,030        +8,257
+   ================  ============  ============  ========
+
+The encoder's growth is the fifth tree with its columns and requantizer, the
+register file and each column's weight register with its select. The
+stitcher's is the 32-entry pixel queue (section 3.6).
+
 1.2 RTL freeze
 --------------
 
-The freeze described here is that of release 1.x, at 32 columns. The
-40-column RTL of release 2.0 is not frozen yet.
+The RTL of release 2.0 is frozen at commit 91ad199. Any later change to
+rtl/ needs a reason from a report, a review or a failing test, which its
+run record gives. The frozen RTL's synthesis and the outline that the
+54% 3:2 rule gives it measure as listed below (run 17).
 
-The RTL was first frozen at commit e82d9cf (run 09). The reset sweep of the
-testbench then found that a descriptor written in the first cycle of a fab
-reset was discarded without being counted in ``FAB_DISCARDS``, and the
-one-line fix in the descriptor output (f32297c) is the frozen RTL now. Any
-later change to rtl/ needs a reason from a report, a review or a failing
-test, which its run record gives. The frozen RTL's synthesis measures as
-listed below (run 10).
-
-.. table:: Area at RTL freeze
+.. table:: Area at the 2.0 RTL freeze
 
    ==========================================  ====================
    Item                                        Value
    ==========================================  ====================
-   standard cells after synthesis              44,773, 6,606.2 um2
+   standard cells after synthesis              53,030, 7,862.5 um2
    SRAM macros                                 21, 15,706.2 um2
-   core, 3:2 at 54% utilization                259.20 x 172.80 um
-   die with its margins                        263.52 x 177.12 um
-   die area                                    46,674.7 um2
+   core, 3:2 at 54% utilization                265.68 x 177.12 um
+   die with its margins                        270.00 x 181.44 um
+   die area                                    48,988.8 um2
    ==========================================  ====================
 
-The locked sign-off limits bound the die area at 46,675 um2 as a goal, so
-the outline of the freeze cannot grow unnoticed.
+The sign-off configuration bounds the die area at 48,989 um2 as a goal, so
+that the outline of the freeze cannot grow unnoticed.
 
-1.3 ECOs after release 1.0
---------------------------
+Release 1.x was frozen at commit f32297c at 32 columns (runs 09 and 10),
+with 44,773 cells of 6,606.2 um2 and a die of 263.52 x 177.12 um
+(46,674.7 um2), which its commits keep with their own limits.
 
-The RTL and SRAM models of release 1.0 are locked. A later change is an
-ECO on the routed 1.0 database, which ``make`` rebuilds unchanged from the
-frozen RTL and scripts. An ECO stage reads that database and writes its
-own database, GDS and views, and a change of function comes as a patch in
-eco/ that ``make`` applies to a copy of the RTL. The ECO has a sign-off
-configuration of its own (signoff/alnasl_dse_eco.toml) with the same locked
-limits, a ``[frozen]`` table that starts at the 1.0 layout, and its own
-targets as goals, listed below.
+1.3 Releases and ECOs
+---------------------
 
-.. table:: Targets of the release 1.1 ECO
-
-   =======================================  ===================================
-   Figure                                   Target
-   =======================================  ===================================
-   hold at SS and FF, both modes            at least +10 ps at every endpoint
-   setup at SS, ``func``                    at least +90 ps
-   setup at SS, ``shift``                   at least +3.5 ns
-   cells of the 1.0 layout                  none moved or removed
-   clock tree, pins, pin order, outline     as in the 1.0 layout
-   =======================================  ===================================
-
-Release 1.1 has one ECO, which puts delay buffers in front of the
-endpoints short of hold (run 12), and no change of function.
+Each release is built and signed off from its own commit, as the release
+history (doc/releases.rst) gives. Release 1.1 was an ECO on the routed 1.0
+layout, which put delay buffers in front of the endpoints short of hold
+(run 12) and changed no function, with a sign-off configuration of its own
+and a ``[frozen]`` table that started at the 1.0 layout. Main builds the
+40-column layout, which signoff/alnasl_dse.toml signs off. The hold ECO
+stage (``make eco``) stays, to mend the last hold misses of a routed layout
+in a scripted stage, and writes its own database, GDS and views.
 
 2. Units and data flow
 ======================
@@ -639,9 +654,11 @@ in the interface specification.
 While the merger cannot write a descriptor, it stops, the run queue fills,
 the encoder stops, and the stall reaches the cameras through ``camN_ready``.
 No descriptor is dropped in normal operation. A slot that the encoder loses
-is never made up, so the run queue is sized for the encoder not to stall
-where a line has at most 64 runs and 16 descriptors and ``desc_tready`` is
-high in at least half of the ``fab_clk`` cycles.
+is never made up, so the run queue should let the encoder run without a
+stall where a line has at most 64 runs and 16 descriptors and
+``desc_tready`` is high in at least half of the ``fab_clk`` cycles. Section
+8.1 derives the depth that this needs and the narrower condition that the
+32-entry queue of the RTL meets.
 
 8.1 Run queue
 -------------
@@ -703,8 +720,16 @@ A queue of 32 entries, as in release 1.x, leaves 19 above the reserve. It
 stalls the encoder where more than 19 runs of line ``y + 1`` close during
 the line end, which is within its first 310 pixels, and the same held at
 ``P = 5``, where up to 123 runs 10 cycles apart fit in a line end. The
-40-column grade therefore needs a run queue of 128 entries, which keeps the
+condition above therefore needs a run queue of 128 entries, which keeps the
 encoder running through bursts whose runs take up to 70 cycles each.
+
+The RTL keeps the queue at 32 entries. An entry holds 57 bits, so 128
+entries in flip-flops would add about 7,300 flops, a seventh of the block's
+cells, and no macro is free to hold them. The encoder therefore does not
+stall only where at most 19 runs of a line close in its first 310 pixels and
+the merger keeps up with the runs of the rest of the line. The workload case
+meets this and runs without an encoder stall (``line_cycles`` of 32,000).
+The full condition is open, as finding D5 of the design review records.
 
 8.2 Unit rates
 --------------
