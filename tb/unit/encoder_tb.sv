@@ -6,11 +6,31 @@
 
 module encoder_tb;
 
-  parameter int MAC_COLUMNS = 32;
+  parameter int MAC_COLUMNS = 40;
 
-  localparam int TREES       = MAC_COLUMNS / 8;
-  localparam int SLOT_CYCLES = (152 + MAC_COLUMNS - 1) / MAC_COLUMNS;
-  localparam int MAX_LENGTH  = 2700;
+  localparam int SLOT_CYCLES  = (152 + MAC_COLUMNS - 1) / MAC_COLUMNS;
+  localparam int MAX_EVENTS   = 16384;
+  localparam int MAX_SCORES   = 16384;
+  localparam int MAX_RUNS     = 4096;
+  localparam int MAX_SECTIONS = 64;
+  localparam int MAX_SHOWN    = 20;
+
+  // events.hex operations
+  localparam logic [7:0] OP_WINDOW  = 8'h01;
+  localparam logic [7:0] OP_PIXEL   = 8'h02;
+  localparam logic [7:0] OP_WRITE   = 8'h03;
+  localparam logic [7:0] OP_READ    = 8'h04;
+  localparam logic [7:0] OP_RECIPE  = 8'h05;
+  localparam logic [7:0] OP_RESTART = 8'h06;
+  localparam logic [7:0] OP_RESET   = 8'h08;
+  localparam logic [7:0] OP_DRAIN   = 8'h09;
+  localparam logic [7:0] OP_CLEANUP = 8'h0A;
+  localparam logic [7:0] OP_LENGTH  = 8'h0B;
+  localparam logic [7:0] OP_SOURCE  = 8'h0C;
+  localparam logic [7:0] OP_READY   = 8'h0D;
+  localparam logic [7:0] OP_SECTION = 8'h0E;
+  localparam logic [7:0] OP_PERIOD  = 8'h0F;
+  localparam logic [7:0] OP_END     = 8'hFF;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -24,7 +44,7 @@ module encoder_tb;
   logic [12:0]  cfg_threshold;
   logic [3:0]   cfg_k;
   logic         restart_toggle;
-  logic         constants_toggle;
+  logic         recipe_write_toggle;
 
   logic         weight_table_request;
   logic         weight_table_write;
@@ -39,6 +59,24 @@ module encoder_tb;
   logic         pixel_first;
   logic         pixel_flush;
 
+  logic         buffer_window_valid;
+  logic         buffer_window_ready;
+  logic [71:0]  buffer_window_pixels;
+  logic [12:0]  buffer_window_column;
+  logic [15:0]  buffer_window_line;
+  logic         buffer_window_scored;
+  logic         buffer_window_last;
+  logic         buffer_window_flush;
+
+  logic         bench_window_valid;
+  logic [71:0]  bench_window_pixels;
+  logic [12:0]  bench_window_column;
+  logic [15:0]  bench_window_line;
+  logic         bench_window_scored;
+  logic         bench_window_last;
+  logic         bench_window_flush;
+
+  logic         from_row_buffer;
   logic         window_valid;
   logic         window_ready;
   logic [71:0]  window_pixels;
@@ -69,7 +107,7 @@ module encoder_tb;
   logic         cleanup_busy;
   logic         encode_busy;
   logic         encode_restart_taken;
-  logic         encode_constants_taken;
+  logic         encode_recipe_write_taken;
   logic [2:0]   recipe_active;
   logic         line_scored_pulse;
   logic         run_overflow_pulse;
@@ -95,8 +133,9 @@ module encoder_tb;
   assign encode_clk = clk & gate_enable;
 
   always @(negedge clk) begin
-    wake = rst | pixel_valid | encode_busy | weight_table_request
-         | (cfg_recipe != recipe_active) | (constants_toggle != encode_constants_taken);
+    wake = rst | pixel_valid | bench_window_valid | encode_busy | weight_table_request
+         | (cfg_recipe != recipe_active) | (restart_toggle != encode_restart_taken)
+         | (recipe_write_toggle != encode_recipe_write_taken);
     idle_cycles = wake ? 0 : idle_cycles + 1;
     gate_enable = idle_cycles < 16;
     closed_cycles += gate_enable ? 0 : 1;
@@ -116,53 +155,63 @@ module encoder_tb;
     .pixel_value     (pixel_value),
     .pixel_first     (pixel_first),
     .pixel_flush     (pixel_flush),
-    .window_valid    (window_valid),
-    .window_ready    (window_ready),
-    .window_pixels   (window_pixels),
-    .window_column   (window_column),
-    .window_line     (window_line),
-    .window_scored   (window_scored),
-    .window_last     (window_last),
-    .window_flush    (window_flush),
+    .window_valid    (buffer_window_valid),
+    .window_ready    (buffer_window_ready),
+    .window_pixels   (buffer_window_pixels),
+    .window_column   (buffer_window_column),
+    .window_line     (buffer_window_line),
+    .window_scored   (buffer_window_scored),
+    .window_last     (buffer_window_last),
+    .window_flush    (buffer_window_flush),
     .row_buffer_busy (row_buffer_busy)
   );
+
+  // window source: the row buffer or the bench
+  assign buffer_window_ready = from_row_buffer & window_ready;
+  assign window_valid  = from_row_buffer ? buffer_window_valid  : bench_window_valid;
+  assign window_pixels = from_row_buffer ? buffer_window_pixels : bench_window_pixels;
+  assign window_column = from_row_buffer ? buffer_window_column : bench_window_column;
+  assign window_line   = from_row_buffer ? buffer_window_line   : bench_window_line;
+  assign window_scored = from_row_buffer ? buffer_window_scored : bench_window_scored;
+  assign window_last   = from_row_buffer ? buffer_window_last   : bench_window_last;
+  assign window_flush  = from_row_buffer ? buffer_window_flush  : bench_window_flush;
 
   encoder #(
     .MAC_COLUMNS (MAC_COLUMNS)
   ) u_encoder (
-    .clk                      (encode_clk),
-    .rst                      (rst),
-    .cfg_recipe               (cfg_recipe),
-    .restart_toggle           (restart_toggle),
-    .constants_toggle         (constants_toggle),
-    .weight_table_request     (weight_table_request),
-    .weight_table_write       (weight_table_write),
-    .weight_table_address     (weight_table_address),
-    .weight_table_write_data  (weight_table_write_data),
-    .weight_table_acknowledge (weight_table_acknowledge),
-    .weight_table_read_data   (weight_table_read_data),
-    .window_valid             (window_valid),
-    .window_ready             (window_ready),
-    .window_pixels            (window_pixels),
-    .window_column            (window_column),
-    .window_line              (window_line),
-    .window_scored            (window_scored),
-    .window_last              (window_last),
-    .window_flush             (window_flush),
-    .score_valid              (score_valid),
-    .score_value              (score_value),
-    .score_column             (score_column),
-    .score_line               (score_line),
-    .score_scored             (score_scored),
-    .score_last               (score_last),
-    .score_flush              (score_flush),
-    .run_queue_free           (run_queue_free),
-    .row_buffer_busy          (row_buffer_busy),
-    .cleanup_busy             (cleanup_busy),
-    .encode_busy              (encode_busy),
-    .encode_restart_taken     (encode_restart_taken),
-    .encode_constants_taken   (encode_constants_taken),
-    .recipe_active            (recipe_active)
+    .clk                       (encode_clk),
+    .rst                       (rst),
+    .cfg_recipe                (cfg_recipe),
+    .restart_toggle            (restart_toggle),
+    .recipe_write_toggle       (recipe_write_toggle),
+    .weight_table_request      (weight_table_request),
+    .weight_table_write        (weight_table_write),
+    .weight_table_address      (weight_table_address),
+    .weight_table_write_data   (weight_table_write_data),
+    .weight_table_acknowledge  (weight_table_acknowledge),
+    .weight_table_read_data    (weight_table_read_data),
+    .window_valid              (window_valid),
+    .window_ready              (window_ready),
+    .window_pixels             (window_pixels),
+    .window_column             (window_column),
+    .window_line               (window_line),
+    .window_scored             (window_scored),
+    .window_last               (window_last),
+    .window_flush              (window_flush),
+    .score_valid               (score_valid),
+    .score_value               (score_value),
+    .score_column              (score_column),
+    .score_line                (score_line),
+    .score_scored              (score_scored),
+    .score_last                (score_last),
+    .score_flush               (score_flush),
+    .run_queue_free            (run_queue_free),
+    .row_buffer_busy           (row_buffer_busy),
+    .cleanup_busy              (cleanup_busy),
+    .encode_busy               (encode_busy),
+    .encode_restart_taken      (encode_restart_taken),
+    .encode_recipe_write_taken (encode_recipe_write_taken),
+    .recipe_active             (recipe_active)
   );
 
   cleanup u_cleanup (
@@ -194,354 +243,284 @@ module encoder_tb;
   // Checks
   // --------------------------------------------------------------------------
 
+  int shown = 0;
+
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed++;
     end else begin
       failed++;
-      $error("encoder_tb: %s", what);
+      if (shown < MAX_SHOWN) begin
+        $error("encoder_tb: %s", what);
+      end
+      shown++;
     end
   endtask
 
   // --------------------------------------------------------------------------
-  // Weight table model and access
+  // Vectors
   // --------------------------------------------------------------------------
 
-  logic [255:0] table_model [64];
+  logic [319:0] events          [MAX_EVENTS];
+  logic [59:0]  expected_scores [MAX_SCORES];
+  logic [67:0]  expected_runs   [MAX_RUNS];
+  int           score_total = 0;
+  int           run_total   = 0;
+  int           line_end_total = 0;
 
-  function automatic logic [255:0] random_word();
-    logic [255:0] word;
-    for (int lane = 0; lane < 8; lane++) begin
-      word[32*lane +: 32] = $urandom();
+  string        section_names  [MAX_SECTIONS];
+  int           section_scores [MAX_SECTIONS];
+  int           section_wrong  [MAX_SECTIONS];
+  int           section        = 0;
+  int           section_total  = 0;
+
+  // Entries past the end of a file keep the all-ones fill.
+  task automatic load_vectors();
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = ".";
     end
-    return word;
+    for (int i = 0; i < MAX_EVENTS; i++) events[i] = '1;
+    for (int i = 0; i < MAX_SCORES; i++) expected_scores[i] = '1;
+    for (int i = 0; i < MAX_RUNS; i++)   expected_runs[i] = '1;
+    $readmemh({folder, "/events.hex"}, events);
+    $readmemh({folder, "/scores.hex"}, expected_scores);
+    $readmemh({folder, "/runs.hex"}, expected_runs);
+    while (score_total < MAX_SCORES && expected_scores[score_total] !== '1) score_total++;
+    while (run_total < MAX_RUNS && expected_runs[run_total] !== '1) run_total++;
+    for (int i = 0; i < run_total; i++) begin
+      line_end_total += (expected_runs[i][67:64] == 4'd1) ? 1 : 0;
+    end
+    for (int i = 0; i < MAX_SECTIONS; i++) begin
+      section_names[i]  = "";
+      section_scores[i] = 0;
+      section_wrong[i]  = 0;
+    end
+    check(events[0][319:312] == OP_SECTION && score_total > 0 && run_total > 0,
+          $sformatf("vectors in %s: %0d scores, %0d runs", folder, score_total, run_total));
+  endtask
+
+  function automatic string name_of(input logic [255:0] text);
+    string name;
+    name = "";
+    for (int index = 31; index >= 0; index--) begin
+      if (text[8*index +: 8] != 8'd0) begin
+        name = {name, string'(text[8*index +: 8])};
+      end
+    end
+    return name;
   endfunction
 
-  function automatic logic [255:0] constants_word(input int shift1, input int shift2, input int shift3,
-                                                  input int bias_range, input int output_bias_range);
-    logic [255:0] word;
-    word = random_word();
-    for (int k = 0; k < 8; k++) begin
-      word[12*k +: 12]      = 12'($signed($urandom_range(2 * bias_range)) - bias_range);
-      word[96 + 12*k +: 12] = 12'($signed($urandom_range(2 * bias_range)) - bias_range);
-    end
-    word[192 +: 12] = 12'($signed($urandom_range(2 * output_bias_range)) - output_bias_range);
-    word[204 +: 12] = 12'($signed($urandom_range(2 * output_bias_range)) - output_bias_range);
-    word[216 +: 4]  = 4'(shift1);
-    word[220 +: 4]  = 4'(shift2);
-    word[224 +: 4]  = 4'(shift3);
-    return word;
-  endfunction
+  // --------------------------------------------------------------------------
+  // Weight table access
+  // --------------------------------------------------------------------------
+
+  bit access_busy = 1'b0;
 
   // Four-phase handshake, with the request held a few cycles after the
-  // acknowledge to check that the acknowledge and the word stay.
-  task automatic table_access(input bit write, input int address, input logic [255:0] write_data,
-                              output logic [255:0] read_data);
-    @(negedge clk);
+  // acknowledge to check that the acknowledge and the word stay. A write may
+  // toggle recipe_write_toggle at the acknowledge, as reg_bank does.
+  task automatic table_access(input bit write, input int address, input logic [255:0] data, input bit toggle);
+    logic [255:0] read_data;
+    access_busy             = 1'b1;
     weight_table_address    = 6'(address);
     weight_table_write      = write;
-    weight_table_write_data = write_data;
+    weight_table_write_data = write ? data : '0;
     weight_table_request    = 1'b1;
     do @(negedge clk); while (!weight_table_acknowledge);
+    if (toggle) begin
+      recipe_write_toggle = ~recipe_write_toggle;
+    end
     read_data = weight_table_read_data;
+    if (!write) begin
+      check(read_data == data, $sformatf("table read of word %0d gave %h, expected %h", address, read_data, data));
+    end
     repeat (3) @(negedge clk);
     check(weight_table_acknowledge && (write || weight_table_read_data == read_data), "acknowledge and word held");
     weight_table_request = 1'b0;
     do @(negedge clk); while (weight_table_acknowledge);
-    if (write) begin
-      table_model[address] = write_data;
-    end
-  endtask
-
-  task automatic table_write(input int address, input logic [255:0] data);
-    logic [255:0] ignored;
-    table_access(1'b1, address, data, ignored);
-  endtask
-
-  task automatic table_read(input int address, output logic [255:0] data);
-    table_access(1'b0, address, '0, data);
-  endtask
-
-  // identity recipe: the score is the centre pixel
-  task automatic load_identity_recipe(input int recipe);
-    logic [255:0] words [8];
-    for (int word = 0; word < 7; word++) begin
-      words[word] = '0;
-    end
-    words[0 / TREES][8*(8*(0 % TREES) + 4) +: 8]  = 8'd1;
-    words[9 / TREES][8*(8*(9 % TREES) + 0) +: 8]  = 8'd1;
-    words[18 / TREES][8*(8*(18 % TREES) + 0) +: 8] = 8'd1;
-    words[7] = '0;
-    for (int word = 0; word < 8; word++) begin
-      table_write(8 * recipe + word, words[word]);
-    end
+    access_busy = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
-  // Network and cleanup model
+  // Monitors
   // --------------------------------------------------------------------------
 
-  function automatic int weight_of(input int recipe, input int tree_cycle, input int column);
-    logic [255:0]      word;
-    logic signed [7:0] weight;
-    word   = table_model[8 * recipe + tree_cycle / TREES];
-    weight = word[8*(8*(tree_cycle % TREES) + column) +: 8];
-    return int'(weight);
-  endfunction
+  int      ready_mode  = READY_ALWAYS;
+  int      hold_cycles = 0;
+  int      score_index = 0;
+  int      run_index   = 0;
+  int      lines_scored_seen = 0;
+  int      overflows_seen    = 0;
+  longint  encode_cycle = 0;
+  longint  last_take    = -1;
+  bit      record_line_starts = 1'b0;
+  longint  line_starts [$];
+  int      distance_takes [2][4];
+  int      column_takes   [2][SLOT_CYCLES];
+  int      held_windows   = 0;
+  int      early_ready    = 0;
+  logic [59:0] expected_score;
+  logic [67:0] expected_run;
 
-  function automatic int bias_of(input int recipe, input int low);
-    logic signed [11:0] bias;
-    bias = table_model[8 * recipe + 7][low +: 12];
-    return int'(bias);
-  endfunction
-
-  function automatic int shift_of(input int recipe, input int low);
-    return int'(table_model[8 * recipe + 7][low +: 4]);
-  endfunction
-
-  function automatic int clamp(input int value, input int low, input int high);
-    if (value < low) begin
-      return low;
+  initial begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int bin = 0; bin < 4; bin++) distance_takes[parity][bin] = 0;
+      for (int bin = 0; bin < SLOT_CYCLES; bin++) column_takes[parity][bin] = 0;
     end
-    if (value > high) begin
-      return high;
+  end
+
+  always @(negedge clk) begin
+    if (ready_mode == READY_HELD && hold_cycles == 0) begin
+      ready_mode = READY_ALWAYS;
     end
-    return value;
-  endfunction
+    hold_cycles = (hold_cycles > 0) ? hold_cycles - 1 : 0;
+    case (ready_mode)
+      READY_RANDOM: run_ready = $urandom_range(1) == 0;
+      READY_HELD:   run_ready = 1'b0;
+      default:      run_ready = 1'b1;
+    endcase
+  end
 
-  function automatic int network_score(input int recipe, input int window [9]);
-    int hidden1 [8];
-    int hidden2 [8];
-    int outputs [2];
-    int sum;
-    for (int k = 0; k < 8; k++) begin
-      sum = 0;
-      for (int i = 0; i < 8; i++) begin
-        sum += weight_of(recipe, k, i) * window[i];
-      end
-      sum += weight_of(recipe, 8, k) * window[8];
-      hidden1[k] = clamp((sum >>> shift_of(recipe, 216)) + bias_of(recipe, 12 * k), 0, 255);
-    end
-    for (int k = 0; k < 8; k++) begin
-      sum = 0;
-      for (int i = 0; i < 8; i++) begin
-        sum += weight_of(recipe, 9 + k, i) * hidden1[i];
-      end
-      hidden2[k] = clamp((sum >>> shift_of(recipe, 220)) + bias_of(recipe, 96 + 12 * k), 0, 255);
-    end
-    for (int k = 0; k < 2; k++) begin
-      sum = 0;
-      for (int i = 0; i < 8; i++) begin
-        sum += weight_of(recipe, 17 + k, i) * hidden2[i];
-      end
-      outputs[k] = clamp((sum >>> shift_of(recipe, 224)) + bias_of(recipe, 192 + 12 * k), -2048, 2047);
-    end
-    return outputs[1] - outputs[0];
-  endfunction
+  // Each sample is taken at an edge of the encode clock, ahead of the
+  // registers that it updates.
+  always @(posedge encode_clk) begin
+    int slots;
+    int parity;
+    encode_cycle <= encode_cycle + 1;
+    if (rst) begin
+      last_take = -1;
+    end else begin
 
-  typedef struct packed {
-    logic [12:0] column;
-    logic [15:0] line;
-    logic [12:0] value;
-  } score_record_t;
-
-  typedef struct packed {
-    logic [1:0]  kind;
-    logic [12:0] first;
-    logic [12:0] last;
-    logic [12:0] peak;
-    logic [15:0] line;
-  } run_record_t;
-
-  score_record_t expected_scores [$];
-  run_record_t   expected_runs [$];
-  int            expected_lines_scored = 0;
-  int            expected_overflows    = 0;
-  int            seen_lines_scored     = 0;
-  int            seen_overflows        = 0;
-
-  // stored lines of the model, 0 above 1
-  logic [7:0] model_rows [2][MAX_LENGTH];
-  bit         model_written [2];
-  int         model_number [2];
-  int         model_next_number;
-  bit         model_restart;
-  logic [7:0] incoming [MAX_LENGTH];
-  int         line_scores [MAX_LENGTH];
-
-  task automatic expect_runs(input int length, input int line, input bit flush);
-    bit cleaned [MAX_LENGTH];
-    bit raw [MAX_LENGTH];
-    int count;
-    int first;
-    int peak;
-    int kept;
-    bit open;
-    for (int x = 0; x < length; x++) begin
-      raw[x] = line_scores[x] > int'($signed(cfg_threshold));
-    end
-    for (int x = 0; x < length; x++) begin
-      count = 0;
-      for (int offset = -4; offset <= 4; offset++) begin
-        if (x + offset >= 0 && x + offset < length && raw[x + offset]) begin
-          count++;
+      // takes
+      if (window_valid && window_ready) begin
+        parity = int'(u_encoder.slot_parity);
+        if (last_take >= 0) begin
+          slots = int'((encode_cycle - last_take) / SLOT_CYCLES);
+          distance_takes[parity][(slots > 4) ? 3 : slots - 1]++;
+        end
+        column_takes[parity][int'(window_column) % SLOT_CYCLES]++;
+        last_take = encode_cycle;
+        if (record_line_starts && window_column == 13'd0) begin
+          line_starts.push_back(encode_cycle);
         end
       end
-      cleaned[x] = count >= int'(cfg_k);
-    end
-    open = 1'b0;
-    kept = 0;
-    first = 0;
-    peak = 0;
-    for (int x = 0; x <= length; x++) begin
-      if (x < length && cleaned[x]) begin
-        if (!open) begin
-          first = x;
-          peak  = line_scores[x];
-        end else if (line_scores[x] > peak) begin
-          peak = line_scores[x];
-        end
-        open = 1'b1;
-      end else if (open) begin
-        if (kept < 256) begin
-          expected_runs.push_back({2'd0, 13'(first), 13'(x - 1), 13'(peak), 16'(line)});
-          kept++;
+      if (window_valid && !window_ready && u_encoder.slot_cycle == 3'd0) begin
+        held_windows++;
+      end
+      if (window_ready && u_encoder.slot_cycle != 3'd0) begin
+        early_ready++;
+      end
+
+      // scores
+      if (score_valid) begin
+        if (score_index >= score_total) begin
+          check(1'b0, $sformatf("score beyond the %0d expected at column %0d line %0d", score_total,
+                                score_column, score_line));
         end else begin
-          expected_overflows++;
+          expected_score = expected_scores[score_index];
+          section_scores[expected_score[59:52]]++;
+          if ({score_value, score_column, score_line, score_scored, score_last, score_flush}
+              != {expected_score[48:36], expected_score[32:20], expected_score[19:4], expected_score[2:0]}) begin
+            section_wrong[expected_score[59:52]]++;
+          end
+          check({score_value, score_column, score_line, score_scored, score_last, score_flush}
+                == {expected_score[48:36], expected_score[32:20], expected_score[19:4], expected_score[2:0]},
+                $sformatf("score %0d (%s): value %0d column %0d line %0d flags %b, expected %0d column %0d line %0d flags %b",
+                          score_index, section_names[expected_score[59:52]], $signed(score_value), score_column,
+                          score_line, {score_scored, score_last, score_flush}, $signed(expected_score[48:36]),
+                          expected_score[32:20], expected_score[19:4], expected_score[2:0]));
         end
-        open = 1'b0;
+        score_index++;
       end
-    end
-    expected_runs.push_back({2'd1, 13'd0, 13'd0, 13'd0, 16'(line)});
-    expected_lines_scored++;
-    if (flush) begin
-      expected_runs.push_back({2'd2, 13'd0, 13'd0, 13'd0, 16'(line)});
-    end
-  endtask
 
-  // The scored line is the model's lower stored line, with the incoming line
-  // below it.
-  task automatic expect_scored_line(input int length, input bit flush);
-    int window [9];
-    int column;
-    int recipe;
-    recipe = int'(cfg_recipe);
-    if (model_written[1]) begin
-      for (int x = 0; x < length; x++) begin
-        for (int i = 0; i < 9; i++) begin
-          column = x - 1 + i % 3;
-          window[i] = 0;
-          if (column >= 0 && column < length) begin
-            if (i < 3 && model_written[0]) begin
-              window[i] = int'(model_rows[0][column]);
-            end else if (i >= 3 && i < 6 && model_written[1]) begin
-              window[i] = int'(model_rows[1][column]);
-            end else if (i >= 6 && !flush) begin
-              window[i] = int'(incoming[column]);
-            end
+      // runs
+      if (run_valid && run_ready) begin
+        if (run_index >= run_total) begin
+          check(1'b0, $sformatf("run beyond the %0d expected: kind %0d line %0d", run_total, run_kind, run_line));
+        end else begin
+          expected_run = expected_runs[run_index];
+          if (run_kind == 2'd0) begin
+            check({run_kind, run_first, run_last, run_peak, run_line}
+                  == {expected_run[65:64], expected_run[60:48], expected_run[44:32], expected_run[28:16], expected_run[15:0]},
+                  $sformatf("run %0d: %0d..%0d peak %0d line %0d, expected kind %0d %0d..%0d peak %0d line %0d",
+                            run_index, run_first, run_last, $signed(run_peak), run_line, expected_run[65:64],
+                            expected_run[60:48], expected_run[44:32], $signed(expected_run[28:16]), expected_run[15:0]));
+          end else begin
+            check({run_kind, run_line} == {expected_run[65:64], expected_run[15:0]},
+                  $sformatf("run %0d: end marker kind %0d line %0d, expected kind %0d line %0d",
+                            run_index, run_kind, run_line, expected_run[65:64], expected_run[15:0]));
           end
         end
-        line_scores[x] = network_score(recipe, window);
-        expected_scores.push_back({13'(x), 16'(model_number[1]), 13'(line_scores[x])});
+        run_index++;
       end
-      expect_runs(length, model_number[1], flush);
-    end else if (flush) begin
-      expected_runs.push_back({2'd2, 13'd0, 13'd0, 13'd0, 16'(model_number[1])});
+
+      lines_scored_seen += line_scored_pulse ? 1 : 0;
+      overflows_seen    += run_overflow_pulse ? 1 : 0;
     end
-  endtask
+  end
 
   // --------------------------------------------------------------------------
-  // Pixel stream
+  // Operations
   // --------------------------------------------------------------------------
 
-  bit gaps = 1'b0;
+  logic [319:0] record;
+  logic [7:0]   op;
+  logic [15:0]  field_a;
+  logic [15:0]  field_b;
+  logic [15:0]  field_c;
+  logic [7:0]   flags;
+  logic [255:0] data;
 
-  task automatic send_pixel(input logic [7:0] value, input bit first, input bit flush);
-    bit accepted;
-    if (gaps && $urandom_range(3) == 0) begin
+  task automatic quiet_inputs(input bit keep_window, input bit keep_pixel);
+    if (!keep_window) begin
+      bench_window_valid = 1'b0;
+    end
+    if (!keep_pixel) begin
       pixel_valid = 1'b0;
-      repeat ($urandom_range(1, 12)) @(negedge clk);
-    end
-    pixel_valid = 1'b1;
-    pixel_value = value;
-    pixel_first = first;
-    pixel_flush = flush;
-    do begin
-      accepted = pixel_ready;
-      @(negedge clk);
-    end while (!accepted);
-    pixel_valid = 1'b0;
-  endtask
-
-  // Sends the line in `incoming`, after the model has scored the line above.
-  // A recipe change at a column can follow a pause that empties the encoder.
-  task automatic send_line(input bit flush, input int recipe_column = -1, input int new_recipe = 0,
-                           input bit pause = 1'b0);
-    int length;
-    int number;
-    length = int'(cfg_line_length);
-    if (flush) begin
-      for (int x = 0; x < length; x++) begin
-        incoming[x] = 8'd0;
-      end
-    end
-    expect_scored_line(length, flush);
-    for (int x = 0; x < length; x++) begin
-      if (x == recipe_column && pause) begin
-        repeat (300) @(negedge clk);
-        cfg_recipe = 3'(new_recipe);
-        repeat (100) @(negedge clk);
-      end else if (x == recipe_column) begin
-        cfg_recipe = 3'(new_recipe);
-      end
-      send_pixel(incoming[x], x == 0, flush);
-    end
-    number = model_restart ? 0 : model_next_number;
-    model_restart = 1'b0;
-    model_next_number = flush ? number : number + 1;
-    model_rows[0]    = model_rows[1];
-    model_written[0] = model_written[1] & ~flush;
-    model_number[0]  = model_number[1];
-    for (int x = 0; x < length; x++) begin
-      model_rows[1][x] = incoming[x];
-    end
-    model_written[1] = ~flush;
-    model_number[1]  = number;
-  endtask
-
-  task automatic random_line(input int low, input int high);
-    for (int x = 0; x < int'(cfg_line_length); x++) begin
-      incoming[x] = 8'($urandom_range(high, low));
-    end
-    incoming[$urandom_range(int'(cfg_line_length) - 1)] = 8'd255;
-    incoming[$urandom_range(int'(cfg_line_length) - 1)] = 8'd0;
-  endtask
-
-  // bright pixels in every even column, which at k = 5 gives a run of one
-  // pixel in every even column away from the ends
-  task automatic comb_line();
-    for (int x = 0; x < int'(cfg_line_length); x++) begin
-      incoming[x] = (x % 2 == 0) ? 8'($urandom_range(255, 101)) : 8'($urandom_range(100));
     end
   endtask
 
-  // isolated bright pixels every tenth column, from column 4
-  task automatic spike_line();
-    for (int x = 0; x < int'(cfg_line_length); x++) begin
-      incoming[x] = (x % 10 == 4) ? 8'(150 + (x / 10) % 100) : 8'($urandom_range(90));
+  // The window stays valid after it is taken, so that a window that follows
+  // with no gap keeps the port busy in every slot.
+  task automatic send_window();
+    quiet_inputs(field_a == 16'd0, 1'b0);
+    if (field_a != 16'd0) begin
+      repeat (field_a) @(negedge clk);
     end
-  endtask
-
-  task automatic restart();
+    bench_window_pixels = data[71:0];
+    bench_window_column = field_c[12:0];
+    bench_window_line   = field_b;
+    bench_window_scored = flags[2];
+    bench_window_last   = flags[1];
+    bench_window_flush  = flags[0];
+    bench_window_valid  = 1'b1;
+    do @(posedge encode_clk); while (!window_ready);
     @(negedge clk);
-    restart_toggle   = ~restart_toggle;
-    model_written[0] = 1'b0;
-    model_written[1] = 1'b0;
-    model_restart    = 1'b1;
   endtask
 
-  task automatic wait_idle();
+  task automatic send_pixel();
+    quiet_inputs(1'b0, field_a == 16'd0);
+    if (field_a != 16'd0) begin
+      repeat (field_a) @(negedge clk);
+    end
+    pixel_value = data[7:0];
+    pixel_first = flags[1];
+    pixel_flush = flags[0];
+    pixel_valid = 1'b1;
+    do @(posedge encode_clk); while (!pixel_ready);
+    @(negedge clk);
+  endtask
+
+  // The request registers of the encoder take a cycle, so each request is
+  // given two cycles before the next window can meet it.
+  task automatic settle();
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic drain();
     int quiet;
+    while (access_busy) @(negedge clk);
     quiet = 0;
     while (quiet < 24) begin
       @(negedge clk);
@@ -549,351 +528,202 @@ module encoder_tb;
     end
   endtask
 
-  // --------------------------------------------------------------------------
-  // Monitors
-  // --------------------------------------------------------------------------
-
-  int          ready_mode = READY_ALWAYS;
-  int          hold_cycles = 0;
-  longint      cycle = 0;
-  longint      line_start_cycles [$];
-  bit          record_line_starts = 1'b0;
-  int          longest_stall = 0;
-  int          stall = 0;
-  score_record_t expected_score;
-  run_record_t   expected_run;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  always @(negedge clk) begin
-    if (!rst) begin
-      if (ready_mode == READY_HELD && hold_cycles == 0) begin
-        ready_mode = READY_RANDOM;
-      end
-      hold_cycles = (hold_cycles > 0) ? hold_cycles - 1 : 0;
-      case (ready_mode)
-        READY_RANDOM: run_ready = $urandom_range(1) == 0;
-        READY_HELD:   run_ready = 1'b0;
-        default:      run_ready = 1'b1;
-      endcase
-
-      if (score_valid && score_scored) begin
-        if (expected_scores.size() == 0) begin
-          check(1'b0, $sformatf("unexpected score at column %0d line %0d", score_column, score_line));
-        end else begin
-          expected_score = expected_scores.pop_front();
-          check({score_column, score_line, score_value} == expected_score,
-                $sformatf("score column %0d line %0d value %0d, expected column %0d line %0d value %0d",
-                          score_column, score_line, $signed(score_value),
-                          expected_score.column, expected_score.line, $signed(expected_score.value)));
+  task automatic run_events();
+    int  index;
+    bit  done;
+    index = 0;
+    done  = 1'b0;
+    while (!done) begin
+      record  = events[index];
+      op      = record[319:312];
+      field_a = record[311:296];
+      field_b = record[295:280];
+      field_c = record[279:264];
+      flags   = record[263:256];
+      data    = record[255:0];
+      index++;
+      case (op)
+        OP_WINDOW: begin
+          send_window();
         end
-      end
-
-      if (run_valid && run_ready) begin
-        if (expected_runs.size() == 0) begin
-          check(1'b0, $sformatf("unexpected run kind %0d line %0d", run_kind, run_line));
-        end else begin
-          expected_run = expected_runs.pop_front();
-          if (run_kind == 2'd0) begin
-            check({run_kind, run_first, run_last, run_peak, run_line} == expected_run,
-                  $sformatf("run %0d..%0d peak %0d line %0d, expected kind %0d %0d..%0d peak %0d line %0d",
-                            run_first, run_last, $signed(run_peak), run_line, expected_run.kind,
-                            expected_run.first, expected_run.last, $signed(expected_run.peak), expected_run.line));
+        OP_PIXEL: begin
+          send_pixel();
+        end
+        OP_WRITE, OP_READ: begin
+          quiet_inputs(1'b0, 1'b0);
+          while (access_busy) @(negedge clk);
+          fork
+            table_access(op == OP_WRITE, int'(field_a), data, flags[0]);
+          join_none
+          settle();
+        end
+        OP_RECIPE: begin
+          quiet_inputs(1'b0, 1'b0);
+          cfg_recipe = field_a[2:0];
+          settle();
+        end
+        OP_RESTART: begin
+          quiet_inputs(1'b0, 1'b0);
+          restart_toggle = ~restart_toggle;
+          settle();
+        end
+        OP_RESET: begin
+          quiet_inputs(1'b0, 1'b0);
+          rst                 = 1'b1;
+          cfg_recipe          = 3'd0;
+          restart_toggle      = 1'b0;
+          recipe_write_toggle = 1'b0;
+          repeat (field_a) @(negedge clk);
+          rst = 1'b0;
+          settle();
+        end
+        OP_DRAIN: begin
+          quiet_inputs(1'b0, 1'b0);
+          drain();
+          check(recipe_active == field_a[2:0] && encode_restart_taken == restart_toggle
+                && encode_recipe_write_taken == recipe_write_toggle
+                && restart_toggle == field_b[0] && recipe_write_toggle == field_c[0],
+                $sformatf("after the drain of %s: recipe %0d active, expected %0d, toggles %b%b taken %b%b, expected %b%b",
+                          section_names[section], recipe_active, field_a[2:0], restart_toggle, recipe_write_toggle,
+                          encode_restart_taken, encode_recipe_write_taken, field_b[0], field_c[0]));
+        end
+        OP_CLEANUP: begin
+          cfg_threshold = field_a[12:0];
+          cfg_k         = field_b[3:0];
+        end
+        OP_LENGTH: begin
+          cfg_line_length = field_a[12:0];
+          settle();
+        end
+        OP_SOURCE: begin
+          quiet_inputs(1'b0, 1'b0);
+          from_row_buffer = field_a[0];
+        end
+        OP_READY: begin
+          ready_mode  = int'(field_a);
+          hold_cycles = int'(field_b);
+        end
+        OP_SECTION: begin
+          section = int'(field_a);
+          section_names[section] = name_of(data);
+          section_total = section + 1;
+        end
+        OP_PERIOD: begin
+          if (field_a[0]) begin
+            line_starts.delete();
+            record_line_starts = 1'b1;
           end else begin
-            check({run_kind, run_line} == {expected_run.kind, expected_run.line},
-                  $sformatf("end marker kind %0d line %0d, expected kind %0d line %0d",
-                            run_kind, run_line, expected_run.kind, expected_run.line));
+            record_line_starts = 1'b0;
+            check(line_starts.size() >= 3, $sformatf("%0d line starts recorded", line_starts.size()));
+            for (int start = 1; start < line_starts.size(); start++) begin
+              check(line_starts[start] - line_starts[start-1] == longint'(field_b) * SLOT_CYCLES,
+                    $sformatf("line period %0d cycles, expected %0d",
+                              line_starts[start] - line_starts[start-1], int'(field_b) * SLOT_CYCLES));
+            end
           end
         end
-      end
-
-      if (line_scored_pulse) begin
-        seen_lines_scored++;
-      end
-      if (run_overflow_pulse) begin
-        seen_overflows++;
-      end
-
-      if (record_line_starts && window_valid && window_ready && window_column == 13'd0 && window_scored) begin
-        line_start_cycles.push_back(cycle);
-      end
-
-      stall = (pixel_valid && !pixel_ready) ? stall + 1 : 0;
-      if (stall > longest_stall) begin
-        longest_stall = stall;
-      end
+        OP_END: begin
+          quiet_inputs(1'b0, 1'b0);
+          drain();
+          done = 1'b1;
+        end
+        default: begin
+          check(1'b0, $sformatf("event %0d has the unknown operation %h", index - 1, op));
+          done = 1'b1;
+        end
+      endcase
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Table read while lines stream
-  // --------------------------------------------------------------------------
-
-  bit           background_read = 1'b0;
-  logic [255:0] background_word;
-
-  initial begin
-    int address;
-    forever begin
-      wait (background_read);
-      repeat ($urandom_range(200)) @(negedge clk);
-      address = $urandom_range(63);
-      table_read(address, background_word);
-      check(background_word == table_model[address], "table read while lines stream");
-      background_read = 1'b0;
-    end
-  end
+  endtask
 
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
-  logic [255:0] read_back;
-  int           length;
-
   initial begin
-    rst                  = 1'b1;
-    cfg_recipe           = 3'd0;
-    cfg_line_length      = 13'd41;
-    cfg_threshold        = 13'd0;
-    cfg_k                = 4'd3;
-    restart_toggle       = 1'b0;
-    constants_toggle     = 1'b0;
-    weight_table_request = 1'b0;
-    weight_table_write   = 1'b0;
-    weight_table_address = 6'd0;
+    bit covered;
+    rst                     = 1'b1;
+    cfg_recipe              = 3'd0;
+    cfg_line_length         = 13'd41;
+    cfg_threshold           = 13'd0;
+    cfg_k                   = 4'd1;
+    restart_toggle          = 1'b0;
+    recipe_write_toggle     = 1'b0;
+    weight_table_request    = 1'b0;
+    weight_table_write      = 1'b0;
+    weight_table_address    = 6'd0;
     weight_table_write_data = '0;
-    pixel_valid          = 1'b0;
-    pixel_value          = 8'd0;
-    pixel_first          = 1'b0;
-    pixel_flush          = 1'b0;
-    run_ready            = 1'b1;
-    model_written[0]     = 1'b0;
-    model_written[1]     = 1'b0;
-    model_number[0]      = 0;
-    model_number[1]      = 0;
-    model_next_number    = 0;
-    model_restart        = 1'b0;
-    repeat (60) @(negedge clk);
+    pixel_valid             = 1'b0;
+    pixel_value             = 8'd0;
+    pixel_first             = 1'b0;
+    pixel_flush             = 1'b0;
+    bench_window_valid      = 1'b0;
+    bench_window_pixels     = '0;
+    bench_window_column     = 13'd0;
+    bench_window_line       = 16'd0;
+    bench_window_scored     = 1'b0;
+    bench_window_last       = 1'b0;
+    bench_window_flush      = 1'b0;
+    from_row_buffer         = 1'b0;
+    run_ready               = 1'b1;
+    load_vectors();
+    repeat (40) @(negedge clk);
     rst = 1'b0;
+    repeat (2) @(negedge clk);
     check(!window_valid && !score_valid && !run_valid && run_queue_free == 6'd32 && !weight_table_acknowledge
           && !line_scored_pulse && !run_overflow_pulse && recipe_active == 3'd0
-          && !encode_restart_taken && !encode_constants_taken && pixel_ready,
+          && !encode_restart_taken && !encode_recipe_write_taken && pixel_ready,
           "outputs at their reset values");
 
-    // table load and read-back
-    for (int recipe = 0; recipe < 8; recipe++) begin
-      for (int word = 0; word < 7; word++) begin
-        table_write(8 * recipe + word, random_word());
-      end
-    end
-    table_write(7,  constants_word(8, 7, 5, 200, 900));
-    table_write(15, constants_word(9, 6, 4, 150, 600));
-    table_write(31, constants_word(0, 15, 15, 100, 300));
-    for (int recipe = 4; recipe < 8; recipe++) begin
-      table_write(8 * recipe + 7, constants_word($urandom_range(6, 10), $urandom_range(5, 9), $urandom_range(3, 7), 200, 900));
-    end
-    load_identity_recipe(2);
-    for (int address = 0; address < 64; address += 9) begin
-      table_read(address, read_back);
-      check(read_back == table_model[address], $sformatf("table read-back of word %0d", address));
-    end
-    wait_idle();
-    check(recipe_active == 3'd0, "recipe 0 active after reset");
+    run_events();
+    $display("encoder_tb: events done at %0.1f us", $realtime / 1000.0);
 
-    // a flush before any enable scores nothing
-    send_line(1'b1);
-    wait_idle();
-
-    // stream with a recipe change inside a line
-    restart();
-    record_line_starts = 1'b1;
-    for (int line = 0; line < 8; line++) begin
-      random_line(0, 255);
-      if (line == 4) begin
-        send_line(1'b0, 20, 1);
-      end else begin
-        send_line(1'b0);
-      end
-      if (line == 3) begin
-        record_line_starts = 1'b0;
-      end
-    end
-    send_line(1'b1);
-    wait_idle();
-    check(encode_restart_taken == restart_toggle, "restart taken");
-    check(recipe_active == 3'd1, "recipe 1 active after change");
-    check(line_start_cycles.size() == 3, $sformatf("%0d line starts recorded", line_start_cycles.size()));
-    for (int start = 1; start < line_start_cycles.size(); start++) begin
-      check(line_start_cycles[start] - line_start_cycles[start-1] == longint'(41 * SLOT_CYCLES),
-            $sformatf("line period %0d cycles, expected %0d",
-                      line_start_cycles[start] - line_start_cycles[start-1], 41 * SLOT_CYCLES));
-    end
-
-    // new constants for the selected recipe while idle
-    table_write(15, constants_word(7, 8, 6, 250, 1200));
-    constants_toggle = ~constants_toggle;
-    wait_idle();
-    check(encode_constants_taken == constants_toggle, "constants copy taken");
-    for (int line = 0; line < 4; line++) begin
-      random_line(20, 230);
-      background_read = line > 0;
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-    check(!background_read, "table read served between lines");
-
-    // recopy at an enable of constants written without a toggle
-    table_write(15, constants_word(8, 6, 5, 180, 1000));
-    restart();
-    for (int line = 0; line < 3; line++) begin
-      random_line(0, 255);
-      send_line(1'b0);
-    end
-
-    // flushes that score no line or a single line
-    send_line(1'b1);
-    random_line(0, 255);
-    send_line(1'b0);
-    send_line(1'b1);
-    send_line(1'b1);
-    wait_idle();
-
-    // restart between lines, with gaps in the pixel stream
-    gaps = 1'b1;
-    cfg_recipe = 3'd3;
-    for (int line = 0; line < 2; line++) begin
-      random_line(0, 255);
-      send_line(1'b0);
-    end
-    wait_idle();
-    restart();
-    for (int line = 0; line < 4; line++) begin
-      random_line(0, 255);
-      if (line == 2) begin
-        send_line(1'b0, 15, 4, 1'b1);
-      end else begin
-        send_line(1'b0);
-      end
-    end
-    send_line(1'b1);
-    gaps = 1'b0;
-    wait_idle();
-    check(recipe_active == 3'd4, "recipe 4 active after a change in a paused line");
-
-    // runs of the identity recipe with the run queue held off
-    cfg_recipe    = 3'd2;
-    cfg_threshold = 13'd100;
-    cfg_k         = 4'd1;
-    hold_cycles   = 3000;
-    ready_mode    = READY_HELD;
-    for (int line = 0; line < 10; line++) begin
-      spike_line();
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-    check(longest_stall > 1000, $sformatf("pixel stream held for %0d cycles", longest_stall));
-
-    // densest runs, with the run queue held off
-    cfg_k         = 4'd5;
-    longest_stall = 0;
-    hold_cycles   = 2000;
-    ready_mode    = READY_HELD;
-    for (int line = 0; line < 6; line++) begin
-      comb_line();
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-    ready_mode = READY_ALWAYS;
-    check(longest_stall > 1000, $sformatf("pixel stream held for %0d cycles", longest_stall));
-
-    // every pixel cleaned, then a nine-wide filter
-    cfg_k = 4'd0;
-    for (int line = 0; line < 3; line++) begin
-      random_line(0, 255);
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-    cfg_k = 4'd9;
-    cfg_threshold = 13'd150;
-    for (int line = 0; line < 3; line++) begin
-      random_line(0, 255);
-      for (int x = 10; x < 21; x++) begin
-        incoming[x] = 8'd200;
-      end
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-
-    // run queue held while everything else is idle
-    hold_cycles = 2000;
-    ready_mode  = READY_HELD;
-    cfg_k       = 4'd1;
-    for (int line = 0; line < 2; line++) begin
-      spike_line();
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-    ready_mode = READY_ALWAYS;
-
-    // more than 256 runs in a line
-    cfg_line_length = 13'd2603;
-    cfg_threshold   = 13'd100;
-    cfg_k           = 4'd1;
-    repeat (4) @(negedge clk);
-    for (int line = 0; line < 3; line++) begin
-      spike_line();
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-
-    // core reset with the table kept, then lines without an enable
-    cfg_line_length  = 13'd41;
-    cfg_recipe       = 3'd0;
-    cfg_threshold    = 13'd0;
-    cfg_k            = 4'd3;
-    rst              = 1'b1;
-    restart_toggle   = 1'b0;
-    constants_toggle = 1'b0;
-    repeat (60) @(negedge clk);
-    rst = 1'b0;
-    model_written[0]  = 1'b0;
-    model_written[1]  = 1'b0;
-    model_number[0]   = 0;
-    model_number[1]   = 0;
-    model_next_number = 0;
-    for (int line = 0; line < 3; line++) begin
-      random_line(0, 255);
-      send_line(1'b0);
-    end
-    send_line(1'b1);
-    wait_idle();
-
-    check(expected_scores.size() == 0, $sformatf("%0d scores missing", expected_scores.size()));
-    check(expected_runs.size() == 0, $sformatf("%0d runs missing", expected_runs.size()));
-    check(seen_lines_scored == expected_lines_scored,
-          $sformatf("%0d line pulses, expected %0d", seen_lines_scored, expected_lines_scored));
-    check(seen_overflows == expected_overflows && expected_overflows > 0,
-          $sformatf("%0d overflow pulses, expected %0d", seen_overflows, expected_overflows));
+    // totals
+    check(score_index == score_total, $sformatf("%0d scores seen, %0d expected", score_index, score_total));
+    check(run_index == run_total, $sformatf("%0d runs seen, %0d expected", run_index, run_total));
+    check(lines_scored_seen == line_end_total,
+          $sformatf("%0d line pulses, expected %0d", lines_scored_seen, line_end_total));
+    check(overflows_seen == 0, $sformatf("%0d overflow pulses", overflows_seen));
     check(!encode_busy && !row_buffer_busy && !cleanup_busy, "idle at the end");
     check(closed_cycles > 100, $sformatf("encode clock gated for %0d cycles", closed_cycles));
+    check(held_windows > 0, "no window was held off at a slot start");
+    check(early_ready == 0, $sformatf("window_ready high in %0d cycles outside slot cycle 0", early_ready));
+
+    // Every slot distance up to four and every column residue at both slot
+    // parities must have been taken.
+    covered = 1'b1;
+    for (int parity = 0; parity < 2; parity++) begin
+      $display("encoder_tb: slot parity %0d, takes 1/2/3/4+ slots apart: %0d %0d %0d %0d", parity,
+               distance_takes[parity][0], distance_takes[parity][1], distance_takes[parity][2],
+               distance_takes[parity][3]);
+      for (int bin = 0; bin < 4; bin++) covered &= distance_takes[parity][bin] > 0;
+      for (int bin = 0; bin < SLOT_CYCLES; bin++) begin
+        $display("encoder_tb: slot parity %0d, takes of columns %0d modulo %0d: %0d", parity, bin, SLOT_CYCLES,
+                 column_takes[parity][bin]);
+        covered &= column_takes[parity][bin] > 0;
+      end
+    end
+    check(covered, "a slot distance or column residue was never taken at one slot parity");
+
+    for (int index = 0; index < section_total; index++) begin
+      $display("encoder_tb: section %2d  %5d scores  %4d wrong  %s", index, section_scores[index],
+               section_wrong[index], section_names[index]);
+      check(section_scores[index] > 0, $sformatf("section %s scored nothing", section_names[index]));
+    end
 
     $display("encoder_tb: MAC_COLUMNS %0d, %0d passed, %0d failed", MAC_COLUMNS, passed, failed);
+    if (failed == 0) begin
+      $display("encoder_unit: PASS MAC_COLUMNS %0d, %0d scores and %0d runs as the model in %0d sections",
+               MAC_COLUMNS, score_index, run_index, section_total);
+    end else begin
+      $display("encoder_unit: FAIL MAC_COLUMNS %0d, %0d checks failed", MAC_COLUMNS, failed);
+    end
     $finish;
   end
 
   initial begin
     #2000000;
     $error("encoder_tb: watchdog");
+    $display("encoder_unit: FAIL MAC_COLUMNS %0d, watchdog after event processing stalled", MAC_COLUMNS);
     $finish;
   end
 
