@@ -46,6 +46,8 @@ step equivalence       make equiv_placed
 # The project's own checks that need no routed layout
 step reset_x           make check-reset-x
 step scan_shift        make check-scan
+step encoder_unit      make check-encoder-unit check-encoder-unit-fails
+step top_32            make check-top-32
 
 # Broken copies of the RTL that the bench's reset and gate timing checks
 # must catch, and the judge's own failing case

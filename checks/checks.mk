@@ -199,3 +199,73 @@ check-cases-fails: $(CASE_DIR)/make_cases.log
 	grep -q "^cases: FAIL line_end_tail/expect.hex differs" $(CASE_DIR).bad.log
 	grep -q "^cases: FAIL flush_after_write/events.hex not generated" $(CASE_DIR).bad.log
 	@echo "cases: the comparison refuses a changed byte and a missing file"
+
+# ----------------------------------------------------------------------------
+# Encoder unit test and top-level runs by MAC_COLUMNS
+# ----------------------------------------------------------------------------
+
+# The unit test replays vectors that model/encoder_vectors.py makes at each
+# run. A small top sets MAC_COLUMNS, so the simulator needs no parameter
+# option for it.
+ENCODER_UNIT_DIR   := $(CHECK_DIR)/encoder_unit
+ENCODER_UNIT_FILES := rtl/row_buffer.sv rtl/mac_column.sv rtl/adder_tree.sv rtl/requantizer.sv rtl/cleanup.sv \
+                      rtl/sram_64x256.sv rtl/sram_256x64.sv macros/fakeram7_64x256.sv macros/fakeram_256x64.sv \
+                      tb/unit/encoder_tb.sv
+ENCODER_FAULTS     := $(shell python3 tb/unit/encoder_faults.py names)
+
+# Vectors and top at $(1) columns in folder $(2)
+encoder_unit_vectors = mkdir -p $(2) && \
+    python3 model/encoder_vectors.py --mac-columns $(1) --output $(2) > $(2)/vectors.log && \
+    printf 'module encoder_unit;\n  encoder_tb \#(.MAC_COLUMNS(%s)) bench ();\nendmodule\n' $(1) > $(2)/encoder_unit.sv
+
+# File list in folder $(1) for the vectors of folder $(2) and the encoder RTL $(3)
+encoder_unit_files = mkdir -p $(1) && printf '%s\n' $(ENCODER_UNIT_FILES) $(3) $(2)/encoder_unit.sv > $(1)/files.f
+
+encoder_unit_run = $(call simulate,$(1)/files.f,encoder_unit) +vectors=$(2)
+
+.PHONY: check-encoder-unit check-encoder-unit-fails
+
+check-encoder-unit:
+	$(call encoder_unit_vectors,40,$(ENCODER_UNIT_DIR)/40)
+	$(call encoder_unit_files,$(ENCODER_UNIT_DIR)/40,$(ENCODER_UNIT_DIR)/40,rtl/encoder.sv)
+	$(call check_run,$(call encoder_unit_run,$(ENCODER_UNIT_DIR)/40,$(ENCODER_UNIT_DIR)/40),encoder_unit,$(ENCODER_UNIT_DIR)/40/sim.log)
+	$(call encoder_unit_vectors,32,$(ENCODER_UNIT_DIR)/32)
+	$(call encoder_unit_files,$(ENCODER_UNIT_DIR)/32,$(ENCODER_UNIT_DIR)/32,rtl/encoder.sv)
+	$(call check_run,$(call encoder_unit_run,$(ENCODER_UNIT_DIR)/32,$(ENCODER_UNIT_DIR)/32),encoder_unit,$(ENCODER_UNIT_DIR)/32/sim.log)
+
+# Each broken copy of tb/unit/encoder_faults.py changes one line of the
+# encoder and must end in the test's own FAIL verdict at both column counts.
+check-encoder-unit-fails:
+	$(call encoder_unit_vectors,40,$(ENCODER_UNIT_DIR)/broken/40)
+	$(call encoder_unit_vectors,32,$(ENCODER_UNIT_DIR)/broken/32)
+	@status=0; \
+	for fault in $(ENCODER_FAULTS); do \
+	  for columns in 40 32; do \
+	    folder=$(ENCODER_UNIT_DIR)/broken/$$columns/$$fault; \
+	    mkdir -p $$folder; \
+	    python3 tb/unit/encoder_faults.py write $$fault $$folder/encoder.sv || exit 1; \
+	    $(call encoder_unit_files,$$folder,$(ENCODER_UNIT_DIR)/broken/$$columns,$$folder/encoder.sv); \
+	    $(call encoder_unit_run,$$folder,$(ENCODER_UNIT_DIR)/broken/$$columns) > $$folder/sim.log 2>&1; \
+	    if grep -q "^encoder_unit: FAIL" $$folder/sim.log; then \
+	      echo "encoder_unit: $$fault at $$columns columns caught, $$(sed -n 's/^encoder_unit: FAIL MAC_COLUMNS [0-9]*, //p' $$folder/sim.log)"; \
+	    else \
+	      echo "encoder_unit: $$fault at $$columns columns not caught"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$status -eq 0 && echo "encoder_unit: every broken copy of the encoder fails the unit test"
+
+# A short run of the whole block at $* columns on two of the model's cases,
+# made at that column count
+TOP_RUN_DIR := $(CHECK_DIR)/top
+TOP_CASES   := short recipe
+
+.PHONY: check-top-32 check-top-40
+
+check-top-32 check-top-40: check-top-%:
+	@mkdir -p $(TOP_RUN_DIR)/$*
+	python3 model/make_cases.py --mac-columns $* --output $(TOP_RUN_DIR)/$*/cases $(TOP_CASES) > $(TOP_RUN_DIR)/$*/cases.log
+	printf 'module top_smoke;\n  top_smoke_tb #(.MAC_COLUMNS(%s)) bench ();\nendmodule\n' $* > $(TOP_RUN_DIR)/$*/top_smoke.sv
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(wildcard tb/unit/models/*.sv) tb/unit/top_smoke_tb.sv \
+	    $(TOP_RUN_DIR)/$*/top_smoke.sv > $(TOP_RUN_DIR)/$*/files.f
+	$(call check_run,$(call simulate,$(TOP_RUN_DIR)/$*/files.f,top_smoke) +cases=$(TOP_RUN_DIR)/$*/cases,top_smoke,$(TOP_RUN_DIR)/$*/sim.log)
