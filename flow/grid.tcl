@@ -51,6 +51,15 @@ set vss_offset [expr {[lindex $fifo_left 0] + $grid(fifo_m7_offset) - $core_left
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -nets VSS -number_of_straps 1 \
     -offset $vss_offset
 
+# The M8 pitch leaves the last VSS strap 21 um under the north edge, where
+# the top camera FIFO and the row buffer banks sit, and the first 40-column
+# layout dropped 3.5% on VSS there through the FIFO column's one M7 strap.
+# One more VSS strap runs along the north edge.
+set core_bottom [expr {double([[$top_block getCoreArea] yMin]) / $dbu}]
+set core_top    [expr {double([[$top_block getCoreArea] yMax]) / $dbu}]
+add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch) -nets VSS -number_of_straps 1 \
+    -offset [expr {$core_top - $core_bottom - $grid(north_m8_inset)}]
+
 # The default V6 and V8 arrays break the cut spacing rules, so both get a
 # wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}

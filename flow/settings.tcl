@@ -69,6 +69,7 @@ set grid(m8_width)               1.600
 set grid(m8_pitch)               25.000
 set grid(m9_width)               1.600
 set grid(m9_pitch)               25.000
+set grid(north_m8_inset)         4.000
 set grid(macro_m5_pitch)         4.000
 set grid(fifo_m5_pitch)          2.000
 set grid(fifo_m6_pitch)          2.400
