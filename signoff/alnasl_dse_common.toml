@@ -186,3 +186,30 @@ files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=reset_rules +seed=5 +ring_period_ps=1000"]
+
+# ----------------------------------------------------------------------------
+# Bench with the comb line packet timed at four cycles a pixel
+# ----------------------------------------------------------------------------
+
+# The locked bench times the comb packet against a bound set at five cycles a
+# pixel, which the 40-column RTL meets even with the parent write buffer
+# never hit. tb/comb_timing.sv is bound into the bench and holds the same
+# packet to a bound halfway between the RTL and that fault.
+[[extra_bench]]
+top       = "alnasl_dse_tb"
+files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv", "tb/comb_timing.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=blobs +ring_period_ps=1000"]
+
+# ----------------------------------------------------------------------------
+# Bench with the line-end tail and flush-after-write cases
+# ----------------------------------------------------------------------------
+
+# The bench's twelve runs are taken, so these two cases of the model run here.
+[[extra_bench]]
+top       = "alnasl_dse_tb"
+files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=line_end_tail,flush_after_write +ring_period_ps=1000"]
