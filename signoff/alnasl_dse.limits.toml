@@ -79,13 +79,10 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Throughput: 8,000-pixel lines at 25,000 lines/s on a 1.0 GHz core clock
+# Throughput of the 40-column grade: 8,000-pixel lines at 31,250 lines/s on a
+# 1.0 GHz core clock (4 cycles a pixel)
 [[goal]]
 figure = "bench_line_cycles"
-max = 40000
+max = 32000
 
-# Outline at RTL freeze: a 3:2 core at 54% utilization of the frozen cells and
-# macros, with its core-to-die margin (263.52 x 177.12 um)
-[[goal]]
-figure = "die_area_um2"
-max = 46675
+# The outline of the 40-column grade joins these limits at its RTL freeze.
