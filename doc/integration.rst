@@ -8,9 +8,12 @@ Alnasl-DSE Integration Notes
 
 ``alnasl_dse`` is one flat hard block in ASAP7 with a 1.0 GHz core clock. It
 takes four camera streams, writes defect descriptors to an AXI4-Stream port
-and is programmed through the register ring. The figures below are from the
-layout and sign-off run that the README names, unless a table says
-otherwise.
+and is programmed through the register ring. The figures below are those
+of release 1.1 (commit 213fbcf, runs 14 and 15), unless a table says
+otherwise. Main builds the 40-column grade of release 2.0, whose outline
+(270.00 x 181.44 um), pin positions and timing differ. These notes take its
+figures at that release, and until then its outline is in section 1.2 of the
+specification and its sign-off figures in runs/.
 
 1. Outline and pins
 ===================

@@ -229,7 +229,8 @@ Where requests meet on one address or resource, the outcome is as follows.
    RECIPE written while lines stream                   takes effect at the next scored line, the old recipe
                                                        finishes the line in progress
    RECIPE written twice before a line starts           the last value is used, one change
-   write to the selected recipe's constants word       recopied before the next scored pixel
+   write to weight word 0 to 4 or the constants word   the recipe is recopied before the next scored pixel
+   of the selected recipe
    FLUSH during a line                                 the line completes, the flush line follows it
    FLUSH while a flush is busy                         acknowledged, no second flush, order free of effect
    FLUSH while ENABLE is low                           scores the last written line and closes every blob
