@@ -4,13 +4,15 @@
 # ============================================================================
 #
 # Each entry below changes one line of a copy of the RTL, in the way that a
-# real reset, crossing or idle-gate fault would, and names the bench run and
-# the check that it is held to: the check that showed the fault when the
-# entry was written. The check passes only where every broken copy ends in
-# BENCH FAIL with an error line of that check among the errors shown, and
-# every bench run used passes on the intact RTL in the same simulator. It
-# then lists which of the reset trials' and gate timing checks some broken
-# copy has shown failing; a check that none shows is listed, not failed.
+# real reset, crossing, idle-gate or merger fault would, and names the bench
+# run and the check that it is held to: the check that showed the fault when
+# the entry was written. A run may add testbench files of its own to the
+# locked bench, such as a module bound into it. The check passes only where
+# every broken copy ends in BENCH FAIL with an error line of that check among
+# the errors shown, and every bench run used passes on the intact RTL in the
+# same simulator. It then lists which of the reset trials', gate timing and
+# comb timing checks some broken copy has shown failing; a check that none
+# shows is listed, not failed.
 #
 #   bench_faults.py names               broken copies and intact runs
 #   bench_faults.py prepare NAME DIR    copy of the RTL, file list, plusargs
@@ -22,6 +24,7 @@
 # log without its verdict fails the check.
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -30,11 +33,19 @@ import sys
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-RESET_RULES = "+test=reset_rules +seed=5 +ring_period_ps=1000"
-GATE_TIMING = "+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000"
-RULES_ALONE = "+test=reset_rules_alone +seed=5 +ring_period_ps=1000"
 
-# name: (file, text as in the RTL, text in the broken copy, plusargs,
+# A bench run: its plusargs, and the files that it adds to the locked bench
+class Run(collections.namedtuple("Run", "plusargs files")):
+    def __str__(self):
+        return " ".join([self.plusargs] + [f"with {path}" for path in self.files])
+
+
+RESET_RULES = Run("+test=reset_rules +seed=5 +ring_period_ps=1000", ())
+GATE_TIMING = Run("+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000", ())
+RULES_ALONE = Run("+test=reset_rules_alone +seed=5 +ring_period_ps=1000", ())
+COMB_TIMING = Run("+test=blobs +ring_period_ps=1000", ("tb/comb_timing.sv",))
+
+# name: (file, text as in the RTL, text in the broken copy, bench run,
 #        error lines of the checks that it is held to, each of which must be
 #        among the errors shown, the check in words)
 FAULTS = {
@@ -202,6 +213,13 @@ FAULTS = {
         GATE_TIMING,
         (r"in cycle 1[67] after .*: STATUS [0-9a-f]+ shows gates [01]+ open, expected",),
         "STATUS in the cycle in which an idle gate closes"),
+    "parent_buffer_never_hit": (
+        "parent_write_buffer.sv",
+        "assign full      = &valid;",
+        "assign full      = ~&valid;",
+        COMB_TIMING,
+        (r"comb timing: the packet of the comb line came [0-9]+ core cycles after the last line start, over",),
+        "comb line packet time against the write buffer's saving"),
 }
 
 # Broken copies that no run of the bench catches yet. Each stays in as a
@@ -222,9 +240,9 @@ NO_EFFECT = {
         "a change without effect, which no check can catch"),
 }
 
-# The error lines of the reset trials and the gate timing checks, for the
-# table of which of them a broken copy has shown failing. A check that no
-# copy shows is listed, not failed.
+# The error lines of the reset trials, the gate timing and the comb timing
+# checks, for the table of which of them a broken copy has shown failing. A
+# check that no copy shows is listed, not failed.
 BENCH_CHECKS = (
     ("first access after a release: outcome", r"the access in the first ring cycle after the release got"),
     ("first access after a release: read-back", r"reads [0-9a-f]+ in the first ring cycle after the release, expected"),
@@ -260,12 +278,14 @@ BENCH_CHECKS = (
     ("desc_tvalid low during a fab reset", r"desc_tvalid is high while fab_rst_n is asserted"),
     ("ring monitor: packets cut only by a ring reset", r"a ring packet ended after [0-9]+ bytes with no ring reset"),
     ("gate timing: STATUS in the closing cycle", r"STATUS [0-9a-f]+ shows gates [01]+ open, expected"),
+    ("comb timing: packet of the comb line", r"comb timing: the packet of the comb line came"),
 )
 
 INTACT = {
     "intact_reset_rules": RESET_RULES,
     "intact_gate_timing": GATE_TIMING,
     "intact_reset_rules_alone": RULES_ALONE,
+    "intact_comb_timing": COMB_TIMING,
 }
 
 
@@ -287,9 +307,9 @@ def prepare(name, folder, cell_models):
         shutil.rmtree(rtl_copy)
     shutil.copytree(os.path.join(ROOT, "rtl"), rtl_copy)
     if name in INTACT:
-        plusargs = INTACT[name]
+        run = INTACT[name]
     elif name in all_entries():
-        source, old, new, plusargs, _, _ = all_entries()[name]
+        source, old, new, run, _, _ = all_entries()[name]
         path = os.path.join(rtl_copy, source)
         with open(path) as handle:
             text = handle.read()
@@ -303,12 +323,12 @@ def prepare(name, folder, cell_models):
 
     files = [cell_models] + sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv")))
     files += sorted(glob.glob(os.path.join(rtl_copy, "*.sv")))
-    files += [os.path.join(ROOT, path) for path in bench_files()]
+    files += [os.path.join(ROOT, path) for path in bench_files() + list(run.files)]
     files += ["+incdir+" + os.path.join(ROOT, "tb")]
     with open(os.path.join(folder, "files.f"), "w") as handle:
         handle.write("\n".join(files) + "\n")
     with open(os.path.join(folder, "plusargs"), "w") as handle:
-        handle.write(plusargs + "\n")
+        handle.write(run.plusargs + "\n")
 
 
 def read_log(folder, name):
@@ -344,7 +364,7 @@ def judge(folder, only):
             print(f"FAIL  {name}: no such entry")
             problems += 1
             continue
-        source, _, _, plusargs, expected, aim = entries[name]
+        source, _, _, _, expected, aim = entries[name]
         shown[name] = read_log(folder, name) or []
         lines = read_log(folder, name)
         if lines is None:

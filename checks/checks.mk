@@ -145,12 +145,20 @@ $(BENCH_FAULTS_DIR)/%/sim.log: checks/bench_faults.py $(CELL_MODELS) $(RTL_FILES
 	    $$(cat $(BENCH_FAULTS_DIR)/$*/plusargs) > $@.part 2>&1 || true
 	mv $@.part $@
 
-# The judge must refuse a change without effect as not caught.
-check-bench-faults-fails: $(BENCH_FAULTS_DIR)/no_effect/sim.log
+# The judge must refuse a change without effect as not caught, and the comb
+# timing module must fail a run that ends before the comb packet is timed.
+# The flush run of the intact comb timing build never times it.
+COMB_UNTIMED_LOG := $(BENCH_FAULTS_DIR)/comb_untimed.log
+
+check-bench-faults-fails: $(BENCH_FAULTS_DIR)/no_effect/sim.log $(BENCH_FAULTS_DIR)/intact_comb_timing/sim.log
 	python3 checks/bench_faults.py judge $(BENCH_FAULTS_DIR) --only no_effect > $(BENCH_FAULTS_DIR)/no_effect.judge; \
 	    test $$? -eq 1
 	grep -q "^FAIL  no_effect: not caught" $(BENCH_FAULTS_DIR)/no_effect.judge
 	@echo "bench_faults refuses a broken copy that its run does not catch"
+	$(call simulate_zero,$(BENCH_FAULTS_DIR)/intact_comb_timing/files.f,alnasl_dse_tb,$(FAULT_THREADS)) \
+	    +test=flush +ring_period_ps=1000 > $(COMB_UNTIMED_LOG) 2>&1; test $$? -ne 0
+	grep "comb timing: the run ended before the packet of the comb line was timed" $(COMB_UNTIMED_LOG)
+	@echo "comb_timing refuses a run that ends before the comb packet is timed"
 
 # ----------------------------------------------------------------------------
 # Testbench cases
