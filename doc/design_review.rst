@@ -181,31 +181,43 @@ RTL and are listed below, most severe first.
    ====  ========  ================================================  ==================================================  =====================================  ==========
    Id    Severity  Failing case                                      Fix                                                 Covered by                             State
    ====  ========  ================================================  ==================================================  =====================================  ==========
-   D1    high      At P = 4 the next line's first score arrives in   Each window bit keeps the parity of its line, and   case ``line_end_tail``, workload       open
+   D1    high      At P = 4 the next line's first score arrives in   Each window bit keeps the parity of its line, and   case ``line_end_tail``, workload       fixed
                    the fourth step of the cleanup's line-end tail,   a centre counts only the bits of its own line       ``line_cycles`` of 32,000
                    so the nine-bit window counts mask bits across    (specification 6).
                    the line seam.
-   D2    high      A flush with ``ENABLE`` low after a write to a    Every write to one of the selected recipe's six     case ``flush_after_write``             open
-                   weight word of the selected recipe scores the     words (0 to 4 and 7) is followed by a whole copy
+   D2    high      A flush with ``ENABLE`` low after a write to a    Every write to one of the selected recipe's six     case ``flush_after_write``, encoder    fixed
+                   weight word of the selected recipe scores the     words (0 to 4 and 7) is followed by a whole copy    unit test
                    last line with a stale copy in the register       before the next scored pixel (specification 5.2).
                    file.
-   D3    medium    The die of release 1.x (46,675 um2) is sized for  Utilization and shape stay fixed, and the die area  utilization check and the              open
-                   its own cells at 54%, so it cannot hold the       follows from the frozen cells of each grade         ``die_area_um2`` goal at the 2.0
-                   40-column cells at that utilization.              (specification 16.1).                               sign-off
-   D4    medium    Two bench timing checks are calibrated at five    Limit of 32,000 on ``bench_line_cycles``, and a     workload ``line_cycles``, comb-packet  open
-                   cycles a pixel, the workload limit of 40,000      new comb-packet timing run against a bound halfway  timing run of ``blobs``
-                   cycles a line and the comb-packet bound of        between the 2.0 RTL and the parent write-buffer
-                   44,971 cycles.                                    fault.
-   D5    medium    A line end of 64 and 64 stored runs with 16       Run queue of 128 entries (specification 8.1).       none yet                               open
-                   descriptors takes 1,253 cycles, in which all 64
-                   runs of the next line can arrive, and a 32-entry
-                   run queue holds 19 above its reserve, so the
+   D3    medium    The die of release 1.x (46,675 um2) is sized for  Utilization and shape stay fixed, and the die area  utilization check, ``die_area_um2``    fixed
+                   its own cells at 54%, so it cannot hold the       follows from the frozen cells of each grade         goal of the 2.0 configuration
+                   40-column cells at that utilization.              (specification 1.2, 16.1).
+   D4    medium    Two bench timing checks are calibrated at five    Limit of 32,000 on ``bench_line_cycles``, and a     workload ``line_cycles``, comb-packet  fixed
+                   cycles a pixel, the workload limit of 40,000      comb-packet timing run bound at 36,895 cycles,      timing run of ``blobs``
+                   cycles a line and the comb-packet bound of        halfway between the 2.0 RTL (36,799) and the
+                   44,971 cycles.                                    parent write-buffer fault (36,992).
+   D5    medium    A line end of 64 and 64 stored runs with 16       None in the RTL. The 32-entry run queue is kept,    workload ``line_cycles`` of 32,000     open
+                   descriptors takes 1,253 cycles, in which all 64   and specification 8.1 states the narrower           for the narrower condition only
+                   runs of the next line can arrive, and a 32-entry  condition that it meets. The full condition needs
+                   run queue holds 19 above its reserve, so the      128 entries, about 7,300 flops.
                    encoder stalls (at P = 5 as well).
+   D6    medium    At P = 4 the stitcher gives no pixel for about    Pixel queue of 32 entries (specification 3.6).      workload ``line_cycles`` of 32,000     fixed
+                   70 cycles at each seam, while it crops and
+                   blends, and the 16-entry pixel queue covers 60,
+                   so the first 40-column RTL ran 32,038 cycles a
+                   line.
    ====  ========  ================================================  ==================================================  =====================================  ==========
 
-All five rows are open. D1 and D2 close when their cases pass on the 2.0
-RTL, D3 at the 2.0 RTL freeze, D4 when the new comb-packet timing run passes,
-and D5 when the run queue holds 128 entries and a covering run passes.
+D1 was seen on the RTL: with the cleanup of release 1.x, ``line_end_tail``
+fails (wrong descriptors and ``LINE_COUNT``), and it passes on the 2.0 RTL.
+D2's case passes on the 2.0 RTL and was seen to tell the old weights from
+the new only in the model, while the encoder unit test fails on a broken
+copy whose recipe write copies only the constants. D4's run fails on a copy
+whose parent write buffer is never hit (``check-bench-faults``). D6 was
+found by the workload run of the first 40-column RTL (run 17). The runs
+that cover D1 to D6 are those of run 18, the first whole sign-off of the
+2.0 layout.
+
 Release 2.0 supports 32 and 40 columns and no longer 24, so the 24-column
 part of R9 and the evidence of R12 (``line_cycles 40000``) apply to release
 1.x.
