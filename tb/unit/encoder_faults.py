@@ -49,6 +49,9 @@ FAULTS = {
     "line_not_held": (
         "                      & ~(between_lines & (copy_pending | access_request))",
         "                      & ~(between_lines & access_request)"),
+    "load_pending_kept": (
+        "      load_pending <= 2'd0;",
+        "      load_pending <= {load_pending[0], (control_state == CONTROL_COPY_READ) && (copy_index != 3'(WEIGHT_WORDS))};"),
 }
 
 

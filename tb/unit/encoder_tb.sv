@@ -16,21 +16,22 @@ module encoder_tb;
   localparam int MAX_SHOWN    = 20;
 
   // events.hex operations
-  localparam logic [7:0] OP_WINDOW  = 8'h01;
-  localparam logic [7:0] OP_PIXEL   = 8'h02;
-  localparam logic [7:0] OP_WRITE   = 8'h03;
-  localparam logic [7:0] OP_READ    = 8'h04;
-  localparam logic [7:0] OP_RECIPE  = 8'h05;
-  localparam logic [7:0] OP_RESTART = 8'h06;
-  localparam logic [7:0] OP_RESET   = 8'h08;
-  localparam logic [7:0] OP_DRAIN   = 8'h09;
-  localparam logic [7:0] OP_CLEANUP = 8'h0A;
-  localparam logic [7:0] OP_LENGTH  = 8'h0B;
-  localparam logic [7:0] OP_SOURCE  = 8'h0C;
-  localparam logic [7:0] OP_READY   = 8'h0D;
-  localparam logic [7:0] OP_SECTION = 8'h0E;
-  localparam logic [7:0] OP_PERIOD  = 8'h0F;
-  localparam logic [7:0] OP_END     = 8'hFF;
+  localparam logic [7:0] OP_WINDOW     = 8'h01;
+  localparam logic [7:0] OP_PIXEL      = 8'h02;
+  localparam logic [7:0] OP_WRITE      = 8'h03;
+  localparam logic [7:0] OP_READ       = 8'h04;
+  localparam logic [7:0] OP_RECIPE     = 8'h05;
+  localparam logic [7:0] OP_RESTART    = 8'h06;
+  localparam logic [7:0] OP_RESET      = 8'h08;
+  localparam logic [7:0] OP_DRAIN      = 8'h09;
+  localparam logic [7:0] OP_CLEANUP    = 8'h0A;
+  localparam logic [7:0] OP_LENGTH     = 8'h0B;
+  localparam logic [7:0] OP_SOURCE     = 8'h0C;
+  localparam logic [7:0] OP_READY      = 8'h0D;
+  localparam logic [7:0] OP_SECTION    = 8'h0E;
+  localparam logic [7:0] OP_PERIOD     = 8'h0F;
+  localparam logic [7:0] OP_COPY_RESET = 8'h10;
+  localparam logic [7:0] OP_END        = 8'hFF;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -530,6 +531,7 @@ module encoder_tb;
 
   task automatic run_events();
     int  index;
+    int  wait_cycles;
     bit  done;
     index = 0;
     done  = 1'b0;
@@ -574,6 +576,33 @@ module encoder_tb;
           restart_toggle      = 1'b0;
           recipe_write_toggle = 1'b0;
           repeat (field_a) @(negedge clk);
+          rst = 1'b0;
+          settle();
+        end
+        OP_COPY_RESET: begin
+          quiet_inputs(1'b0, 1'b0);
+          if (field_c[0]) begin
+            recipe_write_toggle = ~recipe_write_toggle;
+          end else begin
+            restart_toggle = ~restart_toggle;
+          end
+
+          // first copy read
+          wait_cycles = 0;
+          do begin
+            @(negedge clk);
+            wait_cycles++;
+          end while (!u_encoder.weight_enable && wait_cycles < 32);
+          check(u_encoder.weight_enable && !weight_table_request,
+                $sformatf("no copy read within 32 cycles of the toggle in %s", section_names[section]));
+
+          // rst first sampled field_a edges after the first read
+          repeat (field_a) @(negedge clk);
+          rst                 = 1'b1;
+          cfg_recipe          = 3'd0;
+          restart_toggle      = 1'b0;
+          recipe_write_toggle = 1'b0;
+          repeat (field_b) @(negedge clk);
           rst = 1'b0;
           settle();
         end
