@@ -802,26 +802,37 @@ insertion limit of 350 ps.
 
 .. table:: Insertion budget of core_clk at SS
 
-   ===============================  ==========
-   Stage                            Budget
-   ===============================  ==========
-   port to test mux                 30 ps
-   test mux                         35 ps
-   root buffer and trunk            90 ps
-   root clock gate                  45 ps
-   two buffer levels                80 ps
-   leaf clock gate and leaf wire    70 ps
-   total                            350 ps
-   ===============================  ==========
+   ===============================  ==========  ===================
+   Stage                            Budget      Latest flop, 2.0
+   ===============================  ==========  ===================
+   port to test mux                 30 ps       27.5 ps
+   test mux                         35 ps       25.5 ps
+   root buffer and trunk            90 ps       155.1 ps
+   root clock gate                  45 ps       none
+   two buffer levels                80 ps       62.3 ps
+   leaf clock gate and leaf wire    70 ps       62.0 ps
+   total                            350 ps      332.5 ps
+   ===============================  ==========  ===================
+
+The last column is the late clock path at SS of the latest flop of the
+40-column layout (run 17, layout C), a register-bank staging lane on the
+ungated branch behind its RTL leaf gate. That branch has no root gate, so its
+trunk takes four buffer levels where a gated branch takes the root gate. The
+tree was planned again for the larger core: the three root gates stay at the
+die centre beside each other, and each SRAM clock pin hangs on a buffer of
+its own that stands beside the driver of the net feeding its nearest leaf,
+so that the long wire to an SRAM loads no net of the tree. The latest SRAM
+clock pin, row-buffer bank 7 on the north edge, arrives at 327.6 ps midway
+between early and late, which is the insertion that the project's clock
+check holds to 350 ps (327.6 ps, skew 29.5 ps, mean 289.0 ps).
 
 Macros whose read paths bind are clocked up to 60 ps early. The label
 merge's path from the parent table to the blob-table address closes with the
 parent table early and the blob table at or after the flops. Each offset is
 written with its reason in the schedule file that the clock stage builds.
-In the released layout no read path binds (the label merge path has 333 ps
-of setup slack at SS in run 10), so the schedule file plans no offset, and
-every macro clock pin arrives at or after the flops of its branch except the
-weight table's at FF.
+In the 40-column layout no read path binds (the worst ``core_clk`` setup path
+at SS, from the third layer's result to the score, had 112 ps of slack in a
+sign-off timing run of layout B), so the schedule file plans no offset.
 
 10. Idle gating
 ===============
