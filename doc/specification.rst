@@ -830,9 +830,10 @@ Macros whose read paths bind are clocked up to 60 ps early. The label
 merge's path from the parent table to the blob-table address closes with the
 parent table early and the blob table at or after the flops. Each offset is
 written with its reason in the schedule file that the clock stage builds.
-In the 40-column layout no read path binds (the worst ``core_clk`` setup path
-at SS, from the third layer's result to the score, had 112 ps of slack in a
-sign-off timing run of layout B), so the schedule file plans no offset.
+In the 40-column layout no read path binds. No path from an SRAM is among
+the 25 worst ``core_clk`` setup paths at SS of run 18, whose worst, inside an
+adder tree of the encoder, has 65.2 ps of slack, so the schedule file plans
+no offset.
 
 10. Idle gating
 ===============
