@@ -37,9 +37,10 @@ simulate_zero = $(PIN) poppy sim -f $(1) $(addprefix --top ,$(2)) -nospecify -in
 # Runs for power start from zeros in every register and memory, because an
 # unknown value has no toggles to count, and record one scope between two
 # times in ps. Such a run ends at its time limit, which poppy reports as a
-# failure, so the status file is what tells that it got there. On one thread
-# the netlist with its root gates tied open did not reach the end of the
-# workload window within an hour.
+# failure, so the status file is what tells that it got there. The netlist
+# with its root gates tied open did not reach the end of the workload
+# window within an hour, on one thread (run 18) or at the pinned count
+# (run 19), where poppy kept about one core busy.
 simulate_activity = { $(PIN) poppy sim -f $(1) --top $(2) -nospecify -initreg 0 --x-initial 0 --threads $(THREADS) \
                       --activity $(3) --activity-scope $(4) --activity-from $(5) -timeout $(6) \
                       --status $(3).status --status-ended $(7); grep -q "^timeout " $(3).status; }
