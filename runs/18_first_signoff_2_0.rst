@@ -183,9 +183,23 @@ that netlist for activity. On one thread each, with every pipeline branch
 clocked through the ring's table loading, the two runs had not reached the
 end of their windows when the sign-off's hour ran out, so the check had no
 verdict, which counts as a failure. The other eight planted faults were
-caught. The activity runs now take the pinned thread count (commit 29e687d),
-and run 19 runs the faults check alone on the same build. The miss stands in
-signoff/pending until a whole run passes it.
+caught. The activity runs then took the pinned thread count (commit 29e687d), and
+run 19, the faults check alone on the same build (``signoff run
+signoff/alnasl_dse.toml --only faults``, seven threads, 71 minutes), ended
+the same way:
+
+::
+
+   ERROR faults       8 of 9 items passed, 4261 s
+           error root_gates_open: bash had not finished after 60 minutes (patience = 3 triples every time-out); see ...
+
+The simulator kept about one core busy at seven threads, so the thread
+count does not shorten the run. The check itself works on the intact
+layout (5.4%, section 4) and caught the same fault on the 32-column layout
+of release 1.1, whose smaller netlist finished within the hour. A remedy
+that keeps the fault, such as a shorter table load before the workload
+window in the activity runs, is not made. The miss stands in
+signoff/pending.
 
 - Mutant 91 (the reset of the encoder's copy pipeline ``load_pending``
   lost) survives the bench, because a core reset leaves ``ENABLE`` low and

@@ -21,3 +21,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 16,own checks,RTL f32297c bench b892b0f,101.6,0.0,12.3,0,0,8127.9,53.7,16_bench_faults.rst
 17,layout,RTL 91ad199 flow aaab986,45.3,0.0,7.6,0,0,9759.8,54.6,17_forty_columns.rst
 18,whole sign-off,RTL 91ad199 flow a07514f,65.2,0.0,6.2,0,0,9759.8,54.6,18_first_signoff_2_0.rst
+19,faults check,RTL 91ad199 flow 29e687d,65.2,0.0,6.2,0,0,9759.8,54.6,18_first_signoff_2_0.rst

@@ -42,11 +42,12 @@ is commit 5cc81a1. Their sign-off runs, figures and lists are in
 (53,030 cells, specification section 1.2), and run 18, its first whole
 sign-off, ended in `SIGNOFF FAIL alnasl_dse (not signed off): 29 passed;
 failed: faults; not applicable: frozen, antenna, levels, record`. The one
-failure is a planted fault of the idle-power check that had no verdict
-within the hour (signoff/pending); its simulations now run on the pinned
-threads (29e687d), and no whole run has judged that yet. Main is therefore
-not signed off. The figures above are those of commit a07514f, and CI
-passed on a clean clone of 729c790 (16 of 16 steps, 29.5 minutes).
+failure is a planted fault of the idle-power check (root gates tied open),
+whose netlist simulations had no verdict within the hour, on one thread or
+on seven (run 19, signoff/pending). Main is therefore not signed off. The
+figures above are those of commit a07514f, and CI passed on a clean clone
+of 70c82f1 (16 of 16 steps, 30.1 minutes); the later commits change
+records, documents and a comment only.
 
 Closed for 2.0: the reference model and cases at 40 columns, the
 RTL with its encoder unit test and the cases and comb timing run of review
@@ -58,7 +59,7 @@ Open for 2.0: a whole sign-off that passes, with the faults
 check of signoff/pending; the run queue of 32 entries, which meets the
 no-stall condition only in part (D5, specification 8.1); a mutant of the
 encoder's copy pipeline that only the unit test catches; bench runs of 91 s
-against the advised 40 s; CI at 29.5 minutes against the 20 aimed at; the
+against the advised 40 s; CI at 30 minutes against the 20 aimed at; the
 integration notes, which still give release 1.1's figures; and the release
 run itself. The review record lists
 D1 to D6, and doc/releases.rst the lists of releases 1.0 and 1.1.
