@@ -15,7 +15,7 @@ CONGESTION_IMAGE := doc/images/alnasl_dse_congestion.png
 
 .PHONY: cts route_global route_detail finish gds backend routed_picture
 .PHONY: extract views view_lef view_liberty view_netlist view_spef view_sdc
-.PHONY: signoff signoff_record release signoff_timing timing_evidence
+.PHONY: signoff signoff_record release signoff_timing timing_evidence joint_inputs
 
 backend: $(FINAL_GDS)
 
@@ -225,3 +225,23 @@ timing_evidence:
 	$(call run,$(call evidence_session,shift,SS),$(EVIDENCE_DIR)/sessions/shift_SS.log)
 	$(call run,$(call evidence_session,shift,FF),$(EVIDENCE_DIR)/sessions/shift_FF.log)
 	python3 flow/timing_evidence.py $(EVIDENCE_DIR)/sessions $(EVIDENCE_SIGNOFF)/timing $(EVIDENCE_VIEWS) $(FUNC_SDC) $(EVIDENCE_DIR)
+
+# The router's timer against the sign-off's on gates with two inputs on one
+# signal: the routed layout timed on the flow's extraction with such inputs
+# switching together, as the router times them, and one by one, as the
+# sign-off does, one session for each mode and corner. Nothing is rebuilt
+# first.
+JOINT_DIR  ?= build/reports/joint_inputs
+JOINT_RUNS := func_SS func_FF shift_SS shift_FF
+
+joint_session = JOINT_MODE=$(word 1,$(subst _, ,$(1))) JOINT_CORNER=$(word 2,$(subst _, ,$(1))) \
+                JOINT_DEF=$(FINAL_DEF) JOINT_SPEF=$(EVIDENCE_PARASITICS)/$(word 2,$(subst _, ,$(1))).spef \
+                JOINT_DIR=$(JOINT_DIR) $(ROUTER) tools/joint_inputs.tcl
+
+joint_inputs:
+	@mkdir -p $(JOINT_DIR)
+	$(call run,$(call joint_session,func_SS),$(JOINT_DIR)/func_SS.log)
+	$(call run,$(call joint_session,func_FF),$(JOINT_DIR)/func_FF.log)
+	$(call run,$(call joint_session,shift_SS),$(JOINT_DIR)/shift_SS.log)
+	$(call run,$(call joint_session,shift_FF),$(JOINT_DIR)/shift_FF.log)
+	python3 flow/joint_inputs.py $(JOINT_DIR) $(JOINT_DIR)/summary.rst $(JOINT_RUNS)
