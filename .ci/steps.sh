@@ -68,13 +68,15 @@ flow_lane() {
 }
 
 # Broken copies of the RTL that the bench's reset and gate timing checks
-# must catch, and the judge's own failing case. The copies run on one thread
+# must catch, the judge's own failing case, and the unit tests with their
+# broken copies. The copies run on one thread
 # each, which gets more from a core than two threads do.
 bench_lane() {
   local count
   count=$(threads $1)
   step bench_faults         make -j$count check-bench-faults CPUS=$1 FAULT_THREADS=1
   step bench_faults_refused make check-bench-faults-fails CPUS=$1 FAULT_THREADS=$count
+  step units                make check-units check-units-fails CPUS=$1 THREADS=$count
 }
 
 # A lane reports its own time once its last step has ended.

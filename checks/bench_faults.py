@@ -269,7 +269,8 @@ LISTED_MISSES = {
     "ring_request_toggle_kept_alone":
         "the node keeps its request toggle through a core reset alone, so the core half can repeat "
         "a request after the release; in these trials every core reset alone carries an access during "
-        "the reset and one in the first ring cycle after the release, and no read afterwards differs",
+        "the reset and one in the first ring cycle after the release, and no read afterwards differs; "
+        "the ring unit test catches the same change (make check-units-fails)",
 }
 
 # A change without effect, for the check's own failing case: its run must

@@ -263,6 +263,45 @@ check-encoder-unit-fails:
 	done; \
 	test $$status -eq 0 && echo "encoder_unit: every broken copy of the encoder fails the unit test"
 
+# Unit tests of the ring node, register bank, camera front, blob merger and
+# descriptor output, each on the RTL of its unit and the units it holds. The
+# verdict of each log comes from checks/unit_verdict.py. Each broken copy of
+# tb/unit/unit_faults.py must fail the unit test that it names.
+UNIT_DIR    := $(CHECK_DIR)/units
+UNIT_TESTS  := ring reg_bank front blob desc_out
+UNIT_FAULTS := $(shell python3 tb/unit/unit_faults.py names)
+
+unit_files = mkdir -p $(1) && printf '%s\n' $(2) $(MACRO_MODELS) $(wildcard tb/unit/models/*.sv) tb/unit/$(3)_tb.sv > $(1)/files.f
+unit_run   = $(call simulate,$(1)/files.f,$(2)_tb) > $(1)/sim.log 2>&1; \
+             python3 checks/unit_verdict.py $(2) $(1)/sim.log $$?
+
+.PHONY: check-units check-units-fails
+
+check-units:
+	@status=0; \
+	for unit in $(UNIT_TESTS); do \
+	  $(call unit_files,$(UNIT_DIR)/$${unit},$(RTL_FILES),$${unit}); \
+	  $(call unit_run,$(UNIT_DIR)/$${unit},$${unit}) || status=1; \
+	done; \
+	test $$status -eq 0 && echo "units: every unit test passes"
+
+check-units-fails:
+	@status=0; \
+	for fault in $(UNIT_FAULTS); do \
+	  folder=$(UNIT_DIR)/broken/$$fault; \
+	  unit=$$(python3 tb/unit/unit_faults.py unit $$fault); \
+	  file=$$(python3 tb/unit/unit_faults.py file $$fault); \
+	  mkdir -p $$folder; \
+	  python3 tb/unit/unit_faults.py write $$fault $$folder/$$file || exit 1; \
+	  $(call unit_files,$$folder,$$(printf '%s\n' $(RTL_FILES) | grep -v "^rtl/$$file$$") $$folder/$$file,$${unit}); \
+	  if $(call unit_run,$$folder,$${unit}) > $$folder/verdict.log; then \
+	    echo "units: $$fault not caught by the $$unit unit test"; status=1; \
+	  else \
+	    echo "units: $$fault caught, $$(cat $$folder/verdict.log)"; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "units: every broken copy fails its unit test"
+
 # A short run of the whole block at $* columns on two of the model's cases,
 # made at that column count
 TOP_RUN_DIR := $(CHECK_DIR)/top

@@ -9,6 +9,7 @@ module reg_bank_tb;
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         rst;
+  logic         scan_en = 1'b0;
   logic         crossing_rst;
 
   logic         request_toggle;
@@ -30,7 +31,7 @@ module reg_bank_tb;
   logic [15:0]  cfg_height_limit;
   logic         restart_toggle;
   logic         flush_toggle;
-  logic         constants_toggle;
+  logic         recipe_write_toggle;
 
   logic         ffc_table_request;
   logic         ffc_table_write;
@@ -47,7 +48,7 @@ module reg_bank_tb;
 
   logic         front_active;
   logic         encode_busy;
-  logic         encode_constants_taken;
+  logic         encode_recipe_write_taken;
   logic [2:0]   recipe_active;
   logic         blob_busy;
   logic         flush_done_toggle;
@@ -210,7 +211,7 @@ module reg_bank_tb;
     request_data           = 32'd0;
     front_active           = 1'b0;
     encode_busy            = 1'b0;
-    encode_constants_taken = 1'b0;
+    encode_recipe_write_taken = 1'b0;
     recipe_active          = 3'd0;
     blob_busy              = 1'b0;
     flush_done_toggle      = 1'b0;
@@ -332,28 +333,39 @@ module reg_bank_tb;
     write_ok(16'h000C, 32'h4);
     read_expect(16'h000C, 32'h50);
 
-    // constants word of the selected recipe
+    // Recipe words of the selected recipe. A write of word 0 to 4 or 7 of the
+    // selected recipe flips recipe_write_toggle once the word is in the table,
+    // and STATUS.RECIPE_PENDING stands until the encoder's copy of the toggle
+    // follows (specification, sections 5.2 and 15); words 5 and 6 and the words
+    // of other recipes are not copied.
     write_ok(16'h0004, 32'h4);
     check(cfg_recipe == 3'd2 && !cfg_enable, "recipe selected");
     read_expect(16'h000C, 32'h52);
     recipe_active = 3'd2;
     read_expect(16'h000C, 32'h50);
-    toggle = constants_toggle;
-    for (int lane = 0; lane < 8; lane++) begin
-      write_ok(16'h8000 + 16'd32 * 16'd22 + 16'(4 * lane), 32'h0);
+    for (int word = 0; word < 8; word++) begin
+      toggle = recipe_write_toggle;
+      for (int lane = 0; lane < 8; lane++) begin
+        write_ok(16'h8000 + 16'd32 * 16'(16 + word) + 16'(4 * lane), 32'h0);
+      end
+      if (word == 5 || word == 6) begin
+        check(recipe_write_toggle == toggle, $sformatf("word %0d of the recipe is not copied", word));
+        read_expect(16'h000C, 32'h50);
+      end else begin
+        check(recipe_write_toggle != toggle, $sformatf("word %0d of the recipe recopied", word));
+        read_expect(16'h000C, 32'h52);
+        encode_recipe_write_taken = recipe_write_toggle;
+        read_expect(16'h000C, 32'h50);
+      end
     end
-    check(constants_toggle == toggle, "other word of the recipe leaves the constants");
-    for (int lane = 0; lane < 8; lane++) begin
-      write_ok(16'h8000 + 16'd32 * 16'd23 + 16'(4 * lane), 32'h0);
-    end
-    check(constants_toggle != toggle, "constants word of the recipe recopied");
-    read_expect(16'h000C, 32'h52);
-    encode_constants_taken = constants_toggle;
-    read_expect(16'h000C, 32'h50);
     for (int lane = 0; lane < 8; lane++) begin
       write_ok(16'h8000 + 16'd32 * 16'd31 + 16'(4 * lane), 32'h0);
     end
-    check(constants_toggle == encode_constants_taken, "constants word of another recipe");
+    check(recipe_write_toggle == encode_recipe_write_taken, "constants word of another recipe");
+    for (int lane = 0; lane < 8; lane++) begin
+      write_ok(16'h8000 + 16'd32 * 16'd24 + 16'(4 * lane), 32'h0);
+    end
+    check(recipe_write_toggle == encode_recipe_write_taken, "word 0 of another recipe");
 
     // pipeline enable and refusals
     toggle = restart_toggle;
@@ -510,7 +522,7 @@ module reg_bank_tb;
     crossing_rst = 1'b0;
     read_expect(16'h0004, 32'h0);
     read_expect(16'h0038, 32'h0);
-    check(!cfg_enable && !restart_toggle && !flush_toggle && !constants_toggle, "toggles cleared by reset");
+    check(!cfg_enable && !restart_toggle && !flush_toggle && !recipe_write_toggle, "toggles cleared by reset");
 
     $display("reg_bank_tb: %0d passed, %0d failed", passed, failed);
     $finish;

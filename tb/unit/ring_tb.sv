@@ -344,6 +344,33 @@ module ring_tb;
     core_latency = 20;
     idle(4);
 
+    // core reset alone after an answered write, with no access during it.
+    // Each crossing resets on both sides when either side's reset is asserted
+    // (specification, section 11), and an ok response means that the access
+    // was made exactly once (interface specification, section 4.2), so the
+    // write is not made again after the release. The writes go on until the
+    // request toggle stands at 1, where keeping it would repeat the last one.
+    for (int write = 0; write < 2 && (write == 0 || request_toggle == 1'b0); write++) begin
+      make(packet, 8'h01, 2'd1, 6'(6'h36 + write), 16'h0014, 32'h00000042 + write);
+      send(packet, -1, start);
+      make(answer, 8'h01, 2'd2, 6'(6'h36 + write), 16'h0014, 32'h00000042 + write);
+      expect_packet(answer, -1, "write before a core reset alone");
+    end
+    check(request_toggle == 1'b1, "request toggle at 1 before the core reset alone");
+    accesses = core_accesses;
+    crossing_rst = 1'b1;
+    idle(8);
+    check(request_toggle == 1'b0, "request toggle cleared by a core reset alone");
+    crossing_rst = 1'b0;
+    idle(40);
+    check(core_accesses == accesses, $sformatf("no access made again after a core reset alone, %0d made",
+                                               core_accesses - accesses));
+    make(packet, 8'h01, 2'd0, 6'h38, 16'h0014, 32'h0);
+    send(packet, -1, start);
+    make(answer, 8'h01, 2'd2, 6'h38, 16'h0014, 32'hA5C30014);
+    expect_packet(answer, -1, "read after the core reset alone");
+    check(core_accesses == accesses + 1, "read after the core reset alone crossed once");
+
     // ring reset drops a request being received
     make(packet, 8'h01, 2'd0, 6'h34, 16'h0004, 32'h0);
     fork
