@@ -165,6 +165,10 @@ of the block at SS, +65.2 ps, lies in the third stage of an encoder adder
 tree, and the worst hold paths are +10.6 ps in the functional mode at FF
 (a column weight register into a requantizer) and +6.2 ps in shift mode at
 FF (``scan_in[0]`` into a synchronizer's plain stage), all from run 18. The
+router's timer times the inputs of a gate that carry one signal as
+switching together, where the sign-off's times them one by one; on the
+same parasitics it reads the worst setup at SS as +53.5 ps, at a blob
+merger state register, and the same worst hold figures (run 26). The
 router's hold repair left every endpoint above zero, so the layout has no
 hold ECO. Hold buffers take 5.10% of the standard-cell area
 (``make check-hold-buffers``, run 24), and the repair runs at SS and FF
