@@ -26,13 +26,12 @@ The releases are listed below with the runs that signed them off.
    =======  =======  ===============================  ==============  ===========  ================================
    1.0      5cc81a1  frozen RTL f32297c               run 10          run 11       ``signoff/alnasl_dse.toml``
    1.1      213fbcf  1.0 layout and 237 hold buffers  run 14          run 15       ``signoff/alnasl_dse_eco.toml``
-   2.0      none     frozen RTL 91ad199, 40 columns   run 24          not made     ``signoff/alnasl_dse.toml``
+   2.0      765d798  frozen RTL 91ad199, 40 columns   run 24          run 25       ``signoff/alnasl_dse.toml``
    =======  =======  ===============================  ==============  ===========  ================================
 
 A release is built from its own commit and never from main. The
-configuration in the table is that of the release's commit. Release 2.0
-has passed its whole sign-off on main but not yet its release run, so it is
-not yet named by a commit (section 5).
+configuration in the table is that of the release's commit. Release 2.0 is
+commit 765d798, the tree that its release run judged (section 5).
 
 2. Release 1.0
 ==============
@@ -452,12 +451,51 @@ unchanged and ended as follows.
 
    SIGNOFF PASS alnasl_dse: 30 passed; not applicable: frozen, antenna, levels, record
 
-The release run (``make release`` on the build of run 24) has not been
-made. CI passed on a clean clone of commit 472a037 with 18 of 18 steps in
-19.5 minutes in three lanes on 15 cores.
+Run 25 (runs/25_release_2_0.rst) applied ``make release`` to the build of
+run 24, fast-forwarded to commit 765d798. The commits between 5abc7f0 and
+765d798 change records, documents, CI, comments and the project's own check
+of broken RTL copies, and no design, bench, constraint, layout script, view
+or sign-off setting; make rebuilt nothing. The run took 3 hours on twelve
+cores with an empty HOME and ended as follows.
 
-5.3 Closed for 2.0
-------------------
+::
+
+   SIGNOFF PASS alnasl_dse: 31 passed; not applicable: frozen, antenna, levels
+
+At the release only the design's own twelve bench runs count for coverage
+and mutants. They reached 99.9% of lines and 98.9% of branches and caught
+29 of 30 drawn mutants (bar 85%) and 19 of 20 in control logic (bar 70%).
+The record check found all 16 of its items within their bounds of
+runs/signoff.csv, so the figures of runs 18 and 24 stand for the release.
+Faults caught 10 of 10, ``root_gates_open`` in 1 hour 56 minutes.
+signoff/pending was empty. CI passed on a clean clone of commit 472a037
+with 18 of 18 steps in 19.5 minutes in three lanes on 15 cores; the later
+commits up to 765d798 change records and documents only.
+
+5.3 Targets and results
+-----------------------
+
+.. table:: Targets of release 2.0
+
+   ==============================  ==============================  ===============================  =================================
+   Target                          Specification                   Release 2.0                      Run
+   ==============================  ==============================  ===============================  =================================
+   throughput                      at most 32,000 cycles a line    32,000                           25, sign-off bench
+   setup at SS, 5% OCV             slack at least 0                +65.2 ps func, +3.777 ns shift   25, sign-off slack
+   hold at SS, TT and FF           slack at least 0                +6.2 ps shift FF, +10.6 ps func  25, sign-off slack
+   core_clk insertion at SS        at most 350 ps, skew 80 ps      337.3 ps, skew 24.0 ps           24, make check-clock-tree
+   hold buffers, SLVT              under 10% of area, at most 25%  5.10%, 2.78%                     24, own checks
+   idle power                      at most 15% of full load        5.4%                             24, make check-idle-power
+   utilization and outline         54%, 3:2                        54.59%, 265.68 x 177.12 um core  24, make check-utilization
+   die area                        at most 48,989 um2              48,988.8 um2                     25, sign-off goals
+   static IR drop                  at most 3% per rail             2.52% (17.7 mV)                  25, sign-off ir
+   power on the workload           none set                        54.3 mW (estimate)               25, sign-off power
+   cells                           50,000 planned, 100,000 max     53,030                           25, sign-off size
+   hand-off views                  arcs within 1.0 ps              within 0.7 ps of the sign-off's  23, make timing_evidence
+   ==============================  ==============================  ===============================  =================================
+
+5.4 Closed at release 2.0
+-------------------------
 
 - The reference model and the bench cases at 40 columns, with the cases of
   review findings D1, D2 and D4 and the ``queue_stall`` case of D5, whose
@@ -468,27 +506,67 @@ made. CI passed on a clean clone of commit 472a037 with 18 of 18 steps in
 - The layout with its planned clock tree, whose latest pin arrives at
   337.3 ps late at SS without derates against the 350 ps budget
   (specification 9), and the north VSS strap (IR drop 2.52%).
-- The whole sign-off of run 24, with 10 of 10 planted faults caught,
-  among them ``root_gates_open`` and the new ``weak_sram_clock_buffers``.
-- The project's own checks on the clean build of run 24, idle power 5.4%
-  of full load among them.
+- The whole sign-off of run 24 and the release run of run 25, with 10 of 10
+  planted faults caught in each, among them ``root_gates_open`` and the new
+  ``weak_sram_clock_buffers``.
+- The project's own checks on the clean build of run 24, which run 25
+  judged, idle power 5.4% of full load among them.
 - Hand-off views from the kit's extraction: every arc within 0.7 ps of the
   sign-off's flat timing at SS, TT and FF (run 23), and the integration
   notes at 40 columns.
 - Broken RTL copies for 28 of the 34 reset and test-mode checks of the
   bench, with the other six listed with their reasons (run 21).
 
-5.4 Open for 2.0
-----------------
+5.5 Open at release 2.0
+-----------------------
 
-- The release run.
 - Finding D5: the 32-entry run queue loses up to 1,828 cycles a line
-  (derived only) where more than 19 runs close early in a line.
+  (derived only) where more than 19 runs close early in a line; the worst
+  sustained case is 33,828 cycles a line (specification 8.1).
 - Mutant 91, the reset of the encoder's copy pipeline, survives the
   design's bench; the encoder unit test catches it.
 - The broken copy ``ring_request_toggle_kept_alone`` is not caught by the
   locked bench (run 21).
-- The bench takes 70 s of Verilator time (run 24), over the advised 40 s.
+- The bench takes 70 s (run 24) to 102 s (run 25) of Verilator time, over
+  the advised 40 s.
 - The router's timer reads 20 ps less setup slack than the sign-off at one
-  blob-merger endpoint on the same parasitics (run 23); the cause is not
-  found.
+  blob-merger endpoint on the same parasitics (run 23); the cause was not
+  known at the release (found after it, section 6).
+
+5.6 Building and sign-off
+-------------------------
+
+Release 2.0 is checked out by its commit.
+
+::
+
+   git checkout 765d798 && make signoff
+   make release
+
+At that commit ``make signoff`` rebuilds the 40-column layout from the
+frozen RTL and scripts at seven threads, extracts it at each corner, builds
+the hand-off views and runs ``signoff run signoff/alnasl_dse.toml``; the
+whole run took 4 hours 19 minutes from an empty build on eleven cores in
+run 24. ``make signoff_record`` also renews runs/signoff.csv, and ``make
+release`` runs the same configuration with ``--release`` on that build.
+
+6. Main after release 2.0
+=========================
+
+Main adds evidence and tests after release 2.0, and no design, constraint,
+layout script, view or sign-off setting.
+
+- Run 26 (runs/26_joint_inputs.rst) finds the cause of the router's 20 ps:
+  its timer times the inputs of a gate that carry one signal as switching
+  together, the sign-off's one by one, and three gates on the path to
+  ``u_blob_merger.state[4]`` are entered by such a net. Timed one by one the
+  router reads 73.5 ps against the sign-off's 73.6 ps. Over the layout the
+  cautious reading moves the worst setup only at func SS, to +53.5 ps, and
+  no worst hold. ``make joint_inputs`` repeats it.
+- Run 27 (runs/27_unit_tests.rst) brings the unit tests of the ring node,
+  register bank, camera front, blob merger and descriptor output into CI
+  (``make check-units``); no target had run them, and the register bank's
+  test had not compiled since the 40-column RTL. The ring test now resets
+  the core alone after an answered write and catches the change of
+  ``ring_request_toggle_kept_alone``, which the locked bench still misses
+  (``make check-units-fails``).
