@@ -29,9 +29,8 @@ comments only. Release 1.1 (commit 213fbcf) and release 1.0 (commit
 ## Targets and results
 
 The figures of release 2.0 come from run 25, the release run of commit
-765d798, unless the
-run column names another; run 25 judged the layout of run 24, which
-rebuilt run 18's byte for byte.
+765d798, unless the run column names another; run 25 judged the layout of
+run 24, which rebuilt run 18's byte for byte.
 
 | Target | Specification | Release 2.0 | Run |
 |---|---|---|---|
