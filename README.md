@@ -91,7 +91,7 @@ review record lists D1 to D6.
 .ci/steps.sh in three lanes side by side, each pinned to cores of its own
 out of the 15 that it needs: the sign-off command's function checks, the
 flow to placement with its checks followed by the short simulations, and
-the broken RTL copies against the bench. Each step leaves its log in
+the broken RTL copies against the bench followed by the unit tests. Each step leaves its log in
 build/ci, and the run ends with every step's verdict and time. `make
 signoff` builds the layout from the RTL and signs it off with
 signoff/alnasl_dse.toml (4 hours 19 minutes on eleven cores in run 24,
