@@ -129,7 +129,10 @@ module alnasl_dse #(
   logic [12:0]  cfg_threshold;
   logic [3:0]   cfg_k;
   logic [15:0]  cfg_height_limit;
-  logic         restart_toggle;
+  logic         front_restart_toggle;
+  logic         row_restart_toggle;
+  logic         encode_restart_toggle;
+  logic         blob_restart_toggle;
   logic         flush_toggle;
   logic         recipe_write_toggle;
 
@@ -150,6 +153,7 @@ module alnasl_dse #(
   logic         front_busy;
   logic         front_active;
   logic         front_restart_taken;
+  logic         row_restart_taken;
   logic         front_flush_taken;
   logic         encode_busy;
   logic         encode_restart_taken;
@@ -219,7 +223,10 @@ module alnasl_dse #(
     .cfg_threshold             (cfg_threshold),
     .cfg_k                     (cfg_k),
     .cfg_height_limit          (cfg_height_limit),
-    .restart_toggle            (restart_toggle),
+    .front_restart_toggle      (front_restart_toggle),
+    .row_restart_toggle        (row_restart_toggle),
+    .encode_restart_toggle     (encode_restart_toggle),
+    .blob_restart_toggle       (blob_restart_toggle),
     .flush_toggle              (flush_toggle),
     .recipe_write_toggle       (recipe_write_toggle),
     .ffc_table_request         (ffc_table_request),
@@ -235,10 +242,14 @@ module alnasl_dse #(
     .weight_table_acknowledge  (weight_table_acknowledge),
     .weight_table_read_data    (weight_table_read_data),
     .front_active              (front_active),
+    .front_restart_taken       (front_restart_taken),
+    .row_restart_taken         (row_restart_taken),
     .encode_busy               (encode_busy),
+    .encode_restart_taken      (encode_restart_taken),
     .encode_recipe_write_taken (encode_recipe_write_taken),
     .recipe_active             (recipe_active),
     .blob_busy                 (blob_busy),
+    .blob_restart_taken        (blob_restart_taken),
     .flush_done_toggle         (flush_done_toggle),
     .front_open                (front_enable),
     .encode_open               (encode_enable),
@@ -268,7 +279,9 @@ module alnasl_dse #(
     .fifo_not_empty            (fifo_not_empty),
     .ffc_table_request         (ffc_table_request),
     .weight_table_request      (weight_table_request),
-    .restart_toggle            (restart_toggle),
+    .front_restart_toggle      (front_restart_toggle),
+    .encode_restart_toggle     (encode_restart_toggle),
+    .blob_restart_toggle       (blob_restart_toggle),
     .flush_toggle              (flush_toggle),
     .recipe_write_toggle       (recipe_write_toggle),
     .cfg_recipe                (cfg_recipe),
@@ -455,7 +468,7 @@ module alnasl_dse #(
     .cfg_overlap_1         (cfg_overlap_1),
     .cfg_overlap_2         (cfg_overlap_2),
     .cfg_line_length       (cfg_line_length),
-    .restart_toggle        (restart_toggle),
+    .restart_toggle        (front_restart_toggle),
     .flush_toggle          (flush_toggle),
     .fifo_rst              (core_px_rst),
     .fifo_not_empty        (fifo_not_empty),
@@ -528,7 +541,8 @@ module alnasl_dse #(
     .clk             (encode_clk),
     .rst             (core_rst),
     .cfg_line_length (cfg_line_length),
-    .restart_toggle  (restart_toggle),
+    .restart_toggle  (row_restart_toggle),
+    .restart_taken   (row_restart_taken),
     .pixel_valid     (row_pixel_valid),
     .pixel_ready     (row_pixel_ready),
     .pixel_value     (pixel_value),
@@ -551,7 +565,7 @@ module alnasl_dse #(
     .clk                       (encode_clk),
     .rst                       (core_rst),
     .cfg_recipe                (cfg_recipe),
-    .restart_toggle            (restart_toggle),
+    .restart_toggle            (encode_restart_toggle),
     .recipe_write_toggle       (recipe_write_toggle),
     .weight_table_request      (weight_table_request),
     .weight_table_write        (weight_table_write),
@@ -621,7 +635,7 @@ module alnasl_dse #(
     .clk                    (blob_clk),
     .rst                    (core_rst),
     .cfg_height_limit       (cfg_height_limit),
-    .restart_toggle         (restart_toggle),
+    .restart_toggle         (blob_restart_toggle),
     .run_valid              (merger_run_valid),
     .run_ready              (merger_run_ready),
     .run_kind               (run_kind),

@@ -54,7 +54,7 @@ module desc_out (
   logic       write_now;
   logic [3:0] core_level;
   logic [3:0] next_level;
-  logic       rst_delayed;
+  logic [7:0] rst_history;
 
   assign write_now  = desc_valid && desc_ready;
   assign core_level = write_pointer - binary_from_gray(read_pointer_gray_synced);
@@ -89,11 +89,21 @@ module desc_out (
 
   // The ready is registered, so it is computed from the level after this
   // cycle's write. A stale read pointer only makes it cautious.
+  //
+  // A reset keeps the write pointer for its first eight cycles, so that the
+  // discards are counted from it, and clears it after. The registered ready
+  // is still high in the first cycle of a reset, so a descriptor written
+  // then is discarded and counted too.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer      <= '0;
-      write_pointer_gray <= '0;
-      desc_ready         <= 1'b0;
+      desc_ready <= 1'b0;
+      if (write_now) begin
+        write_pointer      <= write_pointer + 4'd1;
+        write_pointer_gray <= gray_from_binary(write_pointer + 4'd1);
+      end else if (rst_history[7]) begin
+        write_pointer      <= '0;
+        write_pointer_gray <= '0;
+      end
     end else begin
       if (write_now) begin
         write_pointer      <= write_pointer + 4'd1;
@@ -103,14 +113,23 @@ module desc_out (
     end
   end
 
-  // These flops have no reset because they report the level that a reset
-  // discards, in the first cycle of that reset. The registered ready is
-  // still high in that cycle, so a descriptor written then is discarded
-  // too and is counted with the level.
+  // The discards are counted once the fab side has stopped and its last
+  // read pointer has crossed, from the write pointer that the reset keeps.
+  // Both sides of the crossing reset assert within two edges of their clock
+  // after the same port edge, the core side 1 to 2 ns after it and the fab
+  // side 1.25 to 2.5 ns after it. The last pop is at that fab edge, and its
+  // read pointer is through the two synchronizer flops three core edges
+  // later, at most 5.5 ns after the port edge. The count is taken eight
+  // core edges into the reset, at least 9 ns after the port edge, and the
+  // fab side keeps its read pointer for sixteen fab edges, 20 ns, so the
+  // count sees neither an earlier read pointer nor the cleared one. A
+  // descriptor taken at the port before the reset therefore is not
+  // counted, and one left in the FIFO is (specification, section 8). These
+  // flops have no reset, since they report what a reset discards.
   always_ff @(posedge clk) begin
-    rst_delayed        <= rst;
-    fab_discards_pulse <= rst && !rst_delayed;
-    fab_discards_count <= next_level;
+    rst_history        <= {rst_history[6:0], rst};
+    fab_discards_pulse <= rst_history[6] && !rst_history[7];
+    fab_discards_count <= core_level;
   end
 
   synchronizer #(
@@ -136,6 +155,7 @@ module desc_out (
   logic         entry_available;
   logic [3:0]   fab_level;
   logic         core_reset_delayed;
+  logic [15:0]  fab_reset_history;
   logic         discard_now;
   logic         packet_open;
   logic         abort_pending;
@@ -174,10 +194,19 @@ module desc_out (
   assign load = desc_tready || !desc_tvalid;
   assign pop  = load && entry_available && !abort_ready;
 
+  // A reset keeps the read pointer for its first sixteen edges, while the
+  // core side counts the discards from it, and clears it after. No entry is
+  // popped during a reset.
+  always_ff @(posedge fab_clk) begin
+    fab_reset_history <= {fab_reset_history[14:0], fab_rst};
+  end
+
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      read_pointer      <= '0;
-      read_pointer_gray <= '0;
+      if (fab_reset_history[15]) begin
+        read_pointer      <= '0;
+        read_pointer_gray <= '0;
+      end
     end else if (pop) begin
       read_pointer      <= read_pointer + 4'd1;
       read_pointer_gray <= gray_from_binary(read_pointer + 4'd1);

@@ -8,7 +8,9 @@ module idle_control (
   input  logic [3:0] fifo_not_empty,
   input  logic       ffc_table_request,
   input  logic       weight_table_request,
-  input  logic       restart_toggle,
+  input  logic       front_restart_toggle,
+  input  logic       encode_restart_toggle,
+  input  logic       blob_restart_toggle,
   input  logic       flush_toggle,
   input  logic       recipe_write_toggle,
   input  logic [2:0] cfg_recipe,
@@ -39,19 +41,19 @@ module idle_control (
   assign front_wake = (|fifo_not_empty)
                     | ffc_table_request
                     | front_busy
-                    | (restart_toggle != front_restart_taken)
+                    | (front_restart_toggle != front_restart_taken)
                     | (flush_toggle != front_flush_taken);
 
   assign encode_wake = pixel_valid
                      | encode_busy
                      | weight_table_request
-                     | (restart_toggle != encode_restart_taken)
+                     | (encode_restart_toggle != encode_restart_taken)
                      | (recipe_write_toggle != encode_recipe_write_taken)
                      | (cfg_recipe != recipe_active);
 
   assign blob_wake = run_valid
                    | blob_busy
-                   | (restart_toggle != blob_restart_taken);
+                   | (blob_restart_toggle != blob_restart_taken);
 
   // --------------------------------------------------------------------------
   // Idle hold per gate

@@ -25,7 +25,10 @@ module reg_bank (
   output logic [12:0]  cfg_threshold,
   output logic [3:0]   cfg_k,
   output logic [15:0]  cfg_height_limit,
-  output logic         restart_toggle,
+  output logic         front_restart_toggle,
+  output logic         row_restart_toggle,
+  output logic         encode_restart_toggle,
+  output logic         blob_restart_toggle,
   output logic         flush_toggle,
   output logic         recipe_write_toggle,
 
@@ -43,10 +46,14 @@ module reg_bank (
   input  logic [255:0] weight_table_read_data,
 
   input  logic         front_active,
+  input  logic         front_restart_taken,
+  input  logic         row_restart_taken,
   input  logic         encode_busy,
+  input  logic         encode_restart_taken,
   input  logic         encode_recipe_write_taken,
   input  logic [2:0]   recipe_active,
   input  logic         blob_busy,
+  input  logic         blob_restart_taken,
   input  logic         flush_done_toggle,
   input  logic         front_open,
   input  logic         encode_open,
@@ -288,7 +295,7 @@ module reg_bank (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      response_error <= 1'b0;
+      response_error <= 1'b1;
       response_data  <= 32'd0;
     end else if (executing) begin
       response_error <= ~mapped | refuse;
@@ -404,13 +411,31 @@ module reg_bank (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      restart_toggle   <= 1'b0;
-      flush_toggle     <= 1'b0;
-      recipe_write_toggle <= 1'b0;
-      refused          <= 1'b0;
+      front_restart_toggle  <= 1'b0;
+      row_restart_toggle    <= 1'b0;
+      encode_restart_toggle <= 1'b0;
+      blob_restart_toggle   <= 1'b0;
+      flush_toggle          <= 1'b0;
+      recipe_write_toggle   <= 1'b0;
+      refused               <= 1'b0;
     end else begin
+      // Each unit has its own restart toggle, which flips only where the
+      // unit has taken the one before. A second rising edge of ENABLE
+      // before a unit acts asks it for the restart that it still owes, so
+      // no pair of edges can cancel (specification, section 15.1).
       if (enable_rise) begin
-        restart_toggle <= ~restart_toggle;
+        if (front_restart_toggle == front_restart_taken) begin
+          front_restart_toggle <= ~front_restart_toggle;
+        end
+        if (row_restart_toggle == row_restart_taken) begin
+          row_restart_toggle <= ~row_restart_toggle;
+        end
+        if (encode_restart_toggle == encode_restart_taken) begin
+          encode_restart_toggle <= ~encode_restart_toggle;
+        end
+        if (blob_restart_toggle == blob_restart_taken) begin
+          blob_restart_toggle <= ~blob_restart_toggle;
+        end
       end
 
       if (executing && write_register && register_index == INDEX_COMMAND && request_data[0] && !flush_busy) begin
@@ -418,8 +443,10 @@ module reg_bank (
       end
 
       // The encoder recopies the recipe only after the word is in the table.
+      // A write before the encoder has taken the last one joins that copy.
       if (access_state == ACCESS_TABLE && table_acknowledge && weight_table_request && table_write
-          && table_address[5:3] == cfg_recipe && (table_address[2:0] <= 3'd4 || table_address[2:0] == 3'd7)) begin
+          && table_address[5:3] == cfg_recipe && (table_address[2:0] <= 3'd4 || table_address[2:0] == 3'd7)
+          && recipe_write_toggle == encode_recipe_write_taken) begin
         recipe_write_toggle <= ~recipe_write_toggle;
       end
 

@@ -8,6 +8,7 @@ module row_buffer (
 
   input  logic [12:0]  cfg_line_length,
   input  logic         restart_toggle,
+  output logic         restart_taken,
 
   input  logic         pixel_valid,
   output logic         pixel_ready,
@@ -41,7 +42,6 @@ module row_buffer (
   logic        end_pending;
   logic        end_step;
   logic        emit;
-  logic        restart_taken;
   logic        restart_now;
 
   logic        write_group;

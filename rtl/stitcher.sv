@@ -38,12 +38,16 @@ module stitcher (
   // Matches the pipeline depth of ffc from correct_* to corrected_value.
   localparam int CORRECTION_LATENCY = 5;
 
-  // The queue covers the crop and blend at a seam, about 70 cycles without
-  // a stitched pixel at overlaps of 64, which is 17 scored pixels at 40
-  // columns.
-  localparam int          QUEUE_DEPTH = 32;
-  localparam logic [5:0]  QUEUE_FULL  = 6'd32;
-  localparam logic [5:0]  QUEUE_LIMIT = 6'd31;
+  // The queue covers the crop and blend at a seam. The stitcher steps
+  // through the camera pixels one a cycle, cropped ones included, so a seam
+  // of overlap O gives no stitched pixel for O cycles plus about 10 of
+  // pipeline, 264 cycles at the largest overlap of 254. That is 66 scored
+  // pixels at four cycles a pixel (40 columns) and 53 at five (32 columns).
+  // 80 entries cover 320 and 400 cycles (specification, section 3.6).
+  localparam int          QUEUE_DEPTH = 80;
+  localparam logic [6:0]  QUEUE_FULL  = 7'd80;
+  localparam logic [6:0]  QUEUE_LIMIT = 7'd79;
+  localparam logic [6:0]  QUEUE_LAST  = 7'd79;
   localparam logic [8:0]  LAST_INDEX  = 9'd511;
   localparam logic [11:0] CAMERA_END  = 12'd2048;
 
@@ -138,7 +142,7 @@ module stitcher (
   logic         fill_flush;
   logic         fill_issue;
   logic         issue_entry;
-  logic [5:0]   reserved;
+  logic [6:0]   reserved;
   logic         reserved_full;
 
   // correction delay line
@@ -170,8 +174,9 @@ module stitcher (
 
   // pixel queue
   logic [9:0]   queue_entry [QUEUE_DEPTH];
-  logic [5:0]   queue_write_pointer;
-  logic [5:0]   queue_read_pointer;
+  logic [6:0]   queue_write_pointer;
+  logic [6:0]   queue_read_pointer;
+  logic [6:0]   queue_level;
   logic         queue_read;
 
   // --------------------------------------------------------------------------
@@ -242,7 +247,7 @@ module stitcher (
   assign restart_pending = restart_toggle != front_restart_taken;
 
   assign start_flush   = state == STATE_BOUNDARY && flush_pending;
-  assign take_restart  = state == STATE_BOUNDARY && !flush_pending && restart_pending && reserved == 6'd0;
+  assign take_restart  = state == STATE_BOUNDARY && !flush_pending && restart_pending && reserved == 7'd0;
   assign boundary_free = state == STATE_BOUNDARY && !flush_pending && !restart_pending;
 
   // drain while disabled or skip to a line start
@@ -526,11 +531,11 @@ module stitcher (
   // Entries in the pipeline and the queue, so the queue never overflows.
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved <= 6'd0;
+      reserved <= 7'd0;
     end else if (issue_entry && !queue_read) begin
-      reserved <= reserved + 6'd1;
+      reserved <= reserved + 7'd1;
     end else if (queue_read && !issue_entry) begin
-      reserved <= reserved - 6'd1;
+      reserved <= reserved - 7'd1;
     end
   end
 
@@ -630,29 +635,37 @@ module stitcher (
   // Pixel queue
   // --------------------------------------------------------------------------
 
+  // The pointers count entries 0 to QUEUE_DEPTH - 1 and wrap, and the level
+  // tells an empty queue from a full one.
   always_ff @(posedge clk) begin
     if (blend_valid) begin
-      queue_entry[queue_write_pointer[4:0]] <= {blend_flush, blend_first, blend_value};
+      queue_entry[queue_write_pointer] <= {blend_flush, blend_first, blend_value};
     end
   end
 
-  assign pixel_valid = queue_write_pointer != queue_read_pointer;
+  assign pixel_valid = queue_level != 7'd0;
   assign queue_read  = pixel_valid && pixel_ready;
 
-  assign pixel_value = queue_entry[queue_read_pointer[4:0]][7:0];
-  assign pixel_first = queue_entry[queue_read_pointer[4:0]][8];
-  assign pixel_flush = queue_entry[queue_read_pointer[4:0]][9];
+  assign pixel_value = queue_entry[queue_read_pointer][7:0];
+  assign pixel_first = queue_entry[queue_read_pointer][8];
+  assign pixel_flush = queue_entry[queue_read_pointer][9];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_pointer <= 6'd0;
-      queue_read_pointer  <= 6'd0;
+      queue_write_pointer <= 7'd0;
+      queue_read_pointer  <= 7'd0;
+      queue_level         <= 7'd0;
     end else begin
       if (blend_valid) begin
-        queue_write_pointer <= queue_write_pointer + 6'd1;
+        queue_write_pointer <= queue_write_pointer == QUEUE_LAST ? 7'd0 : queue_write_pointer + 7'd1;
       end
       if (queue_read) begin
-        queue_read_pointer <= queue_read_pointer + 6'd1;
+        queue_read_pointer <= queue_read_pointer == QUEUE_LAST ? 7'd0 : queue_read_pointer + 7'd1;
+      end
+      if (blend_valid && !queue_read) begin
+        queue_level <= queue_level + 7'd1;
+      end else if (queue_read && !blend_valid) begin
+        queue_level <= queue_level - 7'd1;
       end
     end
   end
@@ -676,8 +689,8 @@ module stitcher (
   // an idle cycle has been counted, which is later, so they need no term.
   assign front_busy = state != STATE_BOUNDARY
                    || head_valid != 4'b0000
-                   || reserved != 6'd0;
+                   || reserved != 7'd0;
 
-  assign front_active = state != STATE_BOUNDARY || reserved != 6'd0;
+  assign front_active = state != STATE_BOUNDARY || reserved != 7'd0;
 
 endmodule

@@ -131,7 +131,7 @@ reason = "FIFO pointers cross in Gray code, so at most one bit changes at a time
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_bank.acknowledge_toggle", "u_ring_node.request_toggle"]
-reason = "ring requests and acknowledges cross as toggles, one change per handshake"
+reason = "ring requests and acknowledges cross as toggles, one change per handshake or per crossing reset; an acknowledge that a core reset fakes carries an error, and the ring reset resets the node before it can read one"
 
 [[crossing]]
 scheme = "qualified"
@@ -146,7 +146,7 @@ reason = "the ring request is held from before its toggle flips until the acknow
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bank.response_data", "u_reg_bank.response_error"]
-reason = "the response is held from before the acknowledge toggle flips until the next request"
+reason = "the response is held from before the acknowledge toggle flips until the next request; a core reset sets the error within a core cycle of clearing the toggle, over two ring edges before the node reads it"
 
 [[crossing]]
 scheme = "reset"
