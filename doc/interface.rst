@@ -235,6 +235,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    FLUSH while a flush is busy                         acknowledged, no second flush, order free of effect
    FLUSH while ENABLE is low                           scores the last written line and closes every blob
    ENABLE cleared during a line                        the line completes, later lines are discarded
+   ENABLE set while DRAINING is high                   not allowed, software waits until DRAINING reads 0
    ring access while the core is in reset              error response at once, no request crosses
    descriptor port held off                            merger, encoder and cameras stall in turn, nothing lost
    two camera lines out of step                        the older line is discarded (line alignment)
