@@ -29,15 +29,18 @@ this document, and the testbench checks the RTL against it.
 --------------
 
 The encoder produces one scored pixel every ``P`` core cycles, where
-``P = ceil(152 / MAC_COLUMNS)``. Release 2.0 is the 40-column grade, so ``P``
-is 4, and a stitched line of 8,000 pixels takes exactly 32,000 cycles, which
-is 31,250 lines/s at 1.0 GHz. The workload run of the testbench measures the
-core cycles between the starts of consecutive lines in steady state and
-prints ``FIGURE line_cycles N``.
+``P = ceil(152 / MAC_COLUMNS)``. A stitched line of ``L`` pixels (section
+3.5) takes ``P x L`` cycles at every seam setting, since the pixel queue
+covers the seams (section 3.6), as long as the run queue does not stall the
+encoder (section 8.1). Release 2.0 is the 40-column grade, so ``P`` is 4,
+and a line of 8,000 pixels takes exactly 32,000 cycles, which is 31,250
+lines/s at 1.0 GHz. The workload run of the testbench measures the core
+cycles between the starts of consecutive lines in steady state and prints
+``FIGURE line_cycles N``.
 
 ``MAC_COLUMNS`` is 40 by design, and the RTL also supports 32, the design
-value of releases 1.0 and 1.1, where ``P`` is 5 and a line takes 40,000
-cycles. The columns are grouped into adder trees of eight, and the network
+value of releases 1.0 and 1.1, where ``P`` is 5 and a line of 8,000 pixels
+takes 40,000 cycles. The columns are grouped into adder trees of eight, and the network
 needs 19 tree cycles a pixel (section 5.3), so
 ``P = ceil(19 / (MAC_COLUMNS / 8))``, which equals ``ceil(152 / MAC_COLUMNS)``
 for both values. Forty columns take 320 bits of weights a cycle, more than
