@@ -188,8 +188,9 @@ read 0 and ignore writes. Counters saturate and are cleared by
 
 A ``SEAMn`` value is used as ``max(8, value & 0xFE)``, and the register reads
 back as written. ``LINE_LENGTH`` follows section 3.5 of the specification.
-``STATUS.DRAINING`` is high after ``ENABLE`` falls until the stitched line in
-progress and every line before it have passed through the merger.
+``STATUS.DRAINING`` is high while ``ENABLE`` is low and the pipeline still
+holds work: the stitched line in progress when ``ENABLE`` fell and every line
+before it, or a flush, until it has passed through the merger.
 
 The gate bits of ``STATUS`` show the root gate enables in the core cycle in
 which the register bank executes the read. Counted from cycle 0 of each

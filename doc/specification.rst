@@ -1189,7 +1189,8 @@ Where the flush scores no line, the flush end comes alone.
    ==========================  ===========  ========  ===============================================
    fifo_not_empty              cam_fifo     4         read side holds a word (ungated)
    front_busy                  stitcher     1         reading, discarding or queue not empty
-   front_active                stitcher     1         an enabled line is in progress or queued
+   front_active                stitcher     1         a line, line discard or flush line in progress,
+                                                         or entries in the pixel queue or its pipeline
    front_restart_taken         stitcher     1         copy of restart_toggle acted on
    front_flush_taken           stitcher     1         copy of flush_toggle acted on
    encode_busy                 encoder      1         encoder or cleanup holds unfinished work
