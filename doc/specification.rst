@@ -191,6 +191,11 @@ long, with beat indices 0 to 511. The rules are listed below.
                                        framing error
    ==================================  ============================================================
 
+The rule for sol at an index above 0 comes first, also at index 511 and where
+eol is set as well, so such a beat ends the line in progress with a framing
+error and then starts a new one. Where the beat carries eol, the new line is
+padded from index 1 under the eol rule, with a framing error of its own.
+
 A framing error sets the error bit in the FIFO word of index 511 of that
 line. The stitcher counts it in ``FRAMING_ERRORS`` when it reads that word,
 also where the line is discarded. The line tag is a 3-bit count of the sol beats that the receiver has
