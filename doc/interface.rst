@@ -142,8 +142,11 @@ left it, the address is not in the register map, a table or ``SEAMn`` is
 written or a table read while ``ENABLE`` or ``STATUS.DRAINING`` is high, or a
 table is accessed at an unaligned address. A refused table or seam access
 also sets ``STATUS.REFUSED``. An ok response means that the access was made
-exactly once. Where a core or ring reset hits an access in flight, the access
-is made at most once and its response is an error or lost.
+exactly once. A write to a read-only register (``ID``, ``LINE_LENGTH``, the
+counters and ``RING_STATUS``) is answered ok with the written data and
+changes nothing, and a read of ``COMMAND`` is answered ok with data 0.
+Where a core or ring reset hits an access in flight, the access is made at
+most once and its response is an error or lost.
 
 Address 0xFFFC is answered by the ring node itself, also while the core is
 in reset.
