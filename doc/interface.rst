@@ -61,8 +61,9 @@ specification.
 The cameras are read one after another, so a camera can be held off by
 ``camN_ready`` for nearly a whole line (up to 1,920 of its 2,048 pixels). Each
 camera receiver outside the block must hold one full line. ``camN_ready`` is
-low while ``px_rst_n`` or ``core_rst_n`` is asserted and until the FIFO has
-left reset on both sides.
+low from the third ``px_clk`` edge after ``px_rst_n`` or ``core_rst_n`` falls
+until the FIFO has left reset on both sides. Beats taken up to that edge are
+discarded with the receiver's line and the FIFO contents.
 
 3. Descriptor stream
 ====================
@@ -267,11 +268,12 @@ union of their effects.
                  descriptors were discarded, one abort beat with ``desc_tlast`` follows it.
                  Camera receivers keep their line tags and resume at the next sol. Ring accesses
                  get error responses until the core half has left reset.
-   fab_rst_n     The port register and descriptor FIFO are cleared, ``desc_tvalid`` falls. The
-                 merger stalls until the FIFO has left reset. Queued descriptors are discarded and
-                 counted in ``FAB_DISCARDS``, including one that the FIFO accepts in the cycle in
-                 which the reset reaches its core side. The beat in the port register is lost and
-                 not counted. The first packet afterwards may lack its start.
+   fab_rst_n     The port register and descriptor FIFO are cleared, and ``desc_tvalid`` falls at
+                 the third ``fab_clk`` edge after the assertion. The merger stalls until the FIFO
+                 has left reset. Queued descriptors are discarded and counted in ``FAB_DISCARDS``,
+                 including one that the FIFO accepts in the cycle in which the reset reaches its
+                 core side. The beat in the port register is lost and not counted. The first
+                 packet afterwards may lack its start.
    ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
                  received is lost. An access in flight is made at most once and its response
                  is lost. ``ring_out_valid`` is low from the third ``ring_clk`` edge after the
