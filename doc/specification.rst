@@ -85,7 +85,8 @@ whose registers or SRAMs its fan-in cone reaches first.
 
 The encoder's growth is the fifth tree with its columns and requantizer, the
 register file and each column's weight register with its select. The
-stitcher's is the 32-entry pixel queue (section 3.6).
+stitcher's is its pixel queue, which had 32 entries in that synthesis
+against 16 in release 1.x and now has 80 (section 3.6).
 
 1.2 RTL freeze
 --------------
@@ -290,14 +291,19 @@ is exactly 8,000 pixels. Camera pixels not named in the table are cropped.
 3.6 Pixel queue
 ---------------
 
-The stitcher writes stitched pixels into a 32-entry queue in flip-flops, one
+The stitcher writes stitched pixels into an 80-entry queue in flip-flops, one
 pixel a cycle in bursts. Each entry carries the pixel, a first-pixel flag and
-a flush flag. A flush command (section 7.4) is placed in the stream at the
-next stitched-line boundary as a flush line of ``L`` entries with the flush
-flag set and pixel value 0. The encoder reads one entry every ``P`` cycles.
-At a seam the crop and blend give no stitched pixel for about 70 cycles at
-overlaps of 64, in which the encoder takes 17 pixels at ``P = 4``, so the
-queue has 32 entries where release 1.x had 16.
+a flush flag. The read and write pointers wrap at 80, and a level count tells
+a full queue from an empty one. A flush command (section 7.4) is placed in
+the stream at the next stitched-line boundary as a flush line of ``L``
+entries with the flush flag set and pixel value 0. The encoder reads one
+entry every ``P`` cycles.
+
+The stitcher steps through the camera pixels one a cycle, cropped ones
+included, so a seam of overlap ``O`` gives no stitched pixel for ``O``
+cycles plus about 10 of pipeline. At the largest overlap of 254 that is 264
+cycles, in which the encoder takes 66 pixels at ``P = 4`` and 53 at
+``P = 5``. The 80 entries cover 320 and 400 cycles.
 
 4. Row buffer and window
 ========================
