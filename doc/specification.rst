@@ -960,10 +960,11 @@ work is done.
    Gate      Wake requests
    ========  ==================================================================
    front     a camera FIFO not empty, an FFC table access, a flush not yet
-             placed in the pixel queue, an enable change not yet taken
+             placed in the pixel queue, a pipeline enable not yet taken
    encode    pixel queue not empty, encoder or cleanup busy, a weight table
-             access, a recipe change or recipe write not yet copied
-   blob      run queue not empty, merger busy, an enable change not yet taken
+             access, a pipeline enable, recipe change or recipe write not yet
+             copied
+   blob      run queue not empty, merger busy, a pipeline enable not yet taken
    ========  ==================================================================
 
 All three gates are open for the whole of a core reset. Table accesses are
@@ -1102,28 +1103,52 @@ held open changes no function.
 
 Commands cross into gated units as toggles. ``reg_bank`` flips a request
 toggle, the unit keeps a copy of the last toggle value that it has acted on,
-and a difference between the two is both the request and a wake request for
-that unit's gate. This way a command is never lost while a gate is closed.
+and a difference between the two is the request and, for every toggle but
+``row_restart_toggle``, a wake request for that unit's gate. This way a
+command is never lost while a gate is closed. The row buffer acts on its
+toggle only with a pixel, which opens the encode gate itself.
 
 15.1 Configuration from reg_bank
 --------------------------------
 
 .. table:: Configuration and command signals
 
-   =======================  =======  ==============================================================
-   Signal                   Width    Meaning
-   =======================  =======  ==============================================================
-   cfg_enable               1        CONTROL.ENABLE
-   cfg_recipe               3        CONTROL.RECIPE
-   cfg_overlap_0 .. _2      8 each   overlaps in use, ``max(8, SEAMn & 0xFE)``
-   cfg_line_length          13       L
-   cfg_threshold            13       THRESHOLD
-   cfg_k                    4        CLEANUP_K
-   cfg_height_limit         16       HEIGHT_LIMIT
-   restart_toggle           1        flips at each rising edge of ENABLE
-   flush_toggle             1        flips at each FLUSH accepted while no flush is busy
-   recipe_write_toggle      1        flips at each write of word 0 to 4 or 7 of the selected recipe
-   =======================  =======  ==============================================================
+   =======================  =======  ====================  ================================================
+   Signal                   Width    To                    Meaning
+   =======================  =======  ====================  ================================================
+   cfg_enable               1        stitcher              CONTROL.ENABLE
+   cfg_recipe               3        encoder               CONTROL.RECIPE
+   cfg_overlap_0 .. _2      8 each   stitcher              overlaps in use, ``max(8, SEAMn & 0xFE)``
+   cfg_line_length          13       stitcher, row_buffer  L
+   cfg_threshold            13       cleanup               THRESHOLD
+   cfg_k                    4        cleanup               CLEANUP_K
+   cfg_height_limit         16       blob_merger           HEIGHT_LIMIT
+   front_restart_toggle     1        stitcher              flips at a pipeline enable where
+                                                           front_restart_taken equals it
+   row_restart_toggle       1        row_buffer            flips at a pipeline enable where
+                                                           row_restart_taken equals it
+   encode_restart_toggle    1        encoder               flips at a pipeline enable where
+                                                           encode_restart_taken equals it
+   blob_restart_toggle      1        blob_merger           flips at a pipeline enable where
+                                                           blob_restart_taken equals it
+   flush_toggle             1        stitcher              flips at each FLUSH accepted while no flush is
+                                                           busy
+   recipe_write_toggle      1        encoder               flips at each write of word 0 to 4 or 7 of the
+                                                           selected recipe where
+                                                           encode_recipe_write_taken equals it
+   =======================  =======  ====================  ================================================
+
+``idle_control`` also takes ``cfg_recipe``, whose change is a wake request
+of the encode gate (section 10).
+
+A pipeline enable is a rising edge of ``ENABLE``. The stitcher takes it at a
+line boundary, after any flush that it owes, once the pixel queue and the
+pipeline before it are empty. The row buffer takes it at the first pixel of
+the next line or flush line, the encoder when it starts the recipe copy
+before the next line, and the merger when it is idle, before its next run
+queue entry. A second pipeline enable before a unit has taken the first
+therefore joins it, and the unit restarts once. A write to the selected
+recipe likewise joins a copy that the encoder has not yet started.
 
 15.2 Table access
 -----------------
@@ -1202,14 +1227,15 @@ Where the flush scores no line, the flush end comes alone.
    front_busy                  stitcher     1         reading, discarding or queue not empty
    front_active                stitcher     1         a line, line discard or flush line in progress,
                                                          or entries in the pixel queue or its pipeline
-   front_restart_taken         stitcher     1         copy of restart_toggle acted on
+   front_restart_taken         stitcher     1         copy of front_restart_toggle acted on
    front_flush_taken           stitcher     1         copy of flush_toggle acted on
+   row_restart_taken           row_buffer   1         copy of row_restart_toggle acted on
    encode_busy                 encoder      1         encoder or cleanup holds unfinished work
-   encode_restart_taken        encoder      1         copy of restart_toggle acted on
+   encode_restart_taken        encoder      1         copy of encode_restart_toggle acted on
    encode_recipe_write_taken   encoder      1         copy of recipe_write_toggle acted on
    recipe_active               encoder      3         recipe in use
    blob_busy                   blob_merger  1         merger holds unfinished work
-   blob_restart_taken          blob_merger  1         copy of restart_toggle acted on
+   blob_restart_taken          blob_merger  1         copy of blob_restart_toggle acted on
    flush_done_toggle           blob_merger  1         flips when a flush's last descriptor is queued
    lines_discarded_pulse       stitcher     1         LINES_DISCARDED event
    framing_error_pulse         stitcher     4         FRAMING_ERRORS event, one bit a camera
