@@ -147,7 +147,8 @@ exactly once. A write to a read-only register (``ID``, ``LINE_LENGTH``, the
 counters and ``RING_STATUS``) is answered ok with the written data and
 changes nothing, and a read of ``COMMAND`` is answered ok with data 0.
 Where a core or ring reset hits an access in flight, the access is made at
-most once and its response is an error or lost.
+most once and its response is an error or lost, never ok with data that the
+reset cleared.
 
 Address 0xFFFC is answered by the ring node itself, also while the core is
 in reset.
