@@ -184,7 +184,7 @@ read 0 and ignore writes. Counters saturate and are cleared by
    0x003C   BLOBS_DISCARDED   RO      15:0 open blobs emptied at a pipeline enable
    0x0040   LINES_DISCARDED   RO      15:0 camera lines discarded by line alignment
    0x0044   FRAMING_ERRORS    RO      8 bits a camera, camera N in bits 8N+7:8N
-   0x0048   FAB_DISCARDS      RO      15:0 descriptors discarded by a fab reset
+   0x0048   FAB_DISCARDS      RO      15:0 descriptors discarded from the FIFO by a fab reset
    0x4000   FFC table         RW      camera N at 0x4000 + 0x1000 N, word w at + 16 w,
                                       lane j (bits 32j+31:32j) at + 4 j
    0x8000   weight table      RW      word w at 0x8000 + 32 w, lane j at + 4 j
@@ -271,10 +271,10 @@ union of their effects.
                  get error responses until the core half has left reset.
    fab_rst_n     The port register and descriptor FIFO are cleared, and ``desc_tvalid`` falls at
                  the third ``fab_clk`` edge after the assertion. The merger stalls until the FIFO
-                 has left reset. Queued descriptors are discarded and counted in ``FAB_DISCARDS``,
-                 including one that the FIFO accepts in the cycle in which the reset reaches its
-                 core side. The beat in the port register is lost and not counted. The first
-                 packet afterwards may lack its start.
+                 has left reset. ``FAB_DISCARDS`` gains the number of descriptors that the FIFO
+                 accepted and never passed to the port register, including one that it accepts in
+                 the first cycle of the reset at its core side. The beat in the port register is
+                 lost and not counted. The first packet afterwards may lack its start.
    ring_rst_n    The ring node and both halves of its crossing are cleared. A request being
                  received is lost. An access in flight is made at most once and its response
                  is lost. ``ring_out_valid`` is low from the third ``ring_clk`` edge after the

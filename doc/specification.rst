@@ -665,6 +665,20 @@ reaches only the load enable and the pop through a buffer tree, so a
 handshake is seen in the cycle in which it happens. The descriptor format is
 in the interface specification.
 
+A reset of the FIFO, from ``fab_rst_n`` or ``core_rst_n``, keeps the write
+pointer for the first eight core cycles of the reset and the read pointer
+for the first sixteen ``fab_clk`` edges, and clears them after. No entry is
+popped during the reset. At the end of the eighth core cycle the core side
+takes its write pointer less the read pointer that has crossed as the count
+for ``FAB_DISCARDS``. Both sides enter the reset within two edges of their
+clocks after the same port edge, the core side 1 to 2 ns after it and the
+fab side 1.25 to 2.5 ns after it. The read pointer of the last pop has
+crossed at most 5.5 ns after the port edge, the count is taken at least 9 ns
+after it, and the read pointer is cleared more than 20 ns after it. The
+count thus holds every descriptor left in the FIFO and none that reached the
+port register, as section 7 of the interface specification gives. A core
+reset clears the counter, so only a fab reset adds to it.
+
 While the merger cannot write a descriptor, it stops, the run queue fills,
 the encoder stops, and the stall reaches the cameras through ``camN_ready``.
 No descriptor is dropped in normal operation. A slot that the encoder loses
@@ -1245,8 +1259,9 @@ Where the flush scores no line, the flush end comes alone.
    split_pulse                 blob_merger  1         SPLITS event
    blobs_discarded_pulse       blob_merger  1         BLOBS_DISCARDED gains blobs_discarded_count
    blobs_discarded_count       blob_merger  9         number of open blobs emptied
-   fab_discards_pulse          desc_out     1         FAB_DISCARDS gains fab_discards_count
-   fab_discards_count          desc_out     4         number of descriptors discarded
+   fab_discards_pulse          desc_out     1         FAB_DISCARDS gains fab_discards_count, eight
+                                                         core cycles into a reset of the FIFO
+   fab_discards_count          desc_out     4         descriptors left in the FIFO (section 8)
    ==========================  ===========  ========  ===============================================
 
 ``STATUS.FLUSH_BUSY`` is ``flush_toggle != flush_done_toggle``,
