@@ -62,8 +62,8 @@ The cameras are read one after another, so a camera can be held off by
 ``camN_ready`` for nearly a whole line (up to 1,920 of its 2,048 pixels). Each
 camera receiver outside the block must hold one full line. ``camN_ready`` is
 low from the third ``px_clk`` edge after ``px_rst_n`` or ``core_rst_n`` falls
-until the FIFO has left reset on both sides. Beats taken up to that edge are
-discarded with the receiver's line and the FIFO contents.
+until the FIFO has left reset on both sides. Beats taken up to that edge and
+not yet read from the FIFO are discarded.
 
 3. Descriptor stream
 ====================
