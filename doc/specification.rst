@@ -1240,7 +1240,7 @@ Where the flush scores no line, the flush end comes alone.
    fifo_not_empty              cam_fifo     4         read side holds a word (ungated)
    front_busy                  stitcher     1         reading, discarding or queue not empty
    front_active                stitcher     1         a line, line discard or flush line in progress,
-                                                         or entries in the pixel queue or its pipeline
+                                                      or entries in the pixel queue or its pipeline
    front_restart_taken         stitcher     1         copy of front_restart_toggle acted on
    front_flush_taken           stitcher     1         copy of flush_toggle acted on
    row_restart_taken           row_buffer   1         copy of row_restart_toggle acted on
@@ -1260,7 +1260,7 @@ Where the flush scores no line, the flush end comes alone.
    blobs_discarded_pulse       blob_merger  1         BLOBS_DISCARDED gains blobs_discarded_count
    blobs_discarded_count       blob_merger  9         number of open blobs emptied
    fab_discards_pulse          desc_out     1         FAB_DISCARDS gains fab_discards_count, eight
-                                                         core cycles into a reset of the FIFO
+                                                      core cycles into a reset of the FIFO
    fab_discards_count          desc_out     4         descriptors left in the FIFO (section 8)
    ==========================  ===========  ========  ===============================================
 
