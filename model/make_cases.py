@@ -858,6 +858,30 @@ def queue_stall(case):
     return case
 
 
+def fab_discards(case):
+    length = 8000
+    rows = quiet_rows(case, 26, length)
+
+    # One bright pixel every 250 columns, shifted by 125 in every second
+    # line, so that each line end closes the 30 blobs of the line before
+    # and the merger emits them back to back. The score is eight times the
+    # centre pixel, so 1,016 keeps pixels of 128 and above.
+    for y in range(len(rows)):
+        for k in range(30):
+            rows[y][125 + 250 * k + 125 * (y % 2)] = BRIGHT
+
+    case.lines = cameras_from_stitched(case, rows, [64, 64, 64])
+    case.recipe = 2
+    case.recipes[case.recipe] = pass_through()
+    case.recipes[case.recipe].s3 = 3
+    case.registers = [(THRESHOLD, 1016), (CLEANUP_K, 1), (HEIGHT_LIMIT, 0)]
+
+    history = [entry for entry in run(case)[0].history if entry[0] == "line"]
+    if [entry[3] for entry in history[1:]] != [30] * (len(rows) - 1):
+        raise RuntimeError(f"{case.name}: a line end after line 0 does not give 30 descriptors")
+    return case
+
+
 CASES = {
     "workload":          workload,
     "seams":             seams,
@@ -870,6 +894,7 @@ CASES = {
     "line_end_tail":     line_end_tail,
     "flush_after_write": flush_after_write,
     "queue_stall":       queue_stall,
+    "fab_discards":      fab_discards,
 }
 
 
