@@ -188,6 +188,21 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=reset_rules +seed=5 +ring_period_ps=1000"]
 
 # ----------------------------------------------------------------------------
+# Bench with the ring answers and fab discards under resets
+# ----------------------------------------------------------------------------
+
+# A core reset starts in each 0.5 ns of a ring access, with ring_clk at its
+# 10 ns, and an ok answer must carry an access made once. A fab reset starts
+# in each 0.5 ns between two descriptors of a line end, and FAB_DISCARDS
+# must rise by the descriptors that never reach the port.
+[[extra_bench]]
+top       = "alnasl_dse_tb"
+files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=ring_answers", "+test=fab_discards"]
+
+# ----------------------------------------------------------------------------
 # Bench with the comb line packet timed at four cycles a pixel
 # ----------------------------------------------------------------------------
 

@@ -2664,6 +2664,7 @@ module alnasl_dse_tb;
 
   `include "reset_rules.svh"
   `include "test_mode_rules.svh"
+  `include "reset_answer_rules.svh"
 
   // ==========================================================================
   // Main sequence
@@ -2819,6 +2820,8 @@ module alnasl_dse_tb;
         wait (reset_rules_done);
       end
       "core_reset":   run_core_reset();
+      "ring_answers": begin ring_answers_start = 1'b1; wait (answer_runs_done); end
+      "fab_discards": begin fab_discards_start = 1'b1; wait (answer_runs_done); end
       "resets":       run_resets();
       "test_mode":    run_test_mode();
       "idle,gate_timing,test_mode_entry": begin
