@@ -77,8 +77,8 @@
       "+test=flush +ring_period_ps=1000",
       "+test=framing +ring_period_ps=1000",
       "+test=backpressure +seed=3 +ring_period_ps=1000",
-      "+test=reset_sweep +seed=5 +ring_period_ps=1000",
-      "+test=core_reset +seed=7 +ring_period_ps=1000",
+      "+test=reset_sweep +seed=5",
+      "+test=core_reset +seed=7",
       "+test=resets +seed=11",
       "+test=test_mode"
     ]

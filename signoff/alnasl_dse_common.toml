@@ -177,15 +177,16 @@ reason = "the ring reset enters a two-flop synchronizer in each domain that it r
 # ----------------------------------------------------------------------------
 
 # The trials of each reset alone and all four together in each cycle of
-# every transfer take 28 to 34 s on the RTL and over an hour on the routed
-# netlist, past the gate simulation's time limit, so they run on the RTL
-# alone, after the reset sweep that the bench's own reset_sweep run repeats.
+# every transfer take about 40 s on the RTL with ring_clk at its 10 ns and
+# over an hour on the routed netlist, past the gate simulation's time limit,
+# so they run on the RTL alone, after the reset sweep that the bench's own
+# reset_sweep run repeats.
 [[extra_bench]]
 top       = "alnasl_dse_tb"
 files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_rules +seed=5 +ring_period_ps=1000"]
+plusargs  = ["+test=reset_rules +seed=5"]
 
 # ----------------------------------------------------------------------------
 # Bench with the ring answers and fab discards under resets

@@ -115,16 +115,62 @@
   // trial the ring is released a set number of ring cycles before the last
   // reset, so that the access after the release meets the node's wake-up in
   // each of the cycles around it.
+  //
+  // At a 10 ns ring_clk neither 50 ns nor the random gaps hold a whole
+  // access. Every second core reset alone is then held until an access made
+  // during it is answered, and in every fourth trial of all four resets the
+  // gap after a ring release ahead of the core is stretched to hold one,
+  // so that both checks of the core half in reset are still made.
+  localparam int NO_ACCESS          = 0;
+  localparam int STATUS_ACCESS      = 1;
+  localparam int ID_ACCESS          = 2;
+  localparam int CORE_ACCESS_CYCLES = REQUEST_CYCLES + RESET_EDGES + 2;
+  localparam int GAP_ACCESS_CYCLES  = NODE_WAKE_EDGES + REQUEST_CYCLES + 2;
+
+  int           core_access       = NO_ACCESS;
+  int           core_alone_resets = 0;
+  bit           gap_status        = 1'b0;
+
   function automatic void plan_release(logic [3:0] mask, int order, int trial);
     realtime at;
     realtime period;
     realtime spread;
     int      reset;
     int      later;
+    bit      stretch;
     at     = $realtime + 50.0;
     period = 2.0 * ring_half;
     later  = 0;
     spread = (real'(WAKE_FIRST + (trial / 2) % WAKE_STEPS) + 0.1 + 0.8 * real'(random_below(1000)) / 1000.0) * period;
+
+    // Access during a core reset alone
+    core_access = NO_ACCESS;
+    if (mask == 4'b0001) begin
+      if (CORE_ACCESS_CYCLES * period < 50.0) begin
+        core_access = (trial % 2 == 0) ? STATUS_ACCESS : ID_ACCESS;
+      end else if (core_alone_resets % 2 == 0) begin
+        core_access = (core_alone_resets % 4 == 0) ? STATUS_ACCESS : ID_ACCESS;
+        at          = $realtime + (CORE_ACCESS_CYCLES + 1) * period;
+      end
+      core_alone_resets = core_alone_resets + 1;
+    end
+
+    // Gap for an access between the ring and core releases
+    stretch    = 1'b0;
+    gap_status = trial % 2 == 0;
+    if (mask == ALL_RESETS && order != TOGETHER && trial % 4 == 1
+        && GAP_ACCESS_CYCLES * period > 3.0 * real'(GAP_MAX_PS) / 1000.0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (RELEASE_ORDERS[order][i] == RESET_RING) begin
+          stretch    = 1'b1;
+          gap_status = (trial / 4) % 2 == 0;
+        end
+        if (RELEASE_ORDERS[order][i] == RESET_CORE) begin
+          break;
+        end
+      end
+    end
+
     for (int i = 0; i < 4; i++) begin
       reset = RELEASE_ORDERS[order][i];
       rule_release[reset] = at;
@@ -132,7 +178,9 @@
         later = 3 - i;
       end
       if (mask == ALL_RESETS && order != TOGETHER) begin
-        if (later > 0 && trial % 2 == 0) begin
+        if (reset == RESET_RING && stretch) begin
+          at = at + GAP_ACCESS_CYCLES * period;
+        end else if (later > 0 && trial % 2 == 0) begin
           at = at + spread / real'(later);
         end else begin
           at = at + real'(GAP_MIN_PS + random_below(GAP_MAX_PS - GAP_MIN_PS)) / 1000.0;
@@ -309,11 +357,11 @@
     access_outcome_t after;
     fork
       pulse_planned(mask, order);
-      if (mask == 4'b0001 && (REQUEST_CYCLES + RESET_EDGES + 2) * 2.0 * ring_half < 50.0) begin
+      if (core_access != NO_ACCESS) begin
         repeat (RESET_EDGES + 1) @(negedge ring_clk);
-        access_in_reset(trial % 2 == 0, {what, ", during the reset"});
+        access_in_reset(core_access == STATUS_ACCESS, {what, ", during the reset"});
       end else if (gap_fits_access(mask)) begin
-        access_in_gap(trial % 2 == 0, what);
+        access_in_gap(gap_status, what);
       end
       begin
         wait_until(last_release(mask));
