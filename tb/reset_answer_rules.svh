@@ -227,7 +227,7 @@
     lost = beats_skipped;
 
     expect_read(REG_FAB_DISCARDS, after, what);
-    note($sformatf("%s: %0d descriptors lost, FAB_DISCARDS rose by %0d", what, lost, after - counted));
+    note($sformatf("%s: %0d lost, FAB_DISCARDS rose by %0d", what, lost, after - counted));
     if (after - counted != 32'(lost)) begin
       fail($sformatf("%s: FAB_DISCARDS rose by %0d, but %0d descriptors never reached the port",
                      what, after - counted, lost));
@@ -252,7 +252,7 @@
         first = i + 1;
       end
     end
-    note($sformatf("%0d fab reset trials in line ends, %0d descriptors lost and counted", discard_trials, discard_lost));
+    note($sformatf("%0d fab reset trials in line ends, %0d descriptors lost", discard_trials, discard_lost));
     if (discard_trials != DISCARD_TRIALS) begin
       fail($sformatf("fab_discards: %0d of %0d trials were made", discard_trials, DISCARD_TRIALS));
     end
