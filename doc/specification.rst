@@ -1338,3 +1338,50 @@ to M7.
 
 The supply bumps stand 50 um apart on each rail, and the IR analysis takes
 each bump as a 16 um pad of nine source points on its M9 strap.
+
+17. Testbench runs
+==================
+
+The testbench runs once for each entry of the bench in the design
+description and once for each entry of the extra benches in the sign-off
+settings. Each case starts from the four resets held together for 100 ns.
+Core, ``px_clk`` and ``fab_clk`` run at their specified 1.0, 8.0 and 1.25 ns
+in every run but ``test_mode``, where every domain runs on the 10 ns
+``scan_clk``. A run may shorten ``ring_clk`` to 1 ns with
+``+ring_period_ps=1000``, which cuts the table loading of a case tenfold.
+
+The runs and their clock periods in ns are listed below.
+
+.. table:: Testbench runs and clock periods
+
+   =============================================  =====  =====  ======  =====  ===============================
+   Run                                            Core   px     fab     Ring   Bench
+   =============================================  =====  =====  ======  =====  ===============================
+   ``workload``                                   1.0    8.0    1.25    10     design
+   ``idle,gate_timing,test_mode_entry``           1.0    8.0    1.25    1      design
+   ``seams,recipe``                               1.0    8.0    1.25    1      design
+   ``blobs``                                      1.0    8.0    1.25    1      design
+   ``labels``                                     1.0    8.0    1.25    1      design
+   ``flush``                                      1.0    8.0    1.25    1      design
+   ``framing``                                    1.0    8.0    1.25    1      design
+   ``backpressure``                               1.0    8.0    1.25    1      design
+   ``reset_sweep``                                1.0    8.0    1.25    10     design
+   ``core_reset``                                 1.0    8.0    1.25    10     design
+   ``resets``                                     1.0    8.0    1.25    10     design
+   ``test_mode``                                  10     10     10      10     design
+   ``blobs`` and ``flush``, gates held open       1.0    8.0    1.25    1      extra
+   ``reset_rules``                                1.0    8.0    1.25    10     extra
+   ``blobs`` with the comb packet timed           1.0    8.0    1.25    1      extra
+   ``line_end_tail,flush_after_write``            1.0    8.0    1.25    1      extra
+   ``queue_stall`` timed at the camera ports      1.0    8.0    1.25    1      extra
+   ``ring_answers``                               1.0    8.0    1.25    10     extra
+   ``fab_discards``                               1.0    8.0    1.25    10     extra
+   =============================================  =====  =====  ======  =====  ===============================
+
+The crossing into ``ring_clk`` sets the 50 ns minimum reset (section 11).
+Every run whose resets meet that crossing with traffic or a ring access in
+flight therefore runs ``ring_clk`` at 10 ns, and the runs at 1 ns test no
+reset against it. Their resets are the one at the start of each case, the
+fab reset of ``labels``, which does not reach the ring crossing, the core
+resets of ``gate_timing``, whose ring access starts after the release, and
+the resets around each change of ``test_mode``, with no access in flight.
