@@ -48,6 +48,7 @@ set core_area [expr {(($cell_area + $scan_area) * (1 + $floorplan(cell_allowance
 # Rows come in multiples of eight, so that both core edges lie on the M4 track
 # grid and SRAM pins flush with them land on tracks.
 set rows        [expr {8 * int(round(sqrt($core_area / $floorplan(aspect)) / $floorplan(row_height) / 8))}]
+set rows        [expr {min($rows, $floorplan(max_rows))}]
 set sites       [expr {int(round($rows * $floorplan(row_height) * $floorplan(aspect) / $floorplan(site_width)))}]
 set core_width  [expr {$sites * $floorplan(site_width)}]
 set core_height [expr {$rows * $floorplan(row_height)}]

@@ -32,6 +32,11 @@ set libraries(dont_use)           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ
 # with 14%, so 11% is used.
 set floorplan(utilization)       0.54
 set floorplan(cell_allowance)    0.11
+
+# The core of the 2.0 freeze (656 rows, 265.68 x 177.12 um) is the largest
+# that the die area goal of 48,989 um2 allows, so a later netlist fills it
+# more densely rather than growing it.
+set floorplan(max_rows)          656
 set floorplan(aspect)            1.5
 set floorplan(site)              asap7sc7p5t
 set floorplan(site_width)        0.054

@@ -40,10 +40,9 @@ module stitcher (
 
   // The queue covers the crop and blend at a seam. The stitcher steps
   // through the camera pixels one a cycle, cropped ones included, so a seam
-  // of overlap O gives no stitched pixel for O cycles plus about 10 of
-  // pipeline, 264 cycles at the largest overlap of 254. That is 66 scored
-  // pixels at four cycles a pixel (40 columns) and 53 at five (32 columns).
-  // 80 entries cover 320 and 400 cycles (specification, section 3.6).
+  // of overlap O gives no stitched pixel for about O + 10 cycles, 264 at the
+  // largest overlap of 254. That is 66 scored pixels at four cycles a pixel,
+  // and 80 entries cover 320 cycles.
   localparam int          QUEUE_DEPTH = 80;
   localparam logic [6:0]  QUEUE_FULL  = 7'd80;
   localparam logic [6:0]  QUEUE_LIMIT = 7'd79;
@@ -173,11 +172,14 @@ module stitcher (
   logic [7:0]   blend_value;
 
   // pixel queue
-  logic [9:0]   queue_entry [QUEUE_DEPTH];
+  logic [7:0]   queue_entry [QUEUE_DEPTH];
   logic [6:0]   queue_write_pointer;
   logic [6:0]   queue_read_pointer;
   logic [6:0]   queue_level;
   logic         queue_read;
+  logic         first_queued;
+  logic [6:0]   first_pointer;
+  logic         first_flush;
 
   // --------------------------------------------------------------------------
   // Head words
@@ -635,20 +637,22 @@ module stitcher (
   // Pixel queue
   // --------------------------------------------------------------------------
 
-  // The pointers count entries 0 to QUEUE_DEPTH - 1 and wrap, and the level
-  // tells an empty queue from a full one.
+  // A line is far longer than the queue, so it holds at most one line start,
+  // whose place and flush flag are kept apart from the pixel values. The
+  // pointers wrap at the depth, and the level tells a full queue from an
+  // empty one.
   always_ff @(posedge clk) begin
     if (blend_valid) begin
-      queue_entry[queue_write_pointer] <= {blend_flush, blend_first, blend_value};
+      queue_entry[queue_write_pointer] <= blend_value;
     end
   end
 
   assign pixel_valid = queue_level != 7'd0;
   assign queue_read  = pixel_valid && pixel_ready;
 
-  assign pixel_value = queue_entry[queue_read_pointer][7:0];
-  assign pixel_first = queue_entry[queue_read_pointer][8];
-  assign pixel_flush = queue_entry[queue_read_pointer][9];
+  assign pixel_value = queue_entry[queue_read_pointer];
+  assign pixel_first = first_queued && first_pointer == queue_read_pointer;
+  assign pixel_flush = pixel_first && first_flush;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -667,6 +671,23 @@ module stitcher (
       end else if (queue_read && !blend_valid) begin
         queue_level <= queue_level - 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_queued <= 1'b0;
+    end else if (blend_valid && blend_first) begin
+      first_queued <= 1'b1;
+    end else if (queue_read && pixel_first) begin
+      first_queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blend_valid && blend_first) begin
+      first_pointer <= queue_write_pointer;
+      first_flush   <= blend_flush;
     end
   end
 
