@@ -292,12 +292,14 @@ is exactly 8,000 pixels. Camera pixels not named in the table are cropped.
 ---------------
 
 The stitcher writes stitched pixels into an 80-entry queue in flip-flops, one
-pixel a cycle in bursts. Each entry carries the pixel, a first-pixel flag and
-a flush flag. The read and write pointers wrap at 80, and a level count tells
-a full queue from an empty one. A flush command (section 7.4) is placed in
-the stream at the next stitched-line boundary as a flush line of ``L``
-entries with the flush flag set and pixel value 0. The encoder reads one
-entry every ``P`` cycles.
+pixel a cycle in bursts. Each entry holds a pixel value. A line is far longer
+than the queue, so the queue holds at most one line start, and its place in
+the queue and its flush flag are kept once beside the entries. The read and
+write pointers wrap at 80, and a level count tells a full queue from an
+empty one. A flush command (section 7.4) is placed in the stream at the next
+stitched-line boundary as a flush line of ``L`` entries with pixel value 0,
+whose first entry carries the flush flag. The encoder reads one entry every
+``P`` cycles.
 
 The stitcher steps through the camera pixels one a cycle, cropped ones
 included, so a seam of overlap ``O`` gives no stitched pixel for ``O``
@@ -1297,7 +1299,10 @@ shown below, with the figures of release 1.x (run 10).
    ===========================================  ==============
 
 Rows come in multiples of eight so that both core edges lie on the M4 track
-grid and macro pins flush with them land on tracks.
+grid and macro pins flush with them land on tracks. The core of the 2.0
+freeze, 656 rows (265.68 x 177.12 um), is the largest that the die area goal
+allows, so the floorplan stage never makes more rows and a larger netlist
+fills that core more densely.
 
 16.2 Zones
 ----------
