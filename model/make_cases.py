@@ -302,6 +302,13 @@ def pass_through():
     return recipe
 
 
+def centre_times_eight():
+    """Score eight times the centre pixel of the window."""
+    recipe = pass_through()
+    recipe.s3 = 3
+    return recipe
+
+
 def box_filter():
     """Score near the mean of the window, with every shift above 7 and every
     hidden value used."""
@@ -882,6 +889,34 @@ def fab_discards(case):
     return case
 
 
+def enable_restart(case):
+    length = 8000
+    rows = quiet_rows(case, 3, length)
+
+    # A bar through every line and one spot in each, the spot of line 2 the
+    # widest, so that the first descriptor tells which line was scored first
+    for row in rows:
+        row[4000:4031] = [210] * 31
+    draw_run(rows[0], 4096, 4104)
+    draw_run(rows[1], 700, 712)
+    draw_run(rows[2], 4145, 4187)
+
+    # The scene is sent twice, with ENABLE set, cleared and set again in
+    # between. The testbench spaces these writes in time.
+    case.lines = cameras_from_stitched(case, rows + copy.deepcopy(rows), [64, 64, 64])
+    case.recipe = 1
+    case.recipes[case.recipe] = centre_times_eight()
+    case.registers = [(THRESHOLD, 1016), (CLEANUP_K, 1), (HEIGHT_LIMIT, 0)]
+    off, on = case.recipe << 1, 1 | case.recipe << 1
+    case.add_events(3, [(CONTROL, off), (CONTROL, on), (CONTROL, off), (CONTROL, on)])
+
+    def no_restart(events):
+        del events[3]
+
+    require_effect(case, [no_restart])
+    return case
+
+
 CASES = {
     "workload":          workload,
     "seams":             seams,
@@ -895,6 +930,7 @@ CASES = {
     "flush_after_write": flush_after_write,
     "queue_stall":       queue_stall,
     "fab_discards":      fab_discards,
+    "enable_restart":    enable_restart,
 }
 
 
