@@ -2665,6 +2665,7 @@ module alnasl_dse_tb;
   `include "reset_rules.svh"
   `include "test_mode_rules.svh"
   `include "reset_answer_rules.svh"
+  `include "seam_and_enable_rules.svh"
 
   // ==========================================================================
   // Main sequence
@@ -2822,6 +2823,8 @@ module alnasl_dse_tb;
       "core_reset":   run_core_reset();
       "ring_answers": begin ring_answers_start = 1'b1; wait (answer_runs_done); end
       "fab_discards": begin fab_discards_start = 1'b1; wait (answer_runs_done); end
+      "line_rate":    run_line_rate();
+      "enable_restart": run_enable_restart();
       "resets":       run_resets();
       "test_mode":    run_test_mode();
       "idle,gate_timing,test_mode_entry": begin
