@@ -243,3 +243,18 @@ files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=queue_stall +ring_period_ps=1000"]
+
+# ----------------------------------------------------------------------------
+# Bench with the line period by seam setting and the ENABLE restarts
+# ----------------------------------------------------------------------------
+
+# line_rate holds the camera 0 line period to 4 L cycles at six seam
+# settings, from overlaps of 8 to 254. enable_restart sets, clears and sets
+# ENABLE with no line between the rising edges, and clears it while a line
+# start waits for two cameras. Neither run tests a reset.
+[[extra_bench]]
+top       = "alnasl_dse_tb"
+files     = ["tb/alnasl_dse_tb_pkg.sv", "tb/axis_checker.sv", "tb/alnasl_dse_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=line_rate +ring_period_ps=1000", "+test=enable_restart +ring_period_ps=1000"]
