@@ -125,7 +125,8 @@
     span = int'((camera0_sol_time[first + RATE_LINES - 1] - camera0_sol_time[first + RATE_FIRST]) / (2.0 * core_half));
     note($sformatf("line rate: seams %0d,%0d,%0d, L %0d, camera 0 line periods%s core cycles",
                    values[0], values[1], values[2], length, periods));
-    $display("FIGURE line_cycles_%0d_%0d_%0d %0d", values[0], values[1], values[2], span / judged);
+    note($sformatf("line rate: seams %0d,%0d,%0d, mean period from line %0d on %0d core cycles",
+                   values[0], values[1], values[2], RATE_FIRST, span / judged));
     if (span > judged * PIXEL_CYCLES * length + PX_CYCLES || span < judged * PIXEL_CYCLES * length - PX_CYCLES) begin
       rate_misses = rate_misses + 1;
       fail($sformatf("line rate: seams %0d,%0d,%0d: lines %0d to %0d took %0d core cycles, not %0d +- %0d",
