@@ -30,4 +30,5 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 25,release run,RTL 91ad199 flow 765d798,65.2,0.0,6.2,0,0,9759.8,54.6,25_release_2_0.rst
 26,router's timer with gate inputs on one signal together and apart,RTL 91ad199 flow ebd3034,53.5,,6.6,,,9759.8,54.6,26_joint_inputs.rst
 27,unit tests,RTL 91ad199 tests 7f7f66d,,,,,,,,27_unit_tests.rst
+28,bench,RTL 548157c runs line_rate and enable_restart,,,,,,,,28_seams_and_enable.rst
 29,bench reset trials,RTL 548157c and release 2.0 bench 7eb1c3b,,,,,,,,29_reset_answers.rst
