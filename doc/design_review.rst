@@ -201,11 +201,13 @@ RTL and are listed below, most severe first.
                    runs of the next line can arrive, and a 32-entry  condition that it meets and bounds the loss at      case ``queue_stall``, which loses
                    run queue holds 19 above its reserve, so the      1,828 cycles a line. The full condition needs       1,104 cycles at the camera ports, as
                    encoder stalls (at P = 5 as well).                128 entries, about 7,300 flops.                     derived (run 22)
-   D6    medium    At P = 4 the stitcher gives no pixel for about    Pixel queue of 80 entries, which covers the 264     workload ``line_cycles`` of 32,000     fixed
-                   O + 10 cycles at a seam of overlap O, while it    cycles of the largest overlap of 254 at P = 4 and   at overlaps of 64, larger overlaps
-                   crops and blends, and the 16-entry pixel queue    P = 5 (specification 3.6).                          derived only
+   D6    medium    At P = 4 the stitcher gives no pixel for about    Pixel queue of 72 entries, which covers the 260     workload ``line_cycles`` of 32,000     fixed
+                   O + 6 cycles at a seam of overlap O, while it     cycles of the largest overlap of 254 at P = 4       and bench run ``line_rate`` at six
+                   crops and blends, and the 16-entry pixel queue    (specification 3.6).                                seam settings (run 28, run 30)
                    covers 60, so the first 40-column RTL ran 32,038
-                   cycles a line at overlaps of 64.
+                   cycles a line at overlaps of 64, and the 32-entry
+                   queue of release 2.0 lost up to 402 cycles a line
+                   from overlaps of 122.
    ====  ========  ================================================  ==================================================  =====================================  ==========
 
 D1 was seen on the RTL: with the cleanup of release 1.x, ``line_end_tail``
@@ -215,9 +217,10 @@ the new only in the model, while the encoder unit test fails on a broken
 copy whose recipe write copies only the constants. D4's run fails on a copy
 whose parent write buffer is never hit (``check-bench-faults``). D6 was
 found by the workload run of the first 40-column RTL (run 17). The runs
-that cover D1 to D6 are those of run 18, the first whole sign-off of the
-2.0 layout, whose pixel queue had 32 entries. No run measures the line
-period at overlaps other than 64.
+that cover D1 to D5 are those of run 18, the first whole sign-off of the
+2.0 layout. D6 is covered by ``line_rate``, which holds the line period to
+``4 L`` at six seam settings from 8, 8, 176 to 254, 254, 254 (run 28 on 80
+entries, run 30 on 72).
 
 Release 2.0 supports 32 and 40 columns and no longer 24, so the 24-column
 part of R9 and the evidence of R12 (``line_cycles 40000``) apply to release

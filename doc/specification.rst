@@ -86,7 +86,7 @@ whose registers or SRAMs its fan-in cone reaches first.
 The encoder's growth is the fifth tree with its columns and requantizer, the
 register file and each column's weight register with its select. The
 stitcher's is its pixel queue, which had 32 entries in that synthesis
-against 16 in release 1.x and now has 80 (section 3.6).
+against 16 in release 1.x and now has 72 (section 3.6).
 
 1.2 RTL freeze
 --------------
@@ -291,21 +291,24 @@ is exactly 8,000 pixels. Camera pixels not named in the table are cropped.
 3.6 Pixel queue
 ---------------
 
-The stitcher writes stitched pixels into an 80-entry queue in flip-flops, one
+The stitcher writes stitched pixels into a 72-entry queue in flip-flops, one
 pixel a cycle in bursts. Each entry holds a pixel value. A line is far longer
 than the queue, so the queue holds at most one line start, and its place in
 the queue and its flush flag are kept once beside the entries. The read and
-write pointers wrap at 80, and a level count tells a full queue from an
+write pointers wrap at 72, and a level count tells a full queue from an
 empty one. A flush command (section 7.4) is placed in the stream at the next
 stitched-line boundary as a flush line of ``L`` entries with pixel value 0,
 whose first entry carries the flush flag. The encoder reads one entry every
 ``P`` cycles.
 
 The stitcher steps through the camera pixels one a cycle, cropped ones
-included, so a seam of overlap ``O`` gives no stitched pixel for ``O``
-cycles plus about 10 of pipeline. At the largest overlap of 254 that is 264
-cycles, in which the encoder takes 66 pixels at ``P = 4`` and 53 at
-``P = 5``. The 80 entries cover 320 and 400 cycles.
+included, so a seam of overlap ``O`` gives no stitched pixel for about
+``O + 6`` cycles. The 32-entry queue of release 2.0 ran dry from an overlap
+of 122. At the largest overlap of 254 the gap is about 260 cycles, in which
+the encoder takes 65 pixels at ``P = 4`` and 52 at ``P = 5``. Selection
+stops at 71 entries in the correction pipeline and the queue, which cover
+284 and 355 cycles. The depth is the smallest with a margin of about six
+pixels, since the core may not grow (section 16.1).
 
 4. Row buffer and window
 ========================

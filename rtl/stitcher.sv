@@ -40,13 +40,13 @@ module stitcher (
 
   // The queue covers the crop and blend at a seam. The stitcher steps
   // through the camera pixels one a cycle, cropped ones included, so a seam
-  // of overlap O gives no stitched pixel for about O + 10 cycles, 264 at the
-  // largest overlap of 254. That is 66 scored pixels at four cycles a pixel,
-  // and 80 entries cover 320 cycles.
-  localparam int          QUEUE_DEPTH = 80;
-  localparam logic [6:0]  QUEUE_FULL  = 7'd80;
-  localparam logic [6:0]  QUEUE_LIMIT = 7'd79;
-  localparam logic [6:0]  QUEUE_LAST  = 7'd79;
+  // of overlap O gives no stitched pixel for about O + 6 cycles, 260 at the
+  // largest overlap of 254. That is 65 scored pixels at four cycles a pixel,
+  // and the 71 entries that selection fills cover 284 cycles.
+  localparam int          QUEUE_DEPTH = 72;
+  localparam logic [6:0]  QUEUE_FULL  = 7'd72;
+  localparam logic [6:0]  QUEUE_LIMIT = 7'd71;
+  localparam logic [6:0]  QUEUE_LAST  = 7'd71;
   localparam logic [8:0]  LAST_INDEX  = 9'd511;
   localparam logic [11:0] CAMERA_END  = 12'd2048;
 
