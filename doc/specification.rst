@@ -1203,7 +1203,7 @@ and the unit drops the acknowledge.
    pixel_ready      1          encoder takes it
    pixel_value      8          stitched pixel
    pixel_first      1          first pixel of a line
-   pixel_flush      1          entry of a flush line
+   pixel_flush      1          with pixel_first, a flush line
    ===============  =========  ==========================================
 
 .. table:: Run stream from cleanup to blob_merger

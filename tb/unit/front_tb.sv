@@ -401,12 +401,13 @@ module front_tb;
     first_wrong = -1;
     if (line.flush) begin
       flush_lines++;
+      // The flag comes with the first entry, the line start that carries it
       foreach (collected_value[i]) begin
-        if (collected_value[i] != 0 || !collected_flush[i]) begin
+        if (collected_value[i] != 0 || collected_flush[i] != (i == 0)) begin
           wrong++;
         end
       end
-      check(wrong == 0, $sformatf("flush line has %0d entries that are not flush zeros", wrong));
+      check(wrong == 0, $sformatf("flush line has %0d entries that are not zeros flagged at the first", wrong));
       return;
     end
 

@@ -29,7 +29,10 @@ module reg_bank_tb;
   logic [12:0]  cfg_threshold;
   logic [3:0]   cfg_k;
   logic [15:0]  cfg_height_limit;
-  logic         restart_toggle;
+  logic         front_restart_toggle;
+  logic         row_restart_toggle;
+  logic         encode_restart_toggle;
+  logic         blob_restart_toggle;
   logic         flush_toggle;
   logic         recipe_write_toggle;
 
@@ -47,10 +50,14 @@ module reg_bank_tb;
   logic [255:0] weight_table_read_data;
 
   logic         front_active;
+  logic         front_restart_taken;
+  logic         row_restart_taken;
   logic         encode_busy;
+  logic         encode_restart_taken;
   logic         encode_recipe_write_taken;
   logic [2:0]   recipe_active;
   logic         blob_busy;
+  logic         blob_restart_taken;
   logic         flush_done_toggle;
   logic         front_open;
   logic         encode_open;
@@ -212,6 +219,10 @@ module reg_bank_tb;
     front_active           = 1'b0;
     encode_busy            = 1'b0;
     encode_recipe_write_taken = 1'b0;
+    front_restart_taken    = 1'b0;
+    row_restart_taken      = 1'b0;
+    encode_restart_taken   = 1'b0;
+    blob_restart_taken     = 1'b0;
     recipe_active          = 3'd0;
     blob_busy              = 1'b0;
     flush_done_toggle      = 1'b0;
@@ -367,15 +378,47 @@ module reg_bank_tb;
     end
     check(recipe_write_toggle == encode_recipe_write_taken, "word 0 of another recipe");
 
+    // A second write before the encoder's copy joins that copy
+    for (int lane = 0; lane < 8; lane++) begin
+      write_ok(16'h8000 + 16'd32 * 16'd16 + 16'(4 * lane), 32'h0);
+    end
+    check(recipe_write_toggle != encode_recipe_write_taken, "word 0 of the recipe recopied");
+    for (int lane = 0; lane < 8; lane++) begin
+      write_ok(16'h8000 + 16'd32 * 16'd17 + 16'(4 * lane), 32'h0);
+    end
+    check(recipe_write_toggle != encode_recipe_write_taken, "a second write before the copy joins it");
+    encode_recipe_write_taken = recipe_write_toggle;
+    read_expect(16'h000C, 32'h50);
+
+    // Rising edges of ENABLE before a unit takes its restart join it. The
+    // stitcher, encoder and merger take theirs, the row buffer does not.
+    write_ok(16'h0004, 32'h5);
+    check(front_restart_toggle != front_restart_taken && row_restart_toggle != row_restart_taken
+          && encode_restart_toggle != encode_restart_taken && blob_restart_toggle != blob_restart_taken,
+          "enable asks every unit for a restart");
+    front_restart_taken  = front_restart_toggle;
+    encode_restart_taken = encode_restart_toggle;
+    blob_restart_taken   = blob_restart_toggle;
+    write_ok(16'h0004, 32'h4);
+    write_ok(16'h0004, 32'h5);
+    check(front_restart_toggle != front_restart_taken && encode_restart_toggle != encode_restart_taken
+          && blob_restart_toggle != blob_restart_taken, "a second enable asks the units that took the first");
+    check(row_restart_toggle != row_restart_taken, "a second enable before the row buffer acts joins the first");
+    front_restart_taken  = front_restart_toggle;
+    row_restart_taken    = row_restart_toggle;
+    encode_restart_taken = encode_restart_toggle;
+    blob_restart_taken   = blob_restart_toggle;
+    write_ok(16'h0004, 32'h4);
+
     // pipeline enable and refusals
-    toggle = restart_toggle;
+    toggle = row_restart_toggle;
     pulse(line_scored_pulse, 3);
     read_expect(16'h002C, 32'd3);
     write_ok(16'h0004, 32'h5);
-    check(cfg_enable && restart_toggle != toggle, "enable raises the restart toggle");
+    check(cfg_enable && row_restart_toggle != toggle, "enable raises the restart toggle");
     read_expect(16'h002C, 32'd0);
     write_ok(16'h0004, 32'h7);
-    check(cfg_recipe == 3'd3 && restart_toggle != toggle, "enable held, no second restart");
+    check(cfg_recipe == 3'd3 && row_restart_toggle != toggle, "enable held, no second restart");
     read_expect(16'h000C, 32'h52);
     recipe_active = 3'd3;
 
@@ -522,7 +565,8 @@ module reg_bank_tb;
     crossing_rst = 1'b0;
     read_expect(16'h0004, 32'h0);
     read_expect(16'h0038, 32'h0);
-    check(!cfg_enable && !restart_toggle && !flush_toggle && !recipe_write_toggle, "toggles cleared by reset");
+    check(!cfg_enable && !front_restart_toggle && !row_restart_toggle && !encode_restart_toggle
+          && !blob_restart_toggle && !flush_toggle && !recipe_write_toggle, "toggles cleared by reset");
 
     $display("reg_bank_tb: %0d passed, %0d failed", passed, failed);
     $finish;

@@ -27,6 +27,22 @@ FAULTS = {
         "reg_bank", "reg_bank.sv",
         "(table_address[2:0] <= 3'd4 || table_address[2:0] == 3'd7)",
         "(table_address[2:0] <= 3'd3 || table_address[2:0] == 3'd7)"),
+    # The row buffer's restart toggle flips at every rising edge of ENABLE,
+    # so two edges before a line start cancel.
+    "row_restart_flips_twice": (
+        "reg_bank", "reg_bank.sv",
+        "if (row_restart_toggle == row_restart_taken) begin",
+        "if (1'b1) begin"),
+    # A table write before the encoder's copy flips the copy toggle back.
+    "recipe_copy_flips_twice": (
+        "reg_bank", "reg_bank.sv",
+        "&& recipe_write_toggle == encode_recipe_write_taken) begin",
+        ") begin"),
+    # The flush flag on every entry of a flush line, not on its first.
+    "flush_flag_on_every_entry": (
+        "front", "stitcher.sv",
+        "assign pixel_flush = pixel_first && first_flush;",
+        "assign pixel_flush = first_flush && state == STATE_FILL;"),
 }
 
 
