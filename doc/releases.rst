@@ -553,8 +553,36 @@ release`` runs the same configuration with ``--release`` on that build.
 6. Main after release 2.0
 =========================
 
-Main adds evidence and tests after release 2.0, and no design, constraint,
-layout script, view or sign-off setting.
+Main mends four defects of the release 2.0 RTL that were seen at the
+ports, with a test of each in the bench, lays the mended RTL out in the
+outline of release 2.0 and runs the reset trials with ``ring_clk`` at its
+specified 10 ns. The commits of record are 548157c (the four mends),
+7d7b251 (the 72-entry pixel queue and the layout that the whole sign-off of
+run 32 judges) and the records and documents after them.
+
+.. table:: Defects of release 2.0 mended on main
+
+   ===========================  =============================================  =====================  ======
+   Defect                       Mend                                           Bench run              Run
+   ===========================  =============================================  =====================  ======
+   line period above 4 L at     pixel queue of 72 one-byte entries, with the   ``line_rate``          28, 30
+   seam overlaps from 122       line start kept once
+   two rising edges of          one restart toggle per unit, flipped only      ``enable_restart``     28
+   ``ENABLE`` cancel            where the unit has taken the one before
+   ring access hit by a core    the core reset sets the response error         ``ring_answers``       29
+   reset answered ok with 0
+   ``FAB_DISCARDS`` counts a    counted eight core cycles into the reset,      ``fab_discards``       29
+   delivered descriptor         from the pointers that the reset keeps
+   ===========================  =============================================  =====================  ======
+
+Each of the four bench runs fails on the RTL of release 2.0 and passes on
+the mended RTL. The mends cost 850 cells (53,880 against 53,030) and
+154.4 um2 after synthesis, and the routed layout fills 54.88% of the frozen
+core against 54.59% (run 30). The reset trials ``reset_sweep``,
+``core_reset`` and ``reset_rules`` now run ``ring_clk`` at 10 ns; they pass
+on both RTLs, since a faked ok write carries the written data and none of
+their checks reads it back (run 29). The interface specification and the
+specification were corrected in six places where a reader had to guess.
 
 - Run 26 (runs/26_joint_inputs.rst) finds the cause of the router's 20 ps:
   its timer times the inputs of a gate that carry one signal as switching
@@ -568,5 +596,5 @@ layout script, view or sign-off setting.
   (``make check-units``); no target had run them, and the register bank's
   test had not compiled since the 40-column RTL. The ring test now resets
   the core alone after an answered write and catches the change of
-  ``ring_request_toggle_kept_alone``, which the locked bench still misses
+  ``ring_request_toggle_kept_alone``, which the bench still misses
   (``make check-units-fails``).
