@@ -123,8 +123,8 @@ FAULTS = {
         "no beat on the port after a fab reset with nothing queued"),
     "desc_discard_count": (
         "desc_out.sv",
-        "fab_discards_count <= next_level;",
-        "fab_discards_count <= next_level + 4'd1;",
+        "fab_discards_count <= core_level;",
+        "fab_discards_count <= core_level + 4'd1;",
         RESET_RULES,
         (r"FAB_DISCARDS rose by [0-9]+, but [0-9]+ queued descriptors were lost",),
         "FAB_DISCARDS after a fab reset"),
