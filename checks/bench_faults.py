@@ -41,9 +41,13 @@ class Run(collections.namedtuple("Run", "plusargs files")):
         return " ".join([self.plusargs] + [f"with {path}" for path in self.files])
 
 
-RESET_RULES = Run("+test=reset_rules +seed=5 +ring_period_ps=1000", ())
+# The reset trials run ring_clk at its specified 10 ns, since the crossing
+# into ring_clk sets the minimum reset. gate_timing keeps 1 ns because it
+# places each STATUS read by core edges and refuses any other ring period,
+# and its core resets meet no ring access in flight.
+RESET_RULES = Run("+test=reset_rules +seed=5", ())
 GATE_TIMING = Run("+test=idle,gate_timing,test_mode_entry +ring_period_ps=1000", ())
-RULES_ALONE = Run("+test=reset_rules_alone +seed=5 +ring_period_ps=1000", ())
+RULES_ALONE = Run("+test=reset_rules_alone +seed=5", ())
 COMB_TIMING = Run("+test=blobs +ring_period_ps=1000", ("tb/comb_timing.sv",))
 
 # name: (file, text as in the RTL, text in the broken copy, bench run,
@@ -186,13 +190,17 @@ FAULTS = {
         (r"beats followed the beat on the port, not one abort beat",
          r"beats followed the closed packet with nothing queued"),
         "descriptor trials: what follows the beat on the port after a core reset"),
+    # With ring_clk at 10 ns the first px reset of the camera trials leaves
+    # this FIFO looking full, and camera 0 stalls the run before a line end
+    # is counted.
     "cam_write_gray_kept_alone": (
         "cam_fifo.sv",
         "write_gray    <= 6'd0;",
         "",
         RULES_ALONE,
-        (r"line ends with a framing error, expected|the cameras are out of step after the first line",),
-        "camera trials without the sweep: line ends and cameras in step"),
+        (r"line ends with a framing error, expected|the cameras are out of step after the first line"
+         r"|cam0_ready stayed low for [0-9]+ px_clk cycles",),
+        "camera trials without the sweep: line ends, cameras in step, or camera 0 stalled"),
     "cam_read_gray_kept_alone": (
         "cam_fifo.sv",
         "read_gray    <= 6'd0;",
@@ -251,8 +259,8 @@ FAULTS = {
         "if (crossing_rst) begin\n      request_toggle <= 1'b0;",
         "if (rst) begin\n      request_toggle <= 1'b0;",
         RULES_ALONE,
-        (r"ERROR",),
-        "core half repeats no request after a core reset alone"),
+        (r"reads [0-9a-f]+ in the first ring cycle after the release, expected",),
+        "core half repeats no request after a core reset alone: register read in the first ring cycle"),
     "desc_level_gray_alone": (
         "desc_out.sv",
         "assign fab_level       = binary_from_gray(write_pointer_gray_synced) - read_pointer;",
@@ -266,11 +274,12 @@ FAULTS = {
 # listed miss: its run must still pass, and the check fails once it is
 # caught, so that this list is kept true.
 LISTED_MISSES = {
-    "ring_request_toggle_kept_alone":
-        "the node keeps its request toggle through a core reset alone, so the core half can repeat "
-        "a request after the release; in these trials every core reset alone carries an access during "
-        "the reset and one in the first ring cycle after the release, and no read afterwards differs; "
-        "the ring unit test catches the same change (make check-units-fails)",
+    "ring_ack_at_execute_alone":
+        "the early acknowledgement shows only where the node takes the answer of a table read before "
+        "the table data is in the response register; the node takes it at the third ring_clk edge "
+        "after the acknowledge toggle, 20 to 30 ns with ring_clk at 10 ns, and a table read with the "
+        "pipeline stopped returns its data within a few core cycles, so the trials at 10 ns cannot "
+        "reach the case; with ring_clk at 1 ns they read stale data and caught it",
 }
 
 # A change without effect, for the check's own failing case: its run must
@@ -343,8 +352,16 @@ UNSHOWN = {
     "ring trial: acknowledged write":
         "it needs a table write that is acknowledged and then lost in the resets while the write "
         "after the release is not acknowledged, but the table is written before the reg bank answers; "
-        "the copy that answers at the execute step (ring_ack_at_execute_alone) fails the probe "
-        "read-back and the other ring trial checks of the same trials first",
+        "the copy that answers at the execute step (ring_ack_at_execute_alone) fails other ring trial "
+        "checks with ring_clk at 1 ns and none at 10 ns",
+    "ring trial: acknowledged final write":
+        "the only copy that showed it, ring_ack_at_execute_alone, did so with ring_clk at 1 ns, where "
+        "the node took the response of the table read-back before the table data was in it; at 10 ns "
+        "the node takes the response 20 to 30 ns after the answer, when the data has arrived",
+    "ring trial: value kept":
+        "the only copy that showed it, ring_ack_at_execute_alone, did so with ring_clk at 1 ns, where "
+        "the first read-back returned stale data and the second the table word; at 10 ns the node "
+        "takes the response 20 to 30 ns after the answer, when the table data has arrived",
     "camera trial: cameras in step":
         "the counts are the testbench's own sol handshakes and every line after a release is sent "
         "whole by each camera, so they part only where a reset cuts a line before one camera has "
