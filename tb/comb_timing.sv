@@ -4,11 +4,12 @@
 
 module comb_timing #(
   // The blobs runs intact_comb_timing and parent_buffer_never_hit of
-  // check-bench-faults give 36,799 core cycles on the RTL and 36,992 with
+  // check-bench-faults give 36,959 core cycles on the RTL and 37,152 with
   // the parent write buffer's full flag inverted, which drains each union at
   // once, so that every root of the comb is read from the parent table. The
-  // bound lies halfway.
-  parameter int BOUND_CYCLES = 36895
+  // bound lies halfway. The time counts from a camera line start, which the
+  // pixel queue places four cycles earlier for each entry that it holds.
+  parameter int BOUND_CYCLES = 37055
 ) (
   input int comb_packet_cycles
 );
