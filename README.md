@@ -85,7 +85,10 @@ release bars to that build. `make checks` runs the project's own checks on
 the routed layout, `make check-units` the unit tests, and `make
 joint_inputs` times the routed layout with gate inputs on one signal
 together and apart. The flow runs at seven threads by default (`THREADS`),
-the count at which the layout of record repeats byte for byte.
+the count at which the layout of record repeats byte for byte. The hold ECO
+stage (`make eco`, flow/eco.mk) stays in the tree for a routed layout that
+misses hold, outside the build and CI; the layout of main needs none, and
+the ECO of record is that of release 1.1, made at commit 213fbcf.
 
 The project needs the installed `signoff` command, and only its `SIGNOFF
 PASS` verdict counts as signed off. [tools/README.rst](tools/README.rst)
