@@ -1996,7 +1996,7 @@ module alnasl_dse_tb;
   // ==========================================================================
 
   int           trials          = 0;
-  int           trial_outcomes [3][3];
+  int           trial_outcomes [4][3];
 
   task automatic probe_write_checked(input logic [15:0] address, input logic [31:0] value);
     access_outcome_t outcome;
@@ -2025,36 +2025,113 @@ module alnasl_dse_tb;
     cycles = int'(ring_response_cycle - ring_request_cycle) + 8;
   endtask
 
-  // One trial: write old, then write new with a reset asserted at ring cycle
-  // offset of that access, then write final in the first cycle after the
-  // reset ends. The target must then hold what the responses say. A core
-  // reset clears HEIGHT_LIMIT and leaves the table word.
-  task automatic reset_trial(input bit core, input logic [15:0] address, input int offset);
-    access_outcome_t new_outcome;
+  function automatic logic [31:0] written_bits(logic [15:0] address);
+    return (address == REG_HEIGHT_LIMIT) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+  endfunction
+
+  // A core reset clears HEIGHT_LIMIT and keeps the table words. A trial with
+  // a core reset therefore hits an access to a table word and makes its
+  // final write to another word, so that the target still shows whether
+  // that access was made. After the flat-field word the final write goes to
+  // HEIGHT_LIMIT and after the weight word to the flat-field word, so that a
+  // register and a table write both follow a core reset.
+  function automatic logic [15:0] final_word_of(logic [15:0] address, bit core);
+    if (!core) begin
+      return address;
+    end
+    return (address == FFC_PROBE_ADDRESS) ? REG_HEIGHT_LIMIT : FFC_PROBE_ADDRESS;
+  endfunction
+
+  // Words of a ring trial once the core answers. A write answered ok must
+  // have been made, and one answered with an error or lost at most once. A
+  // read answered ok must carry the target's value, and a write answered
+  // with an error or lost in the first cycle after the reset has no effect.
+  task automatic check_trial_words(input string what, input string after, input bit read,
+                                   input logic [15:0] address, input logic [15:0] final_address,
+                                   input access_outcome_t hit_outcome, input access_outcome_t final_outcome,
+                                   input logic [31:0] old_value, input logic [31:0] new_value,
+                                   input logic [31:0] hit_data, input logic [31:0] final_value);
+    logic [31:0] data;
+    logic [31:0] again;
+
+    if (read && hit_outcome == ACCESS_OK && hit_data !== old_value) begin
+      fail($sformatf("%s: the read was answered ok with %h, but %h holds %h", what, hit_data, address, old_value));
+    end
+
+    repeat (20) @(negedge ring_clk);
+    wait_core_ready(what);
+
+    // Word of the final write
+    if (final_address != address) begin
+      expect_read(final_address, data, "read after a reset trial");
+      if (final_outcome == ACCESS_OK) begin
+        if (data !== final_value) begin
+          fail($sformatf("%s: the write after the %s was acknowledged, but %h is read, not %h",
+                         what, after, data, final_value));
+        end
+      end else if (final_address == REG_HEIGHT_LIMIT) begin
+        if (data !== 32'd0) begin
+          fail($sformatf("%s: %h is read after the %s, not the reset value 0", what, data, after));
+        end
+      end else if (data === final_value) begin
+        fail($sformatf("%s: the write after the %s got %s, but %h holds its data %h",
+                       what, after, outcome_name(final_outcome), final_address, data));
+      end
+    end
+
+    // Target
+    expect_read(address, data, "read after a reset trial");
+    if (final_address == address && final_outcome == ACCESS_OK) begin
+      if (data !== final_value) begin
+        fail($sformatf("%s: the write after the %s was acknowledged, but %h is read, not %h",
+                       what, after, data, final_value));
+      end
+    end else if (read) begin
+      if (data !== old_value) begin
+        fail($sformatf("%s: %h is read after the read, not the old %h", what, data, old_value));
+      end
+    end else if (hit_outcome == ACCESS_OK) begin
+      if (data !== new_value) begin
+        fail($sformatf("%s: the write was acknowledged, but %h is read, not %h", what, data, new_value));
+      end
+    end else if (data !== old_value && data !== new_value) begin
+      fail($sformatf("%s: %h is read, neither the old %h nor the new %h", what, data, old_value, new_value));
+    end
+
+    repeat (40) @(negedge ring_clk);
+    expect_read(address, again, "second read after a reset trial");
+    if (again !== data) begin
+      fail($sformatf("%s: %h changed to %h with no access", what, data, again));
+    end
+  endtask
+
+  // One trial: write old to the target, then read it or write new to it
+  // with a reset asserted at ring cycle offset of that access, then write
+  // final in the first cycle after the reset ends.
+  task automatic reset_trial(input bit core, input bit read, input logic [15:0] address, input int offset);
+    access_outcome_t hit_outcome;
     access_outcome_t final_outcome;
-    logic [31:0]     mask;
+    logic [15:0]     final_address;
     logic [31:0]     old_value;
     logic [31:0]     new_value;
     logic [31:0]     final_value;
+    logic [31:0]     hit_data;
     logic [31:0]     unused;
-    logic [31:0]     data;
-    logic [31:0]     again;
-    bit              cleared;
     string           what;
 
-    cleared     = core && address == REG_HEIGHT_LIMIT;
-    mask        = (address == REG_HEIGHT_LIMIT) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-    old_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd1;
-    new_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd2;
-    final_value = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd4;
-    what        = $sformatf("%s reset at cycle %0d of a write to %h", core ? "core" : "ring", offset, address);
+    final_address = final_word_of(address, core);
+    old_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd1;
+    new_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd2;
+    final_value   = (32'(random_below(32'hFFFF_FFFF)) & written_bits(final_address)) | 32'd4;
+    what          = $sformatf("%s reset at cycle %0d of a %s %h", core ? "core" : "ring", offset,
+                              read ? "read of" : "write to", address);
 
     // Old value
     probe_write_checked(address, old_value);
 
     // The write after the reset starts at the falling edge where it ends.
     fork
-      ring_access(KIND_WRITE, address, new_value, 1'b0, new_outcome, unused);
+      ring_access(read ? KIND_READ : KIND_WRITE, address, read ? 32'd0 : new_value, 1'b0, hit_outcome, hit_data);
       begin
         @(negedge ring_clk);
         repeat (offset) @(negedge ring_clk);
@@ -2073,7 +2150,7 @@ module alnasl_dse_tb;
           release_resets(4'b1000);
           ring_cancel_count = ring_cancel_count + 1;
         end
-        ring_access(KIND_WRITE, address, final_value, 1'b1, final_outcome, unused);
+        ring_access(KIND_WRITE, final_address, final_value, 1'b1, final_outcome, unused);
       end
     join
     // The ring node leaves its reset a few cycles after the port does, so a
@@ -2082,59 +2159,49 @@ module alnasl_dse_tb;
     if (core && final_outcome == ACCESS_LOST) begin
       fail($sformatf("%s: the access after the reset was not answered", what));
     end
-
-    // Read-back
-    repeat (20) @(negedge ring_clk);
-    wait_core_ready("after a reset trial");
-    expect_read(address, data, "read after a reset trial");
-    if (final_outcome == ACCESS_OK) begin
-      if (data !== final_value) begin
-        fail($sformatf("%s: the write after the reset was acknowledged, but %h is read, not %h", what, data, final_value));
-      end
-    end else if (cleared) begin
-      if (data !== 32'd0) begin
-        fail($sformatf("%s: %h is read after the reset, not the reset value 0", what, data));
-      end
-    end else if (new_outcome == ACCESS_OK) begin
-      if (data !== new_value) begin
-        fail($sformatf("%s: the write was acknowledged, but %h is read, not %h", what, data, new_value));
-      end
-    end else if (data !== old_value && data !== new_value) begin
-      fail($sformatf("%s: %h is read, neither the old %h nor the new %h", what, data, old_value, new_value));
-    end
-
-    repeat (40) @(negedge ring_clk);
-    expect_read(address, again, "second read after a reset trial");
-    if (again !== data) begin
-      fail($sformatf("%s: %h changed to %h with no access", what, data, again));
-    end
+    check_trial_words(what, "reset", read, address, final_address, hit_outcome, final_outcome,
+                      old_value, new_value, hit_data, final_value);
 
     // Tally
-    trial_outcomes[core ? 0 : 1][new_outcome] = trial_outcomes[core ? 0 : 1][new_outcome] + 1;
-    trial_outcomes[2][final_outcome]          = trial_outcomes[2][final_outcome] + 1;
+    if (read) begin
+      trial_outcomes[3][hit_outcome] = trial_outcomes[3][hit_outcome] + 1;
+    end else begin
+      trial_outcomes[core ? 0 : 1][hit_outcome] = trial_outcomes[core ? 0 : 1][hit_outcome] + 1;
+    end
+    trial_outcomes[2][final_outcome] = trial_outcomes[2][final_outcome] + 1;
     trials = trials + 1;
   endtask
 
-  // Ring write trials. A write to a register and to a table word is hit
-  // by a core or a ring reset in each ring cycle of the access.
+  // Ring trials in each ring cycle of the access. A core reset hits a write
+  // to and a read of the flat-field and the weight word, and a ring reset a
+  // write to HEIGHT_LIMIT and to the weight word.
   task automatic ring_reset_trials();
-    logic [15:0] targets [2];
+    logic [15:0] targets [3];
     int          cycles;
-    trial_outcomes = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
-    targets        = '{REG_HEIGHT_LIMIT, PROBE_ADDRESS};
-    for (int target = 0; target < 2; target++) begin
+    trial_outcomes = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
+    targets        = '{REG_HEIGHT_LIMIT, FFC_PROBE_ADDRESS, PROBE_ADDRESS};
+    for (int target = 0; target < 3; target++) begin
       measure_access(targets[target], cycles);
       note($sformatf("a write to %h takes %0d ring cycles", targets[target], cycles));
-      for (int offset = 0; offset < cycles; offset++) begin
-        reset_trial(1'b1, targets[target], offset);
+      if (targets[target] != REG_HEIGHT_LIMIT) begin
+        for (int offset = 0; offset < cycles; offset++) begin
+          reset_trial(1'b1, 1'b0, targets[target], offset);
+        end
+        for (int offset = 0; offset < cycles; offset++) begin
+          reset_trial(1'b1, 1'b1, targets[target], offset);
+        end
       end
-      for (int offset = 0; offset < cycles; offset++) begin
-        reset_trial(1'b0, targets[target], offset);
+      if (targets[target] != FFC_PROBE_ADDRESS) begin
+        for (int offset = 0; offset < cycles; offset++) begin
+          reset_trial(1'b0, 1'b0, targets[target], offset);
+        end
       end
     end
     note($sformatf("%0d ring trials", trials));
     note($sformatf("writes hit by a core reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[0][ACCESS_OK], trial_outcomes[0][ACCESS_ERROR], trial_outcomes[0][ACCESS_LOST]));
+    note($sformatf("reads hit by a core reset: ok %0d, error %0d, lost %0d",
+                   trial_outcomes[3][ACCESS_OK], trial_outcomes[3][ACCESS_ERROR], trial_outcomes[3][ACCESS_LOST]));
     note($sformatf("writes hit by a ring reset: ok %0d, error %0d, lost %0d",
                    trial_outcomes[1][ACCESS_OK], trial_outcomes[1][ACCESS_ERROR], trial_outcomes[1][ACCESS_LOST]));
     note($sformatf("writes right after a reset: ok %0d, error %0d, lost %0d",

@@ -47,7 +47,11 @@ package alnasl_dse_tb_pkg;
 
   // Word 5 of recipe 0 lies between the weight words and the constants word.
   // The encoder never reads it, so the reset trials may write its top lane.
+  // They also write the top lane of a flat-field word of camera 2, which a
+  // run must write whole again before its pipeline is enabled.
   localparam logic [15:0] PROBE_ADDRESS        = 16'h80BC;
+  localparam logic [15:0] FFC_PROBE_WORD       = 16'h6A50;
+  localparam logic [15:0] FFC_PROBE_ADDRESS    = 16'h6A5C;
 
   // ==========================================================================
   // Ring packets

@@ -413,30 +413,29 @@
   // Ring write trials
   // ==========================================================================
 
-  // All four resets hit a write to a register and to a table word in each
-  // ring cycle of the access. The trials per target are the cycles that a
-  // write takes, measured first. The final write starts in the first ring
-  // cycle after the last release.
+  // All four resets hit a write to the flat-field and to the weight word in
+  // each ring cycle of the access. The trials per target are the cycles that
+  // a write takes, measured first. The final write starts in the first ring
+  // cycle after the last release, to HEIGHT_LIMIT or the flat-field word as
+  // in the trials of the reset sweep.
   int           ring_rule_trials = 0;
 
   task automatic ring_rule_trial(input logic [15:0] address, input int offset, input int order);
     access_outcome_t new_outcome;
     access_outcome_t final_outcome;
-    logic [31:0]     mask;
+    logic [15:0]     final_address;
     logic [31:0]     old_value;
     logic [31:0]     new_value;
     logic [31:0]     final_value;
     logic [31:0]     unused;
-    logic [31:0]     data;
-    logic [31:0]     again;
     string           what;
 
-    mask        = (address == REG_HEIGHT_LIMIT) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-    old_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd1;
-    new_value   = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd2;
-    final_value = (32'(random_below(32'hFFFF_FFFF)) & mask) | 32'd4;
-    what        = $sformatf("all four resets at cycle %0d of a write to %h, released %s",
-                            offset, address, order_name(order));
+    final_address = final_word_of(address, 1'b1);
+    old_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd1;
+    new_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd2;
+    final_value   = (32'(random_below(32'hFFFF_FFFF)) & written_bits(final_address)) | 32'd4;
+    what          = $sformatf("all four resets at cycle %0d of a write to %h, released %s",
+                              offset, address, order_name(order));
     probe_write_checked(address, old_value);
 
     fork
@@ -446,50 +445,33 @@
         repeat (offset) @(negedge ring_clk);
         #(start_jitter(ring_half));
         plan_release(ALL_RESETS, order, ring_rule_trials);
-        reset_with_checks(ALL_RESETS, order, ring_rule_trials, what, KIND_WRITE, address, final_value,
+        reset_with_checks(ALL_RESETS, order, ring_rule_trials, what, KIND_WRITE, final_address, final_value,
                           final_value, final_outcome);
       end
     join
-
-    // The core reset clears HEIGHT_LIMIT and keeps the table word, and the
-    // write hit by the resets is made at most once.
-    repeat (20) @(negedge ring_clk);
-    wait_core_ready(what);
-    expect_read(address, data, "read after a reset trial");
-    if (final_outcome == ACCESS_OK) begin
-      if (data !== final_value) begin
-        fail($sformatf("%s: the write after the release was acknowledged, but %h is read, not %h", what, data, final_value));
-      end
-    end else if (address == REG_HEIGHT_LIMIT) begin
-      if (data !== 32'd0) begin
-        fail($sformatf("%s: %h is read after the release, not the reset value 0", what, data));
-      end
-    end else if (new_outcome == ACCESS_OK) begin
-      if (data !== new_value) begin
-        fail($sformatf("%s: the write was acknowledged, but %h is read, not %h", what, data, new_value));
-      end
-    end else if (data !== old_value && data !== new_value) begin
-      fail($sformatf("%s: %h is read, neither the old %h nor the new %h", what, data, old_value, new_value));
-    end
-    repeat (40) @(negedge ring_clk);
-    expect_read(address, again, "second read after a reset trial");
-    if (again !== data) begin
-      fail($sformatf("%s: %h changed to %h with no access", what, data, again));
-    end
+    check_trial_words(what, "release", 1'b0, address, final_address, new_outcome, final_outcome,
+                      old_value, new_value, unused, final_value);
 
     rule_counts[0][new_outcome] = rule_counts[0][new_outcome] + 1;
     ring_rule_trials = ring_rule_trials + 1;
   endtask
 
+  // The flat-field word is written whole again from the case's setup
+  // before a later trial enables the pipeline.
   task automatic ring_rule_sweep();
     logic [15:0] targets [2];
+    logic [15:0] address;
     int          cycles;
-    targets = '{REG_HEIGHT_LIMIT, PROBE_ADDRESS};
+    targets = '{FFC_PROBE_ADDRESS, PROBE_ADDRESS};
     for (int target = 0; target < 2; target++) begin
       measure_access(targets[target], cycles);
       for (int offset = 0; offset < cycles; offset++) begin
         ring_rule_trial(targets[target], offset, ring_rule_trials % ORDERS);
       end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      address = FFC_PROBE_WORD + 16'(4 * lane);
+      expect_write(address, setup_value_of(address), "flat-field word after the ring write trials");
     end
     note($sformatf("%0d ring write trials with all four resets", ring_rule_trials));
   endtask
