@@ -2117,14 +2117,18 @@ module alnasl_dse_tb;
     logic [31:0]     final_value;
     logic [31:0]     hit_data;
     logic [31:0]     unused;
+    string           access;
     string           what;
 
+    access = "write to";
+    if (read) begin
+      access = "read of";
+    end
     final_address = final_word_of(address, core);
     old_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd1;
     new_value     = (32'(random_below(32'hFFFF_FFFF)) & written_bits(address)) | 32'd2;
     final_value   = (32'(random_below(32'hFFFF_FFFF)) & written_bits(final_address)) | 32'd4;
-    what          = $sformatf("%s reset at cycle %0d of a %s %h", core ? "core" : "ring", offset,
-                              read ? "read of" : "write to", address);
+    what          = $sformatf("%s reset at cycle %0d of a %s %h", core ? "core" : "ring", offset, access, address);
 
     // Old value
     probe_write_checked(address, old_value);
