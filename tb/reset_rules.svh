@@ -456,13 +456,15 @@
     ring_rule_trials = ring_rule_trials + 1;
   endtask
 
-  // The flat-field word is written whole again from the case's setup
-  // before a later trial enables the pipeline.
+  // The weight word comes first, so that the first errors of a run include
+  // those of a table write made right after the release. The flat-field
+  // word is written whole again from the case's setup before a later trial
+  // enables the pipeline.
   task automatic ring_rule_sweep();
     logic [15:0] targets [2];
     logic [15:0] address;
     int          cycles;
-    targets = '{FFC_PROBE_ADDRESS, PROBE_ADDRESS};
+    targets = '{PROBE_ADDRESS, FFC_PROBE_ADDRESS};
     for (int target = 0; target < 2; target++) begin
       measure_access(targets[target], cycles);
       for (int offset = 0; offset < cycles; offset++) begin
