@@ -61,11 +61,13 @@ FAULTS = {
         RESET_RULES,
         (r"RING_STATUS read with the core half in reset got",),
         "RING_STATUS read while the core half is in reset"),
-    "ring_error_branch": (
+    # The sweep's core trials, whose accesses this copy answers ok with no
+    # data, fill the errors shown first, so it runs without the sweep.
+    "ring_error_branch_alone": (
         "ring_node.sv",
         "answer_error <= 1'b1;\n            access_state <= ACCESS_READY;\n          end else begin",
         "answer_error <= 1'b0;\n            access_state <= ACCESS_READY;\n          end else begin",
-        RESET_RULES,
+        RULES_ALONE,
         (r"ID read with the core half in reset got ok, not an error",),
         "access refused while the core half is in reset (error branch)"),
     "ring_framed_reset": (
