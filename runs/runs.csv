@@ -34,3 +34,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 29,bench reset trials,RTL 548157c and release 2.0 bench 7eb1c3b,,,,,,,,29_reset_answers.rst
 30,layout,RTL 7d7b251 flow 7d7b251,67.1,0.0,9.7,0,0,9896.2,54.9,30_mended_layout.rst
 31,own checks,RTL 8c97a04 bench faults at ring 10 ns,,,,,,,,31_bench_faults_10ns.rst
+33,bench reset trials,RTL 09d1f04 and release 2.0 bench 09d1f04,,,,,,,,33_reset_readback.rst
