@@ -172,9 +172,9 @@ passed in 32.0 s on commit 1d8ab68.
   ``cam_write_gray_kept``, ``desc_packet_open_kept`` and
   ``desc_read_pointer_kept`` were caught by the checks that they are held
   to, the first three on the final testbench and the others on that of
-  commit 1d8ab68, before the weight word came first. The intact runs and the other copies were not run, and no copy
-  that ran shows the new checks, so the list of checks seen failing was not
-  brought up to date.
+  commit 1d8ab68, before the weight word came first. The intact runs and
+  the other copies were not run, and no copy that ran shows the new checks,
+  so the list of checks seen failing was not brought up to date.
 - The sign-off's coverage, mutant and gate-level checks were not run.
 - The release 2.0 times before this run were not measured here. Run 29
   gives them on other cores.
