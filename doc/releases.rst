@@ -579,9 +579,13 @@ Each of the four bench runs fails on the RTL of release 2.0 and passes on
 the mended RTL. The mends cost 850 cells (53,880 against 53,030) and
 154.4 um2 after synthesis, and the routed layout fills 54.88% of the frozen
 core against 54.59% (run 30). The reset trials ``reset_sweep``,
-``core_reset`` and ``reset_rules`` now run ``ring_clk`` at 10 ns; they pass
-on both RTLs, since a faked ok write carries the written data and none of
-their checks reads it back (run 29). The interface specification and the
+``core_reset`` and ``reset_rules`` now run ``ring_clk`` at 10 ns (run 29),
+and the core resets of ``reset_sweep`` and ``reset_rules`` hit a read and a
+write of a flat-field and a weight word, which they read back after the
+reset. Those two runs fail on the RTL of release 2.0, with reads answered
+ok and 00000000, and pass on main (run 33). ``core_reset`` passes on both,
+since no access is in flight when its reset starts, and so do the trials of
+all four resets, in which the ring node is reset too. The interface specification and the
 specification were corrected in six places where a reader had to guess.
 
 - Run 26 (runs/26_joint_inputs.rst) finds the cause of the router's 20 ps:

@@ -55,10 +55,12 @@ front unit tests for the mended RTL, with three more broken copies that
 they catch; six places of the interface specification and the
 specification where a reader had to guess.
 
-Open: the whole sign-off of main (run 32) had not ended; the three reset
-trials at 10 ns pass on the RTL of release 2.0 too, since a faked ok write
-carries the written data and none of their checks reads the target back
-(`ring_answers` is the run that fails there); the skewed-camera form of the
+Open: the whole sign-off of main (run 32) had not ended; of the reset
+trials at 10 ns, `reset_sweep` and `reset_rules` fail on the RTL of release
+2.0 since they read back the table words that a core reset hits (run 33),
+but `core_reset` cannot, as no access is in flight when its reset starts,
+and the all-four trials of `reset_rules` give the same answers on both
+RTLs; the skewed-camera form of the
 `ENABLE` defect, which read `LINES_DISCARDED` 3 on release 2.0, was not
 reproduced (run 28); `line_rate` resolves a line period to one `px_clk`
 period, so an excess of 2 cycles a line or less goes unseen; D5 itself (the
