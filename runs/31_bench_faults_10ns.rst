@@ -184,11 +184,23 @@ the same logs but for the simulator's times, and
 ``make check-bench-faults-fails`` took 32 s after them. The machine carried
 a load average of about 8 to 15 on 15 cores from other work.
 
-7. Not covered
+7. After the comb bound
+=======================
+
+Commit af86dc5 moved the bound of tb/comb_timing.sv to 37,055 cycles, halfway
+between the intact run (36,959 cycles with the 72-entry pixel queue) and
+``parent_buffer_never_hit`` (37,152). ``make -j1 check-bench-faults
+check-bench-faults-fails CPUS=12 FAULT_THREADS=1`` then passed in 33 min 30 s
+on one core:
+
+::
+
+   bench_faults: PASS 28 of 29 broken copies caught by the checks that they are held to, 1 listed misses not caught, 4 intact runs pass
+   comb_timing refuses a run that ends before the comb packet is timed
+
+8. Not covered
 ==============
 
-- ``make check-bench-faults`` does not pass on the current RTL, because of
-  the comb timing run (section 5).
 - The two checks of section 4 have no copy that shows them at 10 ns. No
   new copy was tried for them.
 - Why ``ring_request_toggle_kept_alone`` is caught at 10 ns and not at
