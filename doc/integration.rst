@@ -9,12 +9,14 @@ Alnasl-DSE Integration Notes
 ``alnasl_dse`` is one flat hard block in ASAP7 with a 1.0 GHz core clock. It
 takes four camera streams, writes defect descriptors to an AXI4-Stream port
 and is programmed through the register ring. These notes describe the
-40-column grade of release 2.0 (RTL frozen at 91ad199). The figures below
-are those of its layout, from the runs that each table names: run 18 (its
-first whole sign-off), run 22 (the run queue stall), run 23 (the views from
-the flow's extraction) and run 24 (the project's own checks on the clean
-build). Release 1.x (32 columns) has its own outline and figures at its
-commits, listed in the release history.
+40-column grade on main at commit af86dc5, whose RTL mends release 2.0 in
+four places (among them a 72-entry pixel queue) and whose layout keeps the
+outline, pins, LEF abstract and view constraints of release 2.0. The figures
+below are those of its layout, from the runs that each table names: run 30
+(the layout and the project's own checks on it) and run 32 (its whole
+sign-off, and the timing evidence on the sign-off's parasitics). Release 2.0
+stays available at commit 765d798, and release 1.x (32 columns) at its own
+commits, each with its figures in the release history.
 
 1. Outline and pins
 ===================
@@ -81,7 +83,7 @@ block.
    ============  ==========  ======  ========================================
    Clock         Period      Port    Sinks
    ============  ==========  ======  ========================================
-   ``core_clk``  1.000 ns    south   12,814 flops, 21 macro clock pins
+   ``core_clk``  1.000 ns    south   core flops, 21 macro clock pins
    ``px_clk``    8.000 ns    west    camera receivers, FIFO write sides
    ``fab_clk``   1.250 ns    east    descriptor FIFO read side, port register
    ``ring_clk``  10.000 ns   north   ring node
@@ -92,30 +94,31 @@ The chip clock tree budgets 350 ps of ``core_clk`` insertion delay inside the
 block at the SS corner. The budget counts the late arrival at the latest flop
 or SRAM clock pin without the block's OCV derates, because the chip derates
 the whole clock path in its own timing (specification, section 9). That
-figure is 337.3 ps, at the clock pin of row-buffer bank 7 (run 24, clock
-check on the flow's extraction). The insertion delays from each port are
-listed below as the minimum, mean and maximum arrival midway between early
-and late, with the latest late arrival including the 5% derate.
+figure is 336.1 ps, at the clock pin of row-buffer bank 0 (``make
+check-clock-tree`` on the sign-off's parasitics of run 32). The insertion
+delays from each port are listed below as the minimum, mean and maximum
+arrival midway between early and late, with the latest late arrival
+including the 5% derate.
 
-.. table:: Insertion delay from each clock port (ps, run 23)
+.. table:: Insertion delay from each clock port (ps, run 32)
 
    ============  ===========  =====================  ===========  =====================
    Clock         Sinks        SS min / mean / max    SS latest    FF min / mean / max
    ============  ===========  =====================  ===========  =====================
-   ``core_clk``  12,814 regs  283.5 / 289.8 / 307.4  330.8        168.1 / 173.9 / 185.7
-   ``core_clk``  21 macros    303.2 / 314.8 / 330.1  354.1        178.4 / 189.8 / 205.6
-   ``px_clk``    308 regs     143.5 / 145.8 / 147.6  159.8        81.8 / 85.2 / 87.7
-   ``px_clk``    4 macros     148.0 / 152.6 / 159.4  170.5        81.0 / 85.5 / 92.6
-   ``fab_clk``   165 regs     144.0 / 144.8 / 145.8  158.9        80.8 / 82.1 / 86.2
-   ``ring_clk``  105 regs     185.4 / 186.9 / 187.6  200.9        113.8 / 115.4 / 116.2
+   ``core_clk``  13,099 regs  289.5 / 297.0 / 308.9  333.0        170.9 / 177.3 / 188.6
+   ``core_clk``  21 macros    305.2 / 316.2 / 329.8  352.9        179.0 / 190.0 / 203.1
+   ``px_clk``    308 regs     154.7 / 158.0 / 159.0  171.4        87.9 / 90.8 / 91.8
+   ``px_clk``    4 macros     171.7 / 173.6 / 175.0  186.8        96.4 / 97.7 / 99.0
+   ``fab_clk``   181 regs     164.0 / 167.3 / 169.8  182.0        95.4 / 96.8 / 101.6
+   ``ring_clk``  105 regs     199.0 / 201.2 / 202.0  216.0        119.6 / 120.9 / 121.7
    ============  ===========  =====================  ===========  =====================
 
 ``make timing_evidence`` writes these figures from the routed layout on the
 parasitics of the flow's extraction, which equal the sign-off's line for
-line. Early and late differ by up to 15 ps at the latest pin through slew,
-so the midway maximum (330.1 ps) lies under the late arrival that the budget
-counts (337.3 ps). The skew among the unscheduled ``core_clk`` flops is
-24.0 ps, midway between early and late.
+line. Early and late differ by up to 13 ps at the latest pin through slew,
+so the midway maximum (329.8 ps) lies under the late arrival that the budget
+counts. On the same parasitics the clock check gives a skew of 19.5 ps among
+the unscheduled ``core_clk`` flops, midway between early and late.
 
 2.1 Schedule
 ------------
@@ -124,55 +127,58 @@ No clock offset is planned, because no macro read path binds. The achieved
 arrival at each SRAM clock pin is listed below against the mean arrival of
 the flops on its branch.
 
-.. table:: SRAM clock pins against the flops on their branch (ps, run 23)
+.. table:: SRAM clock pins against the flops on their branch (ps, run 32)
 
-   ===========================  ======  ============  ============  ============  ============
-   Macros                       Branch  SS pin        SS offset     FF pin        FF offset
-   ===========================  ======  ============  ============  ============  ============
-   blob, parent, runs 0 and 1   blob    306.4 to 312  +13.8 to +20  184.0 to 189  +5.9 to +11
-   weight table                 encode  304.9         +17.0         179.1         +6.9
-   row buffer banks 0 to 7      encode  307.6 to 330  +19.6 to +42  183.3 to 206  +11.2 to +34
-   camera FIFOs, read side      front   316.1 to 323  +24.1 to +31  188.5 to 196  +12.7 to +20
-   flat-field tables 0 to 3     front   303.2 to 325  +11.2 to +33  178.4 to 198  +2.7 to +22
-   camera FIFOs, write side     px_clk  148.0 to 159  +2.2 to +14   81.0 to 92.6  -4.2 to +7.4
-   ===========================  ======  ============  ============  ============  ============
+   ===========================  ======  ==============  ==============  ==============  ==============
+   Macros                       Branch  SS pin          SS offset       FF pin          FF offset
+   ===========================  ======  ==============  ==============  ==============  ==============
+   blob, parent, runs 0 and 1   blob    309.3 to 318.4  +12.4 to +21.4  183.5 to 193.1  +3.6 to +13.2
+   weight table                 encode  306.1           +9.0            179.3           +2.4
+   row buffer banks 0 to 7      encode  305.2 to 329.8  +8.1 to +32.6   181.6 to 203.1  +4.7 to +26.2
+   camera FIFOs, read side      front   317.2 to 326.4  +19.8 to +29.0  188.2 to 198.7  +10.3 to +20.8
+   flat-field tables 0 to 3     front   306.1 to 326.1  +8.7 to +28.6   179.0 to 197.8  +1.1 to +19.9
+   camera FIFOs, write side     px_clk  171.7 to 175.0  +13.7 to +17.0  96.4 to 99.0    +5.6 to +8.2
+   ===========================  ======  ==============  ==============  ==============  ==============
 
-The flops' mean arrival is 292.5 ps on the blob branch, 288.0 ps on the
-encode branch and 292.1 ps on the front branch at SS (178.1, 172.1 and
-175.8 ps at FF), and 145.8 ps (85.2 ps) for ``px_clk``. Each macro clock
+The flops' mean arrival is 297.0 ps on the blob branch, 297.1 ps on the
+encode branch and 297.4 ps on the front branch at SS (180.0, 176.9 and
+177.9 ps at FF), and 158.0 ps (90.8 ps) for ``px_clk``. Each macro clock
 pin has a buffer of its own beside the driver of the net that feeds its
-nearest leaf, and every pin but two camera FIFO write clocks at FF arrives
-after the flops of its branch. That helps the macro read paths and costs
-hold at the macro inputs. The slacks of the named paths of the
-specification, listed below, leave enough margin that no offset is planned.
+nearest leaf, and every pin arrives after the flops of its branch at both
+corners. That helps the macro read paths and costs hold at the macro
+inputs. The slacks of the named paths of the specification, listed below,
+leave enough margin that no offset is planned.
 
-.. table:: Named paths, mode func (ps, run 23)
+.. table:: Named paths, mode func (ps, run 32)
 
    =================================  =========  ========  =========  ========
    Path                               SS setup   SS hold   FF setup   FF hold
    =================================  =========  ========  =========  ========
-   parent table read to blob table    400.5      250.4     537.0      198.4
-   parent table read to any register  172.5      250.4     454.2      198.4
-   weight table read                  623.0      205.8     674.2      191.3
-   column weights to MAC columns      106.1      110.1     537.6      44.2
-   row buffer bank read               415.9      258.5     564.9      221.5
-   window registers to MAC columns    523.3      102.7     756.6      41.4
+   parent table read to blob table    322.8      310.5     501.6      224.6
+   parent table read to any register  162.4      271.5     449.9      224.6
+   weight table read                  628.1      186.0     676.4      180.0
+   column weights to MAC columns      136.3      90.6      545.2      38.9
+   row buffer bank read               400.7      239.9     559.6      208.1
+   window registers to MAC columns    522.8      101.5     759.1      40.7
    =================================  =========  ========  =========  ========
 
 The label merge path ends at the blob table's enable, because the blob
 table's address comes from the lookup label register. The worst setup path
-of the block at SS, +65.2 ps, lies in the third stage of an encoder adder
-tree, and the worst hold paths are +10.6 ps in the functional mode at FF
-(a column weight register into a requantizer) and +6.2 ps in shift mode at
-FF (``scan_in[0]`` into a synchronizer's plain stage), all from run 18. The
-router's timer times the inputs of a gate that carry one signal as
-switching together, where the sign-off's times them one by one; on the
-same parasitics it reads the worst setup at SS as +53.5 ps, at a blob
-merger state register, and the same worst hold figures (run 26). The
-router's hold repair left every endpoint above zero, so the layout has no
-hold ECO. Hold buffers take 5.10% of the standard-cell area
-(``make check-hold-buffers``, run 24), and the repair runs at SS and FF
-together, so the one figure covers both corners.
+of the block at SS, +72.0 ps, ends at the product register of an encoder
+MAC column, and the worst hold path, +7.2 ps at FF in both modes, runs from
+a register-bank lane register into the write data of flat-field table 0.
+The worst hold slack of the functional mode at SS is +45.4 ps. These are
+the sign-off's figures of run 32. The router's hold repair left every
+endpoint above zero, so the layout has no hold ECO. Hold buffers take 4.68%
+of the standard-cell area (``make check-hold-buffers``, run 30), and the
+repair runs at SS and FF together, so the one figure covers both corners.
+
+The router's timer times the inputs of a gate that carry one signal as
+switching together, where the sign-off's times them one by one. On the
+layout of release 2.0 and the same parasitics, it read the worst setup at
+SS as +53.5 ps at a blob merger state register, against the sign-off's
++65.2 ps, and the same worst hold figures as the sign-off (run 26). That
+comparison was not repeated on this layout.
 
 3. Interfaces
 =============
@@ -274,8 +280,8 @@ ports are listed below.
 
 The behaviour in test mode is given in the interface specification, section
 8 Test mode. The shift mode's constraints hold ``test_mode`` and
-``scan_en`` high, and its setup slack at SS is +3.777 ns and its hold
-slack at FF +6.2 ps (run 18).
+``scan_en`` high. Its setup slack at SS is +3.819 ns (run 32), and its
+worst hold path is the one at FF that section 2.1 gives for both modes.
 
 6. Power
 ========
@@ -286,10 +292,11 @@ slack at FF +6.2 ps (run 18).
 The block is fed from VDD and VSS bumps 50 um apart on each rail, the VSS
 bumps midway between those of VDD. The static IR analysis takes each bump as
 a 16 um pad of nine source points along the M9 strap under it. The limit is
-3% of the supply for each rail, counted from the bumps, and the block takes
-2.52% (17.7 mV) of it in run 18, on VSS. An extra VSS strap on M8 along the
-north edge serves the row buffer banks there. The drop in the package and the
-chip's bump distribution comes on top and is not part of this figure.
+3% of the supply for each rail, counted from the bumps. The layout of
+release 2.0 takes 2.52% (17.7 mV) of it on VSS (run 24), and the sign-off's
+IR figure of this layout is not yet in. An extra VSS strap on M8 along the
+north edge serves the row buffer banks there. The drop in the package and
+the chip's bump distribution comes on top and is not part of this figure.
 
 6.2 SRAM power
 --------------
@@ -317,7 +324,7 @@ The power of the workload and idle runs is listed below, from the activity
 of the testbench runs on the routed layout at the TT corner. The SRAM figures
 are estimates, because the SRAM macros have typical models only.
 
-.. table:: Power at TT (sign-off of run 18, own checks of run 24)
+.. table:: Power at TT, layout of release 2.0 (runs 18 and 24)
 
    =============================  ============  ===========================
    Figure                         Value         Source
@@ -329,13 +336,16 @@ are estimates, because the SRAM macros have typical models only.
    idle share of full load        5.4%          own idle-power check
    =============================  ============  ===========================
 
-The sign-off power check averages the whole workload run of 1,211 us, table
+These are release 2.0's figures, since the sign-off's power check of this
+layout is not yet in and the idle-power check was not run on it. The
+sign-off power check averages the whole workload run of 1,211 us, table
 loading included, while the project's idle-power check takes the period of
 camera line 1, in which every unit of the pipeline has work, as full load.
 The idle window runs from the pipeline enable to the idle check of the idle
 run, with ``core_clk`` running and no camera data. The root clock gates do
 the idle gating: with their enables tied high, the same check reads 85.8% of
-full load at idle (planted fault ``root_gates_open``, run 20).
+full load at idle on the layout of release 2.0 (planted fault
+``root_gates_open``, run 20).
 
 7. Hand-off views
 =================
@@ -361,7 +371,7 @@ that it rebuilds.
 resistances, once for each corner at the RC that the sign-off takes there
 (maximum at SS, nominal at TT, minimum at FF). The kit has one rule set, so
 the three files are alike, and each equals the sign-off's own extraction
-line for line (run 23). Each Liberty view is written from its own corner's
+line for line (runs 23 and 32). Each Liberty view is written from its own corner's
 extraction, and the hand-off parasitics are the TT file. The layout is named
 by the make variables ``VIEW_ODB``, ``VIEW_PARASITICS``, ``VIEW_SPEF``,
 ``VIEW_NETLIST`` and ``VIEW_SCHEDULE``, whose defaults are the routed
@@ -379,8 +389,8 @@ Every timing arc of the Liberty views carries the block's 5% OCV derate and
 no clock uncertainty. A setup or hold arc is the difference of a data delay
 and a clock delay, so a derate that the chip applies to the arc's value
 cannot stand in for the derate of its two parts. The input hold arcs carry
-12.9 to 17.9 ps of derate at SS, 9.0 to 13.1 ps at TT and 7.1 to 10.3 ps at
-FF (section 7.1). The writer takes the derate into the setup, hold, period
+14.5 to 20.5 ps of derate at SS, 10.4 to 14.8 ps at TT and 7.8 to 11.5 ps
+at FF (section 7.1). The writer takes the derate into the setup, hold, period
 and pulse width arcs, and the flow scales the clock-to-output tables by
 1.05 (late) and 0.95 (early) itself. The terms of the arcs and what the chip
 adds to them are listed below.
@@ -422,69 +432,70 @@ the views were written from, less the clock uncertainty on the setup and
 hold arcs, so that it follows the convention of section 7. The view's figure
 is its table interpolated at the flat path's slews and at 10 fF. The check
 fails when an arc lies more than 1.0 ps off the flat figure on the views'
-parasitics or on the sign-off's. The comparison below was made on the
-40-column layout with the views in views/ and the sign-off's parasitics of
-run 18 (run 23).
+parasitics or on the sign-off's. The comparison below was made with the
+views in views/, which were written from the layout of run 30, and the
+sign-off's parasitics of run 32.
 
-.. table:: Views against the flat timing of the routed block (ps, run 23)
+.. table:: Views against the flat timing of the routed block (ps, run 32)
 
    ======================  ======  ========================  =======  =======  =======  ==========
    Port                    Corner  Arc                       View     Flat     Derate   Sign-off
    ======================  ======  ========================  =======  =======  =======  ==========
-   ``cam0_data[0]``        SS      setup at the port         48.0     47.9     +14.4    47.9
-   ``cam0_data[0]``        SS      hold at the port          29.8     29.9     +14.3    29.9
-   ``desc_tready``         SS      setup at the port         135.1    135.2    +17.9    135.2
-   ``desc_tready``         SS      hold at the port          54.1     54.1     +12.9    54.1
-   ``ring_in_data[0]``     SS      setup at the port         599.0    599.0    +43.9    599.0
-   ``ring_in_data[0]``     SS      hold at the port          40.2     40.1     +17.9    40.1
-   ``cam0_ready``          SS      clock to output, late     517.7    517.8    +24.7    517.8
-   ``cam0_ready``          SS      clock to output, early    429.8    430.3    -22.7    430.3
-   ``desc_tdata[0]``       SS      clock to output, late     437.4    437.7    +20.9    437.7
-   ``desc_tdata[0]``       SS      clock to output, early    365.8    366.5    -19.3    366.5
-   ``ring_out_data[0]``    SS      clock to output, late     422.5    422.4    +20.0    422.4
-   ``ring_out_data[0]``    SS      clock to output, early    369.7    370.0    -19.5    370.0
-   ``cam0_data[0]``        TT      setup at the port         19.3     19.3     +10.1    19.3
-   ``cam0_data[0]``        TT      hold at the port          32.4     32.3     +9.9     32.3
-   ``desc_tready``         TT      setup at the port         85.5     85.6     +12.5    85.6
-   ``desc_tready``         TT      hold at the port          43.2     43.1     +9.0     43.1
-   ``ring_in_data[0]``     TT      setup at the port         383.2    383.2    +30.0    383.2
-   ``ring_in_data[0]``     TT      hold at the port          39.0     39.0     +13.1    39.0
-   ``cam0_ready``          TT      clock to output, late     356.3    356.2    +16.9    356.2
-   ``cam0_ready``          TT      clock to output, early    296.6    296.9    -15.6    296.9
-   ``desc_tdata[0]``       TT      clock to output, late     297.6    297.8    +14.2    297.8
-   ``desc_tdata[0]``       TT      clock to output, early    251.5    251.9    -13.4    251.9
-   ``ring_out_data[0]``    TT      clock to output, late     303.4    303.3    +14.5    303.3
-   ``ring_out_data[0]``    TT      clock to output, early    264.2    264.4    -14.0    264.4
-   ``cam0_data[0]``        FF      setup at the port         9.9      10.0     +7.4     10.0
-   ``cam0_data[0]``        FF      hold at the port          32.5     32.5     +7.5     32.5
-   ``desc_tready``         FF      setup at the port         58.6     58.6     +8.3     58.6
-   ``desc_tready``         FF      hold at the port          34.6     34.6     +7.1     34.6
-   ``ring_in_data[0]``     FF      setup at the port         264.9    265.0    +22.3    265.0
-   ``ring_in_data[0]``     FF      hold at the port          36.8     36.7     +10.3    36.7
-   ``cam0_ready``          FF      clock to output, late     266.4    266.5    +12.8    266.5
-   ``cam0_ready``          FF      clock to output, early    221.8    222.0    -11.7    222.0
-   ``desc_tdata[0]``       FF      clock to output, late     219.3    219.5    +10.4    219.5
-   ``desc_tdata[0]``       FF      clock to output, early    187.3    187.7    -9.8     187.7
-   ``ring_out_data[0]``    FF      clock to output, late     235.9    235.9    +11.2    235.9
-   ``ring_out_data[0]``    FF      clock to output, early    205.1    205.3    -10.8    205.3
+   ``cam0_data[0]``        SS      setup at the port         35.9     35.9     +15.1    35.9
+   ``cam0_data[0]``        SS      hold at the port          43.1     43.1     +14.9    43.1
+   ``desc_tready``         SS      setup at the port         170.0    170.0    +21.6    170.0
+   ``desc_tready``         SS      hold at the port          64.2     64.1     +14.5    64.1
+   ``ring_in_data[0]``     SS      setup at the port         608.6    608.6    +45.8    608.6
+   ``ring_in_data[0]``     SS      hold at the port          20.7     20.7     +20.5    20.7
+   ``cam0_ready``          SS      clock to output, late     503.8    503.9    +24.0    503.9
+   ``cam0_ready``          SS      clock to output, early    421.8    422.2    -22.2    422.2
+   ``desc_tdata[0]``       SS      clock to output, late     442.3    442.6    +21.1    442.6
+   ``desc_tdata[0]``       SS      clock to output, early    374.4    375.0    -19.8    375.0
+   ``ring_out_data[0]``    SS      clock to output, late     464.8    464.9    +22.2    464.9
+   ``ring_out_data[0]``    SS      clock to output, early    396.4    396.8    -20.9    396.8
+   ``cam0_data[0]``        TT      setup at the port         10.9     10.9     +10.5    10.9
+   ``cam0_data[0]``        TT      hold at the port          42.0     41.9     +10.4    41.9
+   ``desc_tready``         TT      setup at the port         113.4    113.4    +15.5    113.4
+   ``desc_tready``         TT      hold at the port          53.8     53.8     +10.4    53.8
+   ``ring_in_data[0]``     TT      setup at the port         399.7    399.8    +31.9    399.8
+   ``ring_in_data[0]``     TT      hold at the port          26.8     26.8     +14.8    26.8
+   ``cam0_ready``          TT      clock to output, late     349.6    349.5    +16.6    349.5
+   ``cam0_ready``          TT      clock to output, early    292.4    292.7    -15.4    292.7
+   ``desc_tdata[0]``       TT      clock to output, late     303.9    304.0    +14.4    304.0
+   ``desc_tdata[0]``       TT      clock to output, early    259.4    259.8    -13.7    259.8
+   ``ring_out_data[0]``    TT      clock to output, late     325.1    325.0    +15.5    325.0
+   ``ring_out_data[0]``    TT      clock to output, early    283.0    283.3    -15.0    283.3
+   ``cam0_data[0]``        FF      setup at the port         3.2      3.2      +7.7     3.2
+   ``cam0_data[0]``        FF      hold at the port          39.4     39.4     +7.8     39.4
+   ``desc_tready``         FF      setup at the port         84.2     84.2     +12.0    84.2
+   ``desc_tready``         FF      hold at the port          44.2     44.2     +8.0     44.2
+   ``ring_in_data[0]``     FF      setup at the port         285.3    285.3    +24.1    285.3
+   ``ring_in_data[0]``     FF      hold at the port          28.2     28.2     +11.5    28.2
+   ``cam0_ready``          FF      clock to output, late     261.0    261.1    +12.5    261.1
+   ``cam0_ready``          FF      clock to output, early    219.0    219.2    -11.5    219.2
+   ``desc_tdata[0]``       FF      clock to output, late     226.2    226.3    +10.7    226.3
+   ``desc_tdata[0]``       FF      clock to output, early    194.5    194.8    -10.2    194.8
+   ``ring_out_data[0]``    FF      clock to output, late     246.6    246.6    +11.8    246.6
+   ``ring_out_data[0]``    FF      clock to output, early    216.9    217.0    -11.5    217.0
    ======================  ======  ========================  =======  =======  =======  ==========
 
-Every arc lies within 0.7 ps of the flat figure. The derate column is the
+Every arc lies within 0.6 ps of the flat figure. The derate column is the
 flat figure less the same figure without derates, which is the derate that
 the arc holds. The last column is the flat figure on the sign-off's
 parasitics, which equals the flat figure on the views' own, since both come
 from the same extraction.
 
 Against the sign-off's figures, the setup arcs (input setup and late clock
-to output) are at most 0.3 ps optimistic at SS and 0.2 ps at TT and FF
-(``desc_tdata[0]``), and the hold arcs (input hold and early clock to
-output) at most 0.1 ps at SS and none at TT and FF. What remains is the
-interpolation of the view's tables. The chip should therefore keep at least
-0.3 ps of setup margin and 0.1 ps of hold margin at the block's pins for the
-views themselves, on top of its own margins.
+to output) are at most 0.3 ps optimistic at SS (``desc_tdata[0]``) and
+0.1 ps at TT and FF, and no hold arc (input hold or early clock to output)
+is optimistic at any corner. What remains is the interpolation of the
+view's tables. The chip should therefore keep at least 0.3 ps of setup
+margin at the block's pins for the views themselves, on top of its own
+margins.
 
-Views written from the router's extraction, as in release 1.x, lay up to
-16.8 ps off the sign-off's figure at SS (the setup arc of
-``ring_in_data[0]``) and were up to 6.6 ps optimistic on hold there, because
-the router's extractor finds about 9% more net capacitance on the same rules
-(run 23). The flow's extraction stage has replaced it for the views.
+On the layout of release 2.0, views written from the router's extraction,
+as in release 1.x, lay up to 16.8 ps off the sign-off's figure at SS (the
+setup arc of ``ring_in_data[0]``) and were up to 6.6 ps optimistic on hold
+there, because the router's extractor finds about 9% more net capacitance
+on the same rules (run 23). The flow's extraction stage has replaced it for
+the views.
