@@ -292,11 +292,11 @@ worst hold path is the one at FF that section 2.1 gives for both modes.
 The block is fed from VDD and VSS bumps 50 um apart on each rail, the VSS
 bumps midway between those of VDD. The static IR analysis takes each bump as
 a 16 um pad of nine source points along the M9 strap under it. The limit is
-3% of the supply for each rail, counted from the bumps. The layout of
-release 2.0 takes 2.52% (17.7 mV) of it on VSS (run 24), and the sign-off's
-IR figure of this layout is not yet in. An extra VSS strap on M8 along the
-north edge serves the row buffer banks there. The drop in the package and
-the chip's bump distribution comes on top and is not part of this figure.
+3% of the supply for each rail, counted from the bumps, and the block takes
+2.53% (17.7 mV) of it on VDD and 2.07% (14.5 mV) on VSS in run 32. An extra
+VSS strap on M8 along the north edge serves the row buffer banks there. The
+drop in the package and the chip's bump distribution comes on top and is not
+part of these figures.
 
 6.2 SRAM power
 --------------
@@ -324,28 +324,27 @@ The power of the workload and idle runs is listed below, from the activity
 of the testbench runs on the routed layout at the TT corner. The SRAM figures
 are estimates, because the SRAM macros have typical models only.
 
-.. table:: Power at TT, layout of release 2.0 (runs 18 and 24)
+.. table:: Power at TT (sign-off of run 32, own checks of run 24)
 
    =============================  ============  ===========================
    Figure                         Value         Source
    =============================  ============  ===========================
-   workload, whole block          54.3 mW       sign-off power check
+   workload, whole block          54.4 mW       sign-off power check
    workload, SRAM macros          48.5 mW       sign-off power check
    workload, standard cells       24.37 mW      own idle-power check
    idle, standard cells           1.33 mW       own idle-power check
    idle share of full load        5.4%          own idle-power check
    =============================  ============  ===========================
 
-These are release 2.0's figures, since the sign-off's power check of this
-layout is not yet in and the idle-power check was not run on it. The
-sign-off power check averages the whole workload run of 1,211 us, table
-loading included, while the project's idle-power check takes the period of
-camera line 1, in which every unit of the pipeline has work, as full load.
-The idle window runs from the pipeline enable to the idle check of the idle
-run, with ``core_clk`` running and no camera data. The root clock gates do
-the idle gating: with their enables tied high, the same check reads 85.8% of
-full load at idle on the layout of release 2.0 (planted fault
-``root_gates_open``, run 20).
+The idle-power check was not run on this layout, so its three figures are
+those of the layout of release 2.0 (run 24). The sign-off power check
+averages the whole workload run of 1,211 us, table loading included, while
+the project's idle-power check takes the period of camera line 1, in which
+every unit of the pipeline has work, as full load. The idle window runs from
+the pipeline enable to the idle check of the idle run, with ``core_clk``
+running and no camera data. The root clock gates do the idle gating: with
+their enables tied high, the same check reads 85.8% of full load at idle on
+the layout of release 2.0 (planted fault ``root_gates_open``, run 20).
 
 7. Hand-off views
 =================
@@ -371,19 +370,19 @@ that it rebuilds.
 resistances, once for each corner at the RC that the sign-off takes there
 (maximum at SS, nominal at TT, minimum at FF). The kit has one rule set, so
 the three files are alike, and each equals the sign-off's own extraction
-line for line (runs 23 and 32). Each Liberty view is written from its own corner's
-extraction, and the hand-off parasitics are the TT file. The layout is named
-by the make variables ``VIEW_ODB``, ``VIEW_PARASITICS``, ``VIEW_SPEF``,
-``VIEW_NETLIST`` and ``VIEW_SCHEDULE``, whose defaults are the routed
-database, the extraction folder, its TT file, the routed netlist and the
-skew schedule under build/, and the views are written to ``VIEW_DIR``
-(build/views). Each Liberty view is written in a tool session that loads
-only its own corner, since a session with several corners gives the fast
-view the slow corner's clock-to-output delays and so hides hold misses at
-the chip level. The views are written from the functional constraints
-without the driving cell, because a driving cell on the clock ports would
-count into every arc. The Liberty views cover the four functional clocks.
-Scan shift is not modelled in them.
+line for line (runs 23 and 32). Each Liberty view is written from its own
+corner's extraction, and the hand-off parasitics are the TT file. The layout
+is named by the make variables ``VIEW_ODB``, ``VIEW_PARASITICS``,
+``VIEW_SPEF``, ``VIEW_NETLIST`` and ``VIEW_SCHEDULE``, whose defaults are
+the routed database, the extraction folder, its TT file, the routed netlist
+and the skew schedule under build/, and the views are written to
+``VIEW_DIR`` (build/views). Each Liberty view is written in a tool session
+that loads only its own corner, since a session with several corners gives
+the fast view the slow corner's clock-to-output delays and so hides hold
+misses at the chip level. The views are written from the functional
+constraints without the driving cell, because a driving cell on the clock
+ports would count into every arc. The Liberty views cover the four
+functional clocks. Scan shift is not modelled in them.
 
 Every timing arc of the Liberty views carries the block's 5% OCV derate and
 no clock uncertainty. A setup or hold arc is the difference of a data delay
