@@ -91,13 +91,17 @@ detailed routing ended with no violation.
    detailed-route violations         0               0                0
    standard cells routed             9,759.8 um2     9,976.3 um2      9,896.2 um2
    utilization of the core           54.59%          55.05% (fails)   54.88%
-   core_clk insertion, SS            337.3 ps        not judged       331.7 ps
-   core_clk skew                     24.0 ps         not judged       19.3 ps
+   core_clk insertion, SS            337.3 ps        not judged       336.1 ps
+   core_clk skew                     24.0 ps         not judged       19.5 ps
    hold buffers                      5.10%           4.89%            4.68%
    SLVT cells                        2.78%           2.13%            2.47%
    ================================  ==============  ===============  ==============
 
 The release 2.0 column gives run 17's router figures and run 24's checks.
+The clock check first ran before ``make extract`` and read the router's
+extraction (331.7 ps, skew 19.3 ps). The figures above are those of the
+same check on the flow's extraction, which equals the sign-off's (run 32),
+as the specification defines the budget (section 9).
 The router's setup figure times gate inputs on one signal as switching
 together (run 26), and the sign-off's figures are those of run 32. The
 congestion map peaks at 1.39 with 783 gcells over 90%, like that of release

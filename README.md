@@ -39,7 +39,7 @@ those of release 2.0 from runs 24 and 25. The sign-off's own figures of main
 | Throughput | at most 32,000 core cycles a line | 32,000 (`FIGURE line_cycles`), and 4 L at six seam settings (`line_rate`) | 32,000 at overlaps of 64; up to 402 cycles a line more at larger overlaps (run 28) |
 | Setup at SS, 5% OCV | slack at least 0 | +67.1 ps (func, router's timer) | +65.2 ps (func), +3.777 ns (shift) |
 | Hold at SS, TT and FF | slack at least 0 | +9.7 ps (FF, router's timer) | +6.2 ps (worst, shift FF) |
-| core_clk tree at SS | insertion at most 350 ps (late, without derates), skew at most 80 ps | 331.7 ps, skew 19.3 ps | 337.3 ps, skew 24.0 ps |
+| core_clk tree at SS | insertion at most 350 ps (late, without derates), skew at most 80 ps | 336.1 ps, skew 19.5 ps (run 32 parasitics) | 337.3 ps, skew 24.0 ps |
 | Cell mix | hold buffers under 10% of area, SLVT at most 25% of cells | 4.68%, 2.47% | 5.10%, 2.78% |
 | Utilization, outline | 54%, 3:2 | 54.88%, 265.68 x 177.12 um core | 54.59%, same core |
 | Die area | at most 48,989 um2 (locked goal) | 48,988.8 um2 | 48,988.8 um2 |
