@@ -182,3 +182,18 @@ passed in 32.0 s on commit 1d8ab68.
   cycle, so two steps of each table access meet the window in which
   release 2.0 fakes an answer. ``ring_answers`` steps through that window
   in 0.5 ns.
+
+7. Afterwards
+=============
+
+On main with these trials (commit e1ba956, which adds records and documents
+to them), ``make -j1 check-bench-faults check-bench-faults-fails CPUS=12
+FAULT_THREADS=1`` passed every copy and intact run in 29 min 23 s on one
+core:
+
+::
+
+   bench_faults: PASS 28 of 29 broken copies caught by the checks that they are held to, 1 listed misses not caught, 4 intact runs pass
+
+The listed miss is ``ring_ack_at_execute_alone`` (run 31). The sign-off's
+coverage and mutant checks on the same commit are given in run 32.
