@@ -324,20 +324,20 @@ The power of the workload and idle runs is listed below, from the activity
 of the testbench runs on the routed layout at the TT corner. The SRAM figures
 are estimates, because the SRAM macros have typical models only.
 
-.. table:: Power at TT (sign-off of run 32, own checks of run 24)
+.. table:: Power at TT (sign-off and own checks of run 32)
 
    =============================  ============  ===========================
    Figure                         Value         Source
    =============================  ============  ===========================
    workload, whole block          54.4 mW       sign-off power check
    workload, SRAM macros          48.5 mW       sign-off power check
-   workload, standard cells       24.37 mW      own idle-power check
-   idle, standard cells           1.33 mW       own idle-power check
-   idle share of full load        5.4%          own idle-power check
+   workload, standard cells       24.45 mW      own idle-power check
+   idle, standard cells           1.38 mW       own idle-power check
+   idle share of full load        5.6%          own idle-power check
    =============================  ============  ===========================
 
-The idle-power check was not run on this layout, so its three figures are
-those of the layout of release 2.0 (run 24). The sign-off power check
+The own idle-power check ran on the clean build of the sign-off (``make
+checks``, run 32). The sign-off power check
 averages the whole workload run of 1,211 us, table loading included, while
 the project's idle-power check takes the period of camera line 1, in which
 every unit of the pipeline has work, as full load. The idle window runs from
