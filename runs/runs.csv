@@ -35,3 +35,4 @@ run,stage,design,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 30,layout,RTL 7d7b251 flow 7d7b251,67.1,0.0,9.7,0,0,9896.2,54.9,30_mended_layout.rst
 31,own checks,RTL 8c97a04 bench faults at ring 10 ns,,,,,,,,31_bench_faults_10ns.rst
 33,bench reset trials,RTL 09d1f04 and release 2.0 bench 09d1f04,,,,,,,,33_reset_readback.rst
+32,whole sign-off,RTL 7d7b251 flow af86dc5,72.0,0.0,7.2,0,0,9896.2,54.9,32_signoff_mended.rst
