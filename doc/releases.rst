@@ -557,8 +557,9 @@ Main mends four defects of the release 2.0 RTL that were seen at the
 ports, with a test of each in the bench, lays the mended RTL out in the
 outline of release 2.0 and runs the reset trials with ``ring_clk`` at its
 specified 10 ns. The commits of record are 548157c (the four mends),
-7d7b251 (the 72-entry pixel queue and the layout that the whole sign-off of
-run 32 judges) and the records and documents after them.
+7d7b251 (the 72-entry pixel queue and its layout), af86dc5 (the comb packet
+bound of the bench, which the whole sign-off of run 32 judges) and the reset
+trials, tests, records and documents after them.
 
 .. table:: Defects of release 2.0 mended on main
 
