@@ -559,7 +559,11 @@ outline of release 2.0 and runs the reset trials with ``ring_clk`` at its
 specified 10 ns. The commits of record are 548157c (the four mends),
 7d7b251 (the 72-entry pixel queue and its layout), af86dc5 (the comb packet
 bound of the bench, which the whole sign-off of run 32 judges) and the reset
-trials, tests, records and documents after them.
+trials, tests, records and documents after them. Run 32, a whole ``make
+signoff_record`` of a clean clone of af86dc5, ended in ``SIGNOFF PASS
+alnasl_dse: 30 passed; not applicable: frozen, antenna, levels, record``
+(faults 10 of 10), and the function checks passed on e1ba956 with the
+read-back reset trials. No release run of main was made.
 
 .. table:: Defects of release 2.0 mended on main
 

@@ -27,9 +27,11 @@ its lock check was not applicable.
 2. Result
 =========
 
-The run started at 23:52 UTC, after 6 minutes of build. When this record
-was written (03:10 UTC) every check had passed but the planted faults, whose
-open-gate fault (``root_gates_open``) had run since 01:04.
+The sign-off started at 23:52 UTC after 6 minutes of build and ended at
+03:31, 3 hours 39 minutes, 3 hours 45 minutes for the whole ``make``. Faults
+began 59 minutes in, and ``root_gates_open`` ran from 01:04 to 03:31, 2 hours
+27 minutes, while the function checks of section 4 shared the machine.
+The run renewed runs/signoff.csv.
 
 ::
 
@@ -65,13 +67,16 @@ open-gate fault (``root_gates_open``) had run since 01:04.
    PASS  mutants      2 of 2 items passed, 3562 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 9566 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS alnasl_dse: 30 passed; not applicable: frozen, antenna, levels, record
 
 .. table:: Figures of run 32 against run 24 (release 2.0)
 
    ==================================  ==================  ==================
    Figure                              Run 24              Run 32
    ==================================  ==================  ==================
-   verdict                             PASS                faults running
+   verdict                             PASS                PASS
    ``line_cycles`` (workload)          32,000              32,000
    setup, func, SS                     +65.2 ps            +72.0 ps
    setup, shift, SS                    +3.777 ns           +3.819 ns
@@ -83,6 +88,7 @@ open-gate fault (``root_gates_open``) had run since 01:04.
    coverage, own bench alone           99.9%, 98.9%        99.7%, 98.2%
    mutants, own bench alone            29/30, 19/20        29/30, 19/20
    mutants, all benches                30/30, 19/20        30/30, 19/20
+   faults caught                       10 of 10            10 of 10
    ==================================  ==================  ==================
 
 The worst setup path at SS runs from a high product register into the sum

@@ -26,9 +26,8 @@ answered ok with data 0 (`ring_answers`), and `FAB_DISCARDS` counted a
 descriptor that had been delivered (`fab_discards`). The mends cost 850
 cells after synthesis (53,880 against 53,030) in the outline of release
 2.0. Run 32, a whole `make signoff_record` of a clean clone of commit
-af86dc5 with an empty build folder and HOME, passed every check that had
-reported when this was written (29 of them); its planted-fault check was
-still running, so main is not yet signed off. The commits after af86dc5 change the reset trials, unit
+af86dc5 with an empty build folder and HOME, ended in `SIGNOFF PASS alnasl_dse: 30 passed; not applicable: frozen, antenna, levels, record`
+(3 hours 45 minutes). The commits after af86dc5 change the reset trials, unit
 tests, own checks, records and documents; the sign-off's function checks
 passed on commit e1ba956 with those trials (run 32, section 4).
 
@@ -53,13 +52,13 @@ unless the run column names another; those of release 2.0 from runs 24 and
 | Cells | planned 50,000, ceiling 100,000 | 53,880 after synthesis | run 32, sign-off size | 53,030 |
 | DRC, LVS | no marker beyond a stock block's | pass | run 32, sign-off drc and lvs | pass |
 | Coverage and mutants, own bench alone | at least 90%; 85% and 70% of mutants | 99.7% lines, 98.2% branches; 29 of 30, 19 of 20 | run 32, sign-off coverage and mutants | 99.9%, 98.9%; 29 of 30, 19 of 20 |
-| Planted faults | each caught by its check | still running when this was written | run 32, sign-off faults | 10 of 10 |
+| Planted faults | each caught by its check | 10 of 10 | run 32, sign-off faults | 10 of 10 |
 | Hand-off views | arcs within 1.0 ps of the flat timing | within 0.6 ps at SS, TT and FF | run 32, `make timing_evidence` | within 0.7 ps |
 
 ## Status
 
 Closed on main: the four defects above with their bench runs (runs 28 to
-30); the reset trials
+30) and the whole sign-off of their layout (run 32); the reset trials
 `reset_sweep`, `core_reset` and `reset_rules` with `ring_clk` at its
 specified 10 ns (run 29), of which `reset_sweep` and `reset_rules` now fail
 on the RTL of release 2.0 by reading back the table words that a core reset
@@ -70,7 +69,7 @@ three more broken copies that they catch; six places of the interface
 specification and the specification where a reader had to guess; the
 integration notes for the layout of main.
 
-Open: the planted-fault check of run 32 had not ended; `core_reset` and the all-four trials of `reset_rules` give the same
+Open: `core_reset` and the all-four trials of `reset_rules` give the same
 answers on both RTLs, since no access is in flight when the core reset of
 `core_reset` starts and the ring node is reset with the core in the others;
 the skewed-camera form of the `ENABLE` defect, which read `LINES_DISCARDED`
@@ -92,8 +91,8 @@ flow to placement with its checks followed by the short simulations, and
 the broken RTL copies against the bench followed by the unit tests. Each step leaves its log in
 build/ci, and the run ends with every step's verdict and time. `make
 signoff` builds the layout from the RTL and signs it off with
-signoff/alnasl_dse.toml (over 3 hours 20 minutes on twelve cores in run
-32, most of it the idle-power check of the open-gate fault), `make
+signoff/alnasl_dse.toml (3 hours 45 minutes on twelve cores in run 32,
+most of it the idle-power check of the open-gate fault), `make
 signoff_record` also renews runs/signoff.csv, and `make release` applies the
 release bars to that build. `make checks` runs the project's own checks on
 the routed layout, `make check-units` the unit tests, and `make
