@@ -67,7 +67,9 @@ which now catch `ring_request_toggle_kept_alone` too;
 the register bank and camera front unit tests for the mended RTL, with
 three more broken copies that they catch; six places of the interface
 specification and the specification where a reader had to guess; the
-integration notes for the layout of main.
+integration notes for the layout of main. CI passed on a clean clone of
+983711d, 19 of 19 steps in 23.4 minutes in three lanes on 15 cores; the
+later commits change documents only.
 
 Open: `core_reset` and the all-four trials of `reset_rules` give the same
 answers on both RTLs, since no access is in flight when the core reset of
